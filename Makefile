@@ -21,7 +21,9 @@ bench-top:
 	$(SIGNOFF) run signoff/tex_l1.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/ci/tex_l1_bench
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module tex_l1 $(shell python3 scripts/rtl_files.py designs/tex_l1.json)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module tex_l1 scripts/lint.vlt \
+	  tb/tex_fault_pkg.sv $(shell python3 scripts/rtl_files.py designs/tex_l1.json) tb/models/*.sv \
+	  -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 -include model/model.mk
 -include flow/flow.mk

@@ -77,10 +77,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 450 $fill
 
   # Texels and errors, to the merged texel register on the south edge
-  set_output_delay {*}$outside -max 450 [get_ports {out_texel* out_error err_line* err_tag*}]
+  set_output_delay {*}$outside -max 450 [get_ports {out_texel* out_error}]
 
   # Misses, to the miss queue in the west strip
-  set_output_delay {*}$outside -max 450 [get_ports {miss_valid miss_line* miss_tag*}]
+  set_output_delay {*}$outside -max 450 [get_ports {miss_valid miss_refetch miss_line* miss_tag*}]
   set_input_delay {*}$outside -max 350 [get_ports miss_credit]
 
   # Status, invalidate, reset, test and scan

@@ -47,6 +47,7 @@
       "rtl/tex_reset_sync.sv",
       "rtl/tex_rf_128x64.sv",
       "rtl/tex_steer.sv",
+      "rtl/tex_status_select.sv",
       "rtl/tex_sync.sv",
       "rtl/tex_tracker.sv",
       "rtl/tex_xing_core.sv",

@@ -29,6 +29,7 @@
     "rtl/tex_rf_64x64.sv",
     "rtl/tex_sram_64x256.sv",
     "rtl/tex_sram_64x28.sv",
+    "rtl/tex_status_select.sv",
     "rtl/tex_steer.sv",
     "rtl/tex_sync.sv",
     "rtl/tex_tracker.sv",

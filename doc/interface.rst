@@ -656,11 +656,17 @@ the top. The bank's reset ``rst_n`` is already synchronized by the top.
    * - ``miss_valid``
      - out
      - 1
-     - A lookup missed and allocated a line.
+     - A lookup missed and allocated a line, or, with ``miss_refetch``, the
+       bank asks for a refetch.
+   * - ``miss_refetch``
+     - out
+     - 1
+     - With ``miss_valid``: a refetch of the line that failed the oldest
+       quad. It takes no miss credit.
    * - ``miss_line``, ``miss_tag``
      - out
      - 6, 25
-     - The allocated line and the block's tag.
+     - The allocated (or failed) line and the block's tag.
    * - ``miss_credit``
      - in
      - 1
@@ -700,10 +706,6 @@ the top. The bank's reset ``rst_n`` is already synchronized by the top.
      - out
      - 1
      - With ``out_texel``: parity error, or a deleted or always-refetch line.
-   * - ``err_line``, ``err_tag``
-     - out
-     - 6, 25
-     - With ``out_error``: the line read and its tag.
    * - ``fill_valid``
      - in
      - 1
@@ -776,6 +778,12 @@ After a rewind the bank keeps ``head_ready`` low until its head register
 has been reloaded from the queue, and ``next_ready`` low until its next
 register has, which takes at least two clocks, and the lines of the entries read since the last ``retire`` are
 dropped from its release FIFO.
+
+A bank that sees ``rewind`` with ``rewind_refetch`` sends the refetch of the
+failed line on its miss port on the next edge, with ``miss_refetch`` high.
+No miss is sent on that edge, since a missing lookup in the clock before it
+stalls for one clock. The top puts the refetch in the bank's refetch slot,
+which is free because a bank has at most one refetch outstanding.
 
 A refetch fill loads the bank's refetch register on the write edge. The bank
 then reads that block in place of the SRAM for every entry that names its

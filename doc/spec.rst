@@ -247,7 +247,13 @@ When any bank fails the quad in E7, the top:
   that the replay can take new ones,
 - rewinds every bank to the oldest unreleased entry, which is the failing
   quad's, and tells each failing bank to await a refetch,
-- puts each failing bank's block into that bank's refetch slot.
+- and each failing bank sends the refetch of its failed line on its own miss
+  port on the next clock, which the top puts into that bank's refetch slot.
+
+A missing lookup in the bank's clock of the refetch stalls for that clock, so
+the refetch never waits for the lookup (finding R5). Sending the refetch from
+the bank keeps the failed line's tag off the vertical channel: the tag never
+travels to the back end at the centre and back to the miss path in the west.
 
 A failing bank keeps ``head_ready`` low until its refetch register is loaded.
 The replayed quad then takes that bank's texels from the refetch register,
@@ -349,6 +355,10 @@ Over the banks the top uses only M7, which runs north-south, so every
 east-west top wire runs in the horizontal channel. The vertical channel
 carries the merged texels and the clock trunk. The quad's 204 bits reach the
 centre on M7 over bank 0 and step into the horizontal channel there.
+
+The four banks' status words meet in one 32-bit multiplexer at the centre,
+so only the selected word and the exhausted flag cross the horizontal channel
+to the register block in the west strip.
 
 A third of every bank's M6 tracks is left free for the cluster's wiring over
 the banks. The same tracks are blocked for the top's routing across the west
@@ -466,6 +476,9 @@ rules that the design follows:
   two banks with faulty lines replay one quad for ever.
 
 With a refetch that waits for a stalled lookup, the pipeline model
-deadlocks as finding R5 describes. The models leave out the descriptor,
+deadlocks as finding R5 describes. The pipeline model sends a refetch from
+the back end on the rewind edge. The design now sends it from the bank's miss
+port one clock later, with priority over the lookup's misses; the model has
+not been changed to follow that path. The models leave out the descriptor,
 invalidate, counters, the BIST run, resets and the crossbar, and use smaller
 buffers than the hardware (model/README.rst).

@@ -3,7 +3,8 @@
 // while an advance is already in flight, is ready and a filter credit is free.
 // When an advanced quad reaches the bank outputs, they are ORed into the
 // texel register. A bank error there withholds the quad, squashes the two
-// younger ones, rewinds every bank and sends the failing banks' refetches.
+// younger ones, rewinds every bank and names the failing banks, which then
+// send their refetches.
 module tex_back (
   input  logic              clk,
   input  logic              rst_n,
@@ -18,18 +19,12 @@ module tex_back (
 
   input  logic [3:0][511:0] bank_out_texel,
   input  logic [3:0]        bank_out_error,
-  input  logic [3:0][5:0]   bank_err_line,
-  input  logic [3:0][24:0]  bank_err_tag,
 
   input  logic              fill_block,
 
   input  logic              texel_credit,
   output logic              texel_valid,
   output logic [511:0]      texel_data,
-
-  output logic [3:0]        refetch_req,
-  output logic [3:0][5:0]   refetch_line,
-  output logic [3:0][24:0]  refetch_tag,
 
   output logic              idle
 );
@@ -87,27 +82,23 @@ module tex_back (
 
   // Output, retire and rewind
   // texel_valid sits at the south edge and retire goes to the banks, so
-  // each has its own flop. rewind_refetch and refetch_req are split the same way.
+  // each has its own flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       texel_valid <= 1'b0;
       retire <= 1'b0;
       rewind <= 1'b0;
       rewind_refetch <= 4'b0;
-      refetch_req <= 4'b0;
     end else begin
       texel_valid <= output_stage && !error;
       retire <= output_stage && !error;
       rewind <= error;
       rewind_refetch <= {4{error}} & bank_out_error;
-      refetch_req <= {4{error}} & bank_out_error;
     end
   end
 
   always_ff @(posedge clk) begin
     texel_data <= bank_out_texel[0] | bank_out_texel[1] | bank_out_texel[2] | bank_out_texel[3];
-    refetch_line <= bank_err_line;
-    refetch_tag <= bank_err_tag;
   end
 
   assign idle = !advance && !read_stage && !output_stage && !rewind && !retire;

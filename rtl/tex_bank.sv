@@ -21,6 +21,7 @@ module tex_bank
   output logic                      req_credit,
 
   output logic                      miss_valid,
+  output logic                      miss_refetch,
   output logic [5:0]                miss_line,
   output logic [TAG_BITS-1:0]       miss_tag,
   input  logic                      miss_credit,
@@ -34,8 +35,6 @@ module tex_bank
 
   output logic [32*TEXEL_SLOTS-1:0] out_texel,
   output logic                      out_error,
-  output logic [5:0]                err_line,
-  output logic [TAG_BITS-1:0]       err_tag,
 
   input  logic                      fill_valid,
   input  logic                      fill_beat,
@@ -109,6 +108,7 @@ module tex_bank
   logic [5:0]       retire_line;
   logic             capture_valid;
   logic [5:0]       capture_line;
+  logic [TAG_BITS-1:0] capture_tag;
   logic             capture_forced;
   logic             count_refetch;
   logic             count_parity;
@@ -136,6 +136,7 @@ module tex_bank
     .complete       (complete),
     .entry_line     (entry_line),
     .miss_valid     (miss_valid),
+    .miss_refetch   (miss_refetch),
     .miss_line      (miss_line),
     .miss_tag       (miss_tag),
     .miss_credit    (miss_credit),
@@ -143,8 +144,10 @@ module tex_bank
     .fill_line      (write_line),
     .retire_valid   (retire_valid),
     .retire_line    (retire_line),
+    .refetch_req    (count_refetch),
     .parity_refetch (count_parity),
     .error_line     (capture_line),
+    .error_tag      (capture_tag),
     .inval          (inval),
     .bist_deleted   (bist_deleted),
     .pending        (pending),
@@ -265,10 +268,9 @@ module tex_bank
     .sram_parity     (parity_rdata[15:0]),
     .out_texel       (out_texel),
     .out_error       (out_error),
-    .err_line        (err_line),
-    .err_tag         (err_tag),
     .capture_valid   (capture_valid),
     .capture_line    (capture_line),
+    .capture_tag     (capture_tag),
     .capture_forced  (capture_forced)
   );
 

@@ -24,6 +24,7 @@ module tex_bank_lookup
   output logic [5:0]          entry_line,
 
   output logic                miss_valid,
+  output logic                miss_refetch,
   output logic [5:0]          miss_line,
   output logic [TAG_BITS-1:0] miss_tag,
   input  logic                miss_credit,
@@ -32,8 +33,10 @@ module tex_bank_lookup
   input  logic [5:0]          fill_line,
   input  logic                retire_valid,
   input  logic [5:0]          retire_line,
+  input  logic                refetch_req,
   input  logic                parity_refetch,
   input  logic [5:0]          error_line,
+  input  logic [TAG_BITS-1:0] error_tag,
   input  logic                inval,
   input  logic [LINES-1:0]    bist_deleted,
 
@@ -51,6 +54,7 @@ module tex_bank_lookup
   logic [LINES-1:0][6:0]          count;
   logic [SETS-1:0][2:0]           plru;
   logic [2:0]                     credits;
+  logic                           refetch_send;
 
   // Line summaries
   logic [LINES-1:0] usable;
@@ -150,7 +154,7 @@ module tex_bank_lookup
   assign hit = |way_hit;
   assign hit_way = {way_hit[2] || way_hit[3], way_hit[1] || way_hit[3]};
   assign use_way = hit ? hit_way : victim_way;
-  assign credit_ok = credits != 3'd0;
+  assign credit_ok = (credits != 3'd0) && !refetch_send;
   assign accept = request_valid && !queue_full;
   assign may_allocate = accept && request_block && victim_found && credit_ok;
   assign take_hit = accept && request_block && hit;
@@ -288,22 +292,30 @@ module tex_bank_lookup
   end
 
   // Miss credits and the miss port
+  // A refetch takes the miss port on the clock after its rewind, and no
+  // miss may allocate in that clock. The error line and tag are still held
+  // then, since the capture reloads only from the edge after the rewind.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDITS;
+      refetch_send <= 1'b0;
       miss_valid <= 1'b0;
+      miss_refetch <= 1'b0;
     end else begin
       credits <= credits - 3'(allocate) + 3'(miss_credit);
-      miss_valid <= allocate;
+      refetch_send <= refetch_req;
+      miss_valid <= allocate || refetch_send;
+      miss_refetch <= refetch_send;
     end
   end
 
   always_ff @(posedge clk) begin
-    miss_line <= entry_line;
-    miss_tag <= request_tag;
+    miss_line <= refetch_send ? error_line : entry_line;
+    miss_tag <= refetch_send ? error_tag : request_tag;
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDITS);
+  assert property (@(posedge clk) disable iff (!rst_n) !(refetch_send && refetch_req));
   assert property (@(posedge clk) disable iff (!rst_n) !(|(pending & unreferenced)));
   assert property (@(posedge clk) disable iff (!rst_n) !(|(line_alloc & line_retire)));
   assert property (@(posedge clk) disable iff (!rst_n) !(retire_due && count[retire_due_line] == 7'd0));

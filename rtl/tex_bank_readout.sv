@@ -1,7 +1,8 @@
 // Read side of the bank: the SRAM read of the head entry on the advance edge,
 // then the crossbar, the parity check and the output registers one clock
 // later. The refetch register replaces the SRAM data of its own line. We keep
-// the first error registered since the last rewind for the refetch that follows.
+// the first error since the last rewind, line and tag, for the refetch that
+// the bank sends on its miss port after the rewind.
 module tex_bank_readout
   import tex_pkg::*;
 (
@@ -29,11 +30,10 @@ module tex_bank_readout
 
   output logic [32*TEXEL_SLOTS-1:0] out_texel,
   output logic                      out_error,
-  output logic [5:0]                err_line,
-  output logic [TAG_BITS-1:0]       err_tag,
 
   output logic                      capture_valid,
   output logic [5:0]                capture_line,
+  output logic [TAG_BITS-1:0]       capture_tag,
   output logic                      capture_forced
 );
 
@@ -111,8 +111,6 @@ module tex_bank_readout
   // Outputs
   always_ff @(posedge clk) begin
     out_texel <= slot_texel;
-    err_line <= stage_line;
-    err_tag <= stage_tag;
   end
 
   always_ff @(posedge clk) begin
@@ -137,6 +135,7 @@ module tex_bank_readout
   always_ff @(posedge clk) begin
     if (!capture_valid) begin
       capture_line <= stage_line;
+      capture_tag <= stage_tag;
       capture_forced <= stage_forced;
     end
   end

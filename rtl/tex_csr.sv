@@ -32,7 +32,9 @@ module tex_csr (
   input  logic             level_error,
 
   output logic [2:0]       stat_addr,
-  input  logic [3:0][31:0] bank_stat_data,
+  output logic [1:0]       stat_bank,
+  input  logic [31:0]      stat_data,
+  input  logic             stat_exhausted,
 
   input  logic             mbist_done,
   input  logic             mbist_fail,
@@ -80,21 +82,20 @@ module tex_csr (
 
   // read path
   read_select_t read_select;
-  logic [1:0]   read_bank;
   logic         bank_read;
   logic [2:0]   stat_word;
-  logic [1:0]   stat_bank;
+  logic [1:0]   access_bank;
 
   assign bank_read = hit_errors || hit_deleted || hit_sets || hit_bist;
 
   always_comb begin
     stat_word = 3'd2;
-    stat_bank = access_addr[3:2];
+    access_bank = access_addr[3:2];
     if (hit_errors) begin
       stat_word = 3'd3;
     end else if (hit_deleted) begin
       stat_word = {2'b00, access_addr[2]};
-      stat_bank = access_addr[4:3];
+      access_bank = access_addr[4:3];
     end else if (hit_bist) begin
       stat_word = 3'd4;
     end
@@ -110,7 +111,7 @@ module tex_csr (
 
   always_ff @(posedge clk) begin
     if (access) begin
-      read_bank <= stat_bank;
+      stat_bank <= access_bank;
       result_error <= access_write && hit_desc && mbist_en;
       if (access_write) begin
         read_select <= READ_ZERO;
@@ -148,17 +149,14 @@ module tex_csr (
   end
 
   // answer mux; EXHAUSTED comes from word 2 of every bank, read for STATUS
-  logic exhausted;
   logic invalidating;
-
-  assign exhausted = |{bank_stat_data[3][15:0], bank_stat_data[2][15:0], bank_stat_data[1][15:0], bank_stat_data[0][15:0]};
 
   always_comb begin
     case (read_select)
       READ_ID:       result_data = ID_VALUE;
       READ_CONTROL:  result_data = {31'd0, invalidating};
-      READ_STATUS:   result_data = {27'd0, mbist_fail, mbist_done, exhausted, level_error_seen, illegal_quad_seen};
-      READ_BANK:     result_data = bank_stat_data[read_bank];
+      READ_STATUS:   result_data = {27'd0, mbist_fail, mbist_done, stat_exhausted, level_error_seen, illegal_quad_seen};
+      READ_BANK:     result_data = stat_data;
       READ_TOP_BIST: result_data = {29'd0, top_bist_fail, top_bist_done};
       default:       result_data = '0;
     endcase

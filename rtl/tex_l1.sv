@@ -108,6 +108,7 @@ module tex_l1
   logic [BANKS-1:0][63:0]       bank_req_slot_sel;
   logic [BANKS-1:0]             bank_req_credit;
   logic [BANKS-1:0]             bank_miss_valid;
+  logic [BANKS-1:0]             bank_miss_refetch;
   logic [BANKS-1:0][5:0]        bank_miss_line;
   logic [BANKS-1:0][TAG_BITS-1:0] bank_miss_tag;
   logic [BANKS-1:0]             bank_miss_credit;
@@ -119,8 +120,6 @@ module tex_l1
   logic                         retire;
   logic [BANKS-1:0][511:0]      bank_out_texel;
   logic [BANKS-1:0]             bank_out_error;
-  logic [BANKS-1:0][5:0]        bank_err_line;
-  logic [BANKS-1:0][TAG_BITS-1:0] bank_err_tag;
   logic [BANKS-1:0]             fill_valid;
   logic                         fill_beat;
   logic                         fill_refetch;
@@ -131,13 +130,11 @@ module tex_l1
   logic [BANKS-1:0]             bank_idle;
   logic [2:0]                   stat_addr;
   logic [BANKS-1:0][31:0]       bank_stat_data;
+  logic [1:0]                   stat_bank;
+  logic [31:0]                  stat_data;
+  logic                         stat_exhausted;
   logic [BANKS-1:0]             bank_mbist_done;
   logic [BANKS-1:0]             bank_mbist_fail;
-
-  // refetch requests from the back end to the miss path
-  logic [BANKS-1:0]             refetch_req;
-  logic [BANKS-1:0][5:0]        refetch_line;
-  logic [BANKS-1:0][TAG_BITS-1:0] refetch_tag;
 
   // descriptor table ports
   logic         desc_wen;
@@ -192,15 +189,10 @@ module tex_l1
     .retire         (retire),
     .bank_out_texel (bank_out_texel),
     .bank_out_error (bank_out_error),
-    .bank_err_line  (bank_err_line),
-    .bank_err_tag   (bank_err_tag),
     .fill_block     (fill_block),
     .texel_credit   (texel_credit),
     .texel_valid    (texel_valid),
     .texel_data     (texel_data),
-    .refetch_req    (refetch_req),
-    .refetch_line   (refetch_line),
-    .refetch_tag    (refetch_tag),
     .idle           (back_idle)
   );
 
@@ -209,12 +201,10 @@ module tex_l1
     .rst_n            (rst_n_c),
     .run              (run),
     .bank_miss_valid  (bank_miss_valid),
+    .bank_miss_refetch (bank_miss_refetch),
     .bank_miss_line   (bank_miss_line),
     .bank_miss_tag    (bank_miss_tag),
     .bank_miss_credit (bank_miss_credit),
-    .refetch_req      (refetch_req),
-    .refetch_line     (refetch_line),
-    .refetch_tag      (refetch_tag),
     .desc_ren         (desc_ren),
     .desc_raddr       (desc_raddr),
     .desc_rdata       (desc_rdata),
@@ -292,11 +282,20 @@ module tex_l1
     .illegal_quad   (illegal_quad),
     .level_error    (level_error),
     .stat_addr      (stat_addr),
-    .bank_stat_data (bank_stat_data),
+    .stat_bank      (stat_bank),
+    .stat_data      (stat_data),
+    .stat_exhausted (stat_exhausted),
     .mbist_done     (mbist_done),
     .mbist_fail     (mbist_fail),
     .top_bist_done  (top_bist_done),
     .top_bist_fail  (top_bist_fail)
+  );
+
+  tex_status_select u_status_select (
+    .stat_bank      (stat_bank),
+    .bank_stat_data (bank_stat_data),
+    .stat_data      (stat_data),
+    .stat_exhausted (stat_exhausted)
   );
 
   // the four banks; each placement mirrors the same abstract
@@ -313,6 +312,7 @@ module tex_l1
     .req_slot_sel   (bank_req_slot_sel[0]),
     .req_credit     (bank_req_credit[0]),
     .miss_valid     (bank_miss_valid[0]),
+    .miss_refetch   (bank_miss_refetch[0]),
     .miss_line      (bank_miss_line[0]),
     .miss_tag       (bank_miss_tag[0]),
     .miss_credit    (bank_miss_credit[0]),
@@ -324,8 +324,6 @@ module tex_l1
     .retire         (retire),
     .out_texel      (bank_out_texel[0]),
     .out_error      (bank_out_error[0]),
-    .err_line       (bank_err_line[0]),
-    .err_tag        (bank_err_tag[0]),
     .fill_valid     (fill_valid[0]),
     .fill_beat      (fill_beat),
     .fill_refetch   (fill_refetch),
@@ -356,6 +354,7 @@ module tex_l1
     .req_slot_sel   (bank_req_slot_sel[1]),
     .req_credit     (bank_req_credit[1]),
     .miss_valid     (bank_miss_valid[1]),
+    .miss_refetch   (bank_miss_refetch[1]),
     .miss_line      (bank_miss_line[1]),
     .miss_tag       (bank_miss_tag[1]),
     .miss_credit    (bank_miss_credit[1]),
@@ -367,8 +366,6 @@ module tex_l1
     .retire         (retire),
     .out_texel      (bank_out_texel[1]),
     .out_error      (bank_out_error[1]),
-    .err_line       (bank_err_line[1]),
-    .err_tag        (bank_err_tag[1]),
     .fill_valid     (fill_valid[1]),
     .fill_beat      (fill_beat),
     .fill_refetch   (fill_refetch),
@@ -399,6 +396,7 @@ module tex_l1
     .req_slot_sel   (bank_req_slot_sel[2]),
     .req_credit     (bank_req_credit[2]),
     .miss_valid     (bank_miss_valid[2]),
+    .miss_refetch   (bank_miss_refetch[2]),
     .miss_line      (bank_miss_line[2]),
     .miss_tag       (bank_miss_tag[2]),
     .miss_credit    (bank_miss_credit[2]),
@@ -410,8 +408,6 @@ module tex_l1
     .retire         (retire),
     .out_texel      (bank_out_texel[2]),
     .out_error      (bank_out_error[2]),
-    .err_line       (bank_err_line[2]),
-    .err_tag        (bank_err_tag[2]),
     .fill_valid     (fill_valid[2]),
     .fill_beat      (fill_beat),
     .fill_refetch   (fill_refetch),
@@ -442,6 +438,7 @@ module tex_l1
     .req_slot_sel   (bank_req_slot_sel[3]),
     .req_credit     (bank_req_credit[3]),
     .miss_valid     (bank_miss_valid[3]),
+    .miss_refetch   (bank_miss_refetch[3]),
     .miss_line      (bank_miss_line[3]),
     .miss_tag       (bank_miss_tag[3]),
     .miss_credit    (bank_miss_credit[3]),
@@ -453,8 +450,6 @@ module tex_l1
     .retire         (retire),
     .out_texel      (bank_out_texel[3]),
     .out_error      (bank_out_error[3]),
-    .err_line       (bank_err_line[3]),
-    .err_tag        (bank_err_tag[3]),
     .fill_valid     (fill_valid[3]),
     .fill_beat      (fill_beat),
     .fill_refetch   (fill_refetch),

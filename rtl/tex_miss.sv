@@ -1,5 +1,5 @@
 // Miss path of the texture L1. Each bank's misses wait in its own FIFO, and a
-// refetch waits in the bank's refetch slot. The issue logic gives every entry a
+// refetch, which the bank sends on the same port, waits in its refetch slot. The issue logic gives every entry a
 // tracker, reads its descriptor, forms the block address and sends it to L2
 // with the tracker as its ID. Fill beats return through the tracker to the
 // bank that owns it on the fill bus.
@@ -11,13 +11,10 @@ module tex_miss
   input  logic                           run,
 
   input  logic [BANKS-1:0]               bank_miss_valid,
+  input  logic [BANKS-1:0]               bank_miss_refetch,
   input  logic [BANKS-1:0][5:0]          bank_miss_line,
   input  logic [BANKS-1:0][TAG_BITS-1:0] bank_miss_tag,
   output logic [BANKS-1:0]               bank_miss_credit,
-
-  input  logic [BANKS-1:0]               refetch_req,
-  input  logic [BANKS-1:0][5:0]          refetch_line,
-  input  logic [BANKS-1:0][TAG_BITS-1:0] refetch_tag,
 
   output logic                           desc_ren,
   output logic [6:0]                     desc_raddr,
@@ -83,12 +80,10 @@ module tex_miss
       .clk          (clk),
       .rst_n        (rst_n),
       .miss_valid   (bank_miss_valid[b]),
+      .miss_refetch (bank_miss_refetch[b]),
       .miss_line    (bank_miss_line[b]),
       .miss_tag     (bank_miss_tag[b]),
       .miss_credit  (bank_miss_credit[b]),
-      .refetch_req  (refetch_req[b]),
-      .refetch_line (refetch_line[b]),
-      .refetch_tag  (refetch_tag[b]),
       .head_valid   (head_valid[b]),
       .head_line    (head_line[b]),
       .head_tag     (head_tag[b]),

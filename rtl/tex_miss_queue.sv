@@ -6,13 +6,10 @@ module tex_miss_queue
   input  logic                rst_n,
 
   input  logic                miss_valid,
+  input  logic                miss_refetch,
   input  logic [5:0]          miss_line,
   input  logic [TAG_BITS-1:0] miss_tag,
   output logic                miss_credit,
-
-  input  logic                refetch_req,
-  input  logic [5:0]          refetch_line,
-  input  logic [TAG_BITS-1:0] refetch_tag,
 
   output logic                head_valid,
   output logic [5:0]          head_line,
@@ -30,10 +27,17 @@ module tex_miss_queue
   logic [1:0]                            write_ptr;
   logic [1:0]                            read_ptr;
   logic [2:0]                            count;
+  logic                                  miss_push;
+  logic                                  refetch_push;
+
+  // A refetch arrives on the miss port and goes to the refetch slot. It
+  // takes no miss credit.
+  assign miss_push = miss_valid && !miss_refetch;
+  assign refetch_push = miss_valid && miss_refetch;
 
   // miss FIFO
   always_ff @(posedge clk) begin
-    if (miss_valid) begin
+    if (miss_push) begin
       entry_line[write_ptr] <= miss_line;
       entry_tag[write_ptr] <= miss_tag;
     end
@@ -45,13 +49,13 @@ module tex_miss_queue
       read_ptr <= '0;
       count <= '0;
     end else begin
-      if (miss_valid) begin
+      if (miss_push) begin
         write_ptr <= write_ptr + 2'd1;
       end
       if (pop_miss) begin
         read_ptr <= read_ptr + 2'd1;
       end
-      count <= count + 3'(miss_valid) - 3'(pop_miss);
+      count <= count + 3'(miss_push) - 3'(pop_miss);
     end
   end
 
@@ -71,7 +75,7 @@ module tex_miss_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
-    end else if (refetch_req) begin
+    end else if (refetch_push) begin
       slot_valid <= 1'b1;
     end else if (pop_refetch) begin
       slot_valid <= 1'b0;
@@ -79,15 +83,15 @@ module tex_miss_queue
   end
 
   always_ff @(posedge clk) begin
-    if (refetch_req) begin
-      slot_line <= refetch_line;
-      slot_tag <= refetch_tag;
+    if (refetch_push) begin
+      slot_line <= miss_line;
+      slot_tag <= miss_tag;
     end
   end
 
   // the bank's miss credits and single refetch keep both stores from overflowing
-  assert property (@(posedge clk) disable iff (!rst_n) !(miss_valid && count == 3'(MISS_CREDITS)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(refetch_req && slot_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(miss_push && count == 3'(MISS_CREDITS)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(refetch_push && slot_valid));
   assert property (@(posedge clk) disable iff (!rst_n) !(pop_miss && !head_valid));
   assert property (@(posedge clk) disable iff (!rst_n) !(pop_refetch && !slot_valid));
 

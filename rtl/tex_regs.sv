@@ -41,7 +41,9 @@ module tex_regs (
   input  logic             level_error,
 
   output logic [2:0]       stat_addr,
-  input  logic [3:0][31:0] bank_stat_data,
+  output logic [1:0]       stat_bank,
+  input  logic [31:0]      stat_data,
+  input  logic             stat_exhausted,
 
   input  logic             mbist_done,
   input  logic             mbist_fail,
@@ -150,7 +152,9 @@ module tex_regs (
     .illegal_quad   (illegal_quad),
     .level_error    (level_error),
     .stat_addr      (stat_addr),
-    .bank_stat_data (bank_stat_data),
+    .stat_bank      (stat_bank),
+    .stat_data      (stat_data),
+    .stat_exhausted (stat_exhausted),
     .mbist_done     (mbist_done),
     .mbist_fail     (mbist_fail),
     .top_bist_done  (top_bist_done),

@@ -63,7 +63,7 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 0.45]
 
 [[timing.port]]
-name = ["out_texel*", "out_error", "err_line*", "err_tag*", "miss_valid", "miss_line*", "miss_tag*", "idle", "stat_data*", "mbist_done", "mbist_fail"]
+name = ["out_texel*", "out_error", "miss_valid", "miss_refetch", "miss_line*", "miss_tag*", "idle", "stat_data*", "mbist_done", "mbist_fail"]
 modes = ["func", "mbist"]
 output_ns = [0.0, 0.45]
 

@@ -82,7 +82,7 @@ proc bus {name} {
 }
 
 # Texels and errors, centred on the east edge at the read-data bands
-set texels [concat [bus out_texel] out_error [bus err_line] [bus err_tag]]
+set texels [concat [bus out_texel] out_error]
 set start [expr {$middle - [llength $texels] * 0.096 / 2.0}]
 place_row $texels M4 east $start 0.096
 
@@ -97,7 +97,7 @@ set fill [concat fill_valid fill_beat fill_refetch [bus fill_line] [bus fill_dat
 place_row $fill M5 south 36.0 0.096
 
 # Misses, status, memory test and scan, on the south edge near the corner
-set status [concat miss_valid [bus miss_line] [bus miss_tag] inval idle [bus stat_addr] \
+set status [concat miss_valid miss_refetch [bus miss_line] [bus miss_tag] inval idle [bus stat_addr] \
   [bus stat_data] mbist_en mbist_done mbist_fail scan_en [bus scan_in] [bus scan_out]]
 set length [expr {[llength $status] * 0.192}]
 place_row $status M5 south [expr {$core_ux - 4.0 - $length}] 0.192

@@ -1,0 +1,5 @@
+`verilator_config
+// the kit's cell models are read only for the clock gate
+lint_off -file "*/asap7sc7p5t_*"
+lint_off -rule TIMESCALEMOD
+lint_off -rule SPECIFYIGN

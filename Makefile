@@ -27,6 +27,8 @@ lint:
 
 -include model/model.mk
 -include flow/flow.mk
+-include flow/scan.mk
+-include tb/coverage.mk
 
 # constraints and taps of both levels, before routing
 early: early-bank early-top

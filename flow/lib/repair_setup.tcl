@@ -9,6 +9,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+source $::env(TEX_ROOT)/flow/lib/fence_members.tcl
 detailed_placement
 check_placement
 

@@ -4,7 +4,7 @@ TEX_L1 := $(TEX_ROOT)/flow/tex_l1
 TEX_LIB := $(TEX_ROOT)/flow/lib
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
-BANK_VIEWS := $(TEX_ROOT)/build/flow/tex_bank/results/asap7/tex_bank/base
+BANK_VIEWS ?= $(TEX_ROOT)/build/flow/tex_bank/results/asap7/tex_bank/base
 
 export PLATFORM = asap7
 export DESIGN_NAME = tex_l1
@@ -24,6 +24,10 @@ export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+# The miss path and the descriptor table keep their hierarchy, so that the
+# floorplan can fence their cells into the west strip by name. The names
+# are those that read_slang gives the elaborated modules.
+export SYNTH_KEEP_MODULES = tex_miss$$tex_l1.u_miss tex_desc$$tex_l1.u_desc
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # Macros: the descriptor register files and the bank's abstract
@@ -36,13 +40,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_LIB)/fakeregfile_128x64.
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BANK_VIEWS)/tex_bank_fast.lib
 
 # Floorplan
-# West strip 40 um, banks 136.188 x 138.272 um, vertical channel 11.9 um,
+# West strip 40 um, banks 134.406 x 120.992 um, vertical channel 11.9 um,
 # horizontal channel 11.488 um (so that both bank rows keep one 5.76 um M6
 # pattern), south strip 12 um and north strip 8 um.
-export DIE_AREA = 0 0 324.378 308.61
-export CORE_AREA = 0.054 0.27 324.324 308.34
+export DIE_AREA = 0 0 320.868 274.05
+export CORE_AREA = 0.054 0.27 320.814 273.78
 export FOOTPRINT_TCL = $(TEX_L1)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(TEX_LIB)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TEX_L1)/post_floorplan.tcl
 export LAYER_PARASITICS_FILE = $(TEX_L1)/setup.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -54,6 +58,12 @@ export POST_PDN_TCL = $(TEX_LIB)/check_grid.tcl
 # spreads it from the channels into the strips, leaving the channels'
 # lower layers for the banks' wiring.
 export PLACE_DENSITY = 0.30
+export PRE_DETAIL_PLACE_TCL = $(TEX_LIB)/fence_members.tcl
+# Scan chains are stitched after global placement. The top's own chains
+# start after the banks' 64, and chains 14 and 15 take the fclk flops.
+export POST_GLOBAL_PLACE_TCL = $(TEX_LIB)/scan_stitch.tcl
+export TEX_SCAN_FIRST = 64
+export TEX_SCAN_CHAINS = clk 14 fclk 2
 export SKIP_REPORT_METRICS = 1
 # The placer's congestion estimate counts the banks' closed layers as
 # overflow, so 60% of its tiles overflowed and it diverged (GPL-0305).

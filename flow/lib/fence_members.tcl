@@ -1,0 +1,45 @@
+# Fence members, before each detailed placement
+#
+# Repair and the tree add cells that join no group. New cells of a fenced
+# unit (named in the group's property tex_units), and any that the placer
+# put inside or across a fence's edge, join the fence's group, since the
+# detailed placer can legalize no free cell inside an exclusive region and
+# may find no free row near one left over a macro beside it.
+proc tex_fence_members {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set units {}
+    set property [odb::dbStringProperty_find $group tex_units]
+    if {$property ne "NULL"} {
+      set units [$property getValue]
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      set unit [lindex [split [$inst getName] /] 0]
+      if {[lsearch -exact $units $unit] >= 0} {
+        $group addInst $inst
+        incr joined
+        continue
+      }
+      set cell [$inst getBBox]
+      foreach box [$region getBoundaries] {
+        if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]
+            && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+    puts "fence [$group getName]: $joined new cells joined"
+  }
+}
+
+tex_fence_members

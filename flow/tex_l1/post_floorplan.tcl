@@ -1,0 +1,44 @@
+# tex_l1 after the floorplan: scan flops, then the west strip's fence
+source $::env(TEX_ROOT)/flow/lib/scan_swap.tcl
+source $::env(TEX_ROOT)/flow/lib/tracks.tcl
+
+# West strip fence
+# The miss path and the descriptor table stay in the west strip, in a band
+# around the horizontal channel where the L2 pins and the register files
+# are. Without the fence the placer spread them over the north and south
+# strips and the channels, and their nets then crossed the bank rows. Both
+# units keep their hierarchy in synthesis, so every cell is found by name.
+# The fence is made after the scan swap, which recreates every flop.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set bank_lx [$core xMax]
+set bank_ly [$core yMax]
+set bank_uy [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tex_bank"} {
+    set box [$inst getBBox]
+    set bank_lx [expr {min($bank_lx, [$box xMin])}]
+    set bank_ly [expr {min($bank_ly, [$box yMin])}]
+    set bank_uy [expr {max($bank_uy, [$box yMax])}]
+  }
+}
+set centre_y [expr {($bank_ly + $bank_uy) / 2}]
+set half_height [tex_dbu 75.0]
+set region [odb::dbRegion_create $block west_strip]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [$core xMin] [expr {$centre_y - $half_height}] \
+  [expr {$bank_lx - [tex_dbu 1.0]}] [expr {$centre_y + $half_height}]
+set group [odb::dbGroup_create $region west_strip]
+odb::dbStringProperty_create $group tex_units {u_miss u_desc}
+
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_miss|u_desc)/} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+if {$fenced < 1000} {
+  error "fence: only $fenced cells of the miss path and descriptor table found"
+}
+puts "fence: $fenced cells in the west strip"

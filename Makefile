@@ -29,6 +29,8 @@ lint:
 -include flow/flow.mk
 -include flow/scan.mk
 -include tb/coverage.mk
+-include flow/flat.mk
+-include tb/xcheck/xcheck.mk
 
 # constraints and taps of both levels, before routing
 early: early-bank early-top

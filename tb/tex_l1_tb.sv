@@ -1050,10 +1050,10 @@ module tex_l1_tb;
       end else begin
         bist_bank_fail[bank][index] = 1'b1;
         if (index <= 2) begin
-          if (tex_fault_pkg::fault_row[k] < 0) begin
-            failed[bank] = '1;
-          end else begin
-            failed[bank][tex_fault_pkg::fault_row[k]] = 1'b1;
+          for (int row = 0; row < 64; row++) begin
+            if (tex_fault_pkg::fault_on_row(k, row)) begin
+              failed[bank][row] = 1'b1;
+            end
           end
         end
       end
@@ -1347,6 +1347,92 @@ module tex_l1_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Replacement model
+  // The block in each line of each bank, every set's pseudo-LRU tree and the
+  // line states that parity errors leave. It predicts a lookup exactly when
+  // every older quad on the set has been returned, so the tasks that use it
+  // send at most one quad per set before they drain.
+
+  logic [39:0] model_block [4][64];
+  bit model_valid [4][64];
+  bit model_erred [4][64];
+  bit model_deleted [4][64];
+  logic [2:0] model_tree [4][16];
+  logic [15:0] model_exhausted [4];
+
+  function automatic void model_reset();
+    for (int b = 0; b < 4; b++) begin
+      for (int n = 0; n < 64; n++) begin
+        model_valid[b][n] = 1'b0;
+        model_erred[b][n] = 1'b0;
+        model_deleted[b][n] = 1'b0;
+      end
+      for (int s = 0; s < 16; s++) begin
+        model_tree[b][s] = 3'b000;
+      end
+      model_exhausted[b] = '0;
+    end
+  endfunction
+
+  function automatic bit model_usable(int bank, int line);
+    return !model_deleted[bank][line] && !bist_deleted[bank][line];
+  endfunction
+
+  // Returns 1 on a hit. line is the line that the lookup hits or allocates.
+  function automatic bit model_lookup(int bank, int set, logic [39:0] address, output int line);
+    logic [3:0] free;
+    int way;
+    for (int w = 0; w < 4; w++) begin
+      if (model_valid[bank][4 * set + w] && model_block[bank][4 * set + w] == address) begin
+        line = 4 * set + w;
+        model_tree[bank][set] = plru_touch(model_tree[bank][set], w);
+        return 1'b1;
+      end
+      free[w] = model_usable(bank, 4 * set + w);
+    end
+    if (free == 4'b0000) begin
+      fail($sformatf("model: bank %0d set %0d has no usable way", bank, set));
+    end
+    way = plru_victim(model_tree[bank][set], free);
+    line = 4 * set + way;
+    model_block[bank][line] = address;
+    model_valid[bank][line] = 1'b1;
+    model_tree[bank][set] = plru_touch(model_tree[bank][set], way);
+    return 1'b0;
+  endfunction
+
+  // A parity error on a line: the first marks it erred, the second deletes
+  // it, or exhausts its set if no other way is usable.
+  function automatic void model_error(int bank, int line);
+    int others;
+    others = 0;
+    for (int n = line - line % 4; n < line - line % 4 + 4; n++) begin
+      if (n != line && model_usable(bank, n)) begin
+        others++;
+      end
+    end
+    if (!model_erred[bank][line]) begin
+      model_erred[bank][line] = 1'b1;
+    end else if (others > 0) begin
+      model_deleted[bank][line] = 1'b1;
+      model_valid[bank][line] = 1'b0;
+    end else begin
+      model_exhausted[bank][line / 4] = 1'b1;
+    end
+  endfunction
+
+  function automatic logic [63:0] model_deleted_lines(int bank);
+    logic [63:0] lines;
+    lines = bist_deleted[bank];
+    for (int n = 0; n < 64; n++) begin
+      if (model_deleted[bank][n]) begin
+        lines[n] = 1'b1;
+      end
+    end
+    return lines;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Fault injection
 
   function automatic int add_fault(int bank, string mem, int row, int bit_index, int kind);
@@ -1380,6 +1466,8 @@ module tex_l1_tb;
         tex_fault_pkg::fault_row[kept] = tex_fault_pkg::fault_row[k];
         tex_fault_pkg::fault_bit[kept] = tex_fault_pkg::fault_bit[k];
         tex_fault_pkg::fault_kind[kept] = tex_fault_pkg::fault_kind[k];
+        tex_fault_pkg::fault_step[kept] = tex_fault_pkg::fault_step[k];
+        tex_fault_pkg::fault_reads[kept] = tex_fault_pkg::fault_reads[k];
         kept++;
       end
     end
@@ -1524,9 +1612,74 @@ module tex_l1_tb;
     $display("workload: %0d quads, %0d L2 requests, %0d clocks", returned, requests_seen, cycle);
   endtask
 
+  // Victim order. Each step looks up one block in every set of every bank and
+  // drains, so the model names every miss of the step. Each set first takes
+  // four blocks, then hits all four in some order, then draws from six.
+  task automatic replacement_order(int steps);
+    quad_t pool [4][16][6];
+    logic [39:0] address [4][16][6];
+    int offset [4][16];
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 16; s++) begin
+        for (int k = 0; k < 6; k++) begin
+          pool[b][s][k] = block_quad_in(TEX_MAIN, b, s, k);
+          address[b][s][k] = quad_address(pool[b][s][k], b);
+        end
+        offset[b][s] = pick(0, 3);
+      end
+    end
+    for (int step = 0; step < steps; step++) begin
+      int order [64];
+      int earlier [logic [39:0]];
+      bit wanted [logic [39:0]];
+      for (int p = 0; p < 64; p++) begin
+        order[p] = p;
+      end
+      for (int p = 63; p > 0; p--) begin
+        int other;
+        int keep;
+        other = pick(0, p);
+        keep = order[p];
+        order[p] = order[other];
+        order[other] = keep;
+      end
+      foreach (order[p]) begin
+        int b;
+        int s;
+        int k;
+        int line;
+        quad_t quad;
+        b = order[p] % 4;
+        s = order[p] / 4;
+        if (step < 4) begin
+          k = step;
+        end else if (step < 8) begin
+          k = (step + offset[b][s]) % 4;
+        end else begin
+          k = pick(0, 5);
+        end
+        quad = pool[b][s][k];
+        earlier[address[b][s][k]] = requests_of(address[b][s][k]);
+        wanted[address[b][s][k]] = !model_lookup(b, s, address[b][s][k], line);
+        send(quad_block(TEX_MAIN, 0, int'(quad.u[11:2]), int'(quad.v[11:2])));
+      end
+      drain("replacement step");
+      foreach (earlier[a]) begin
+        if (requests_of(a) - earlier[a] != int'(wanted[a])) begin
+          fail($sformatf("replacement step %0d: block %h fetched %0d times, the model expects %0d",
+                         step, a, requests_of(a) - earlier[a], wanted[a]));
+        end
+      end
+    end
+  endtask
+
   task automatic run_miss();
     power_up();
     define_textures();
+
+    // The pseudo-LRU victim of every set from rst_n on
+    model_reset();
+    replacement_order(24);
 
     // Long latency, out of order, with back-pressure from L2 and filter
     u_l2.latency_min = 80;
@@ -1803,7 +1956,68 @@ module tex_l1_tb;
       check_after_core_reset("after hard faults");
       check_full_rate(TEX_MAIN, 40, 40, "after reset");
     end
+
+    // Every line of every bank from a clean start, then a reset clears it all
+    pulse_core_reset(min_core_reset());
+    clocks(10);
+    model_reset();
+    for (int b = 0; b < 4; b++) begin
+      line_walk(b);
+    end
+    pulse_core_reset(min_core_reset());
+    clocks(10);
+    check_after_core_reset("after the line walk");
     $display("parity: %0d quads, %0d L2 requests, %0d clocks", returned, requests_seen, cycle);
+  endtask
+
+  // Every line of a bank errs twice. Each set takes a fresh block in each of
+  // four rounds, which goes to the pseudo-LRU way among those still usable
+  // and is failed twice there: the line is deleted, or in the last round,
+  // where no other way is left, the set is exhausted.
+  task automatic line_walk(int bank);
+    for (int round = 0; round < 4; round++) begin
+      quad_t quads [16];
+      logic [39:0] address [16];
+      int lines [16];
+      for (int s = 0; s < 16; s++) begin
+        quads[s] = block_quad_in(TEX_MAIN, bank, s, round);
+        address[s] = quad_address(quads[s], bank);
+        if (model_lookup(bank, s, address[s], lines[s])) begin
+          fail($sformatf("line walk: block %h of set %0d already cached", address[s], s));
+        end
+        send(quads[s]);
+      end
+      drain("line walk fills");
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int s = 0; s < 16; s++) begin
+          int line;
+          int index;
+          int earlier;
+          earlier = requests_of(address[s]);
+          if (!model_lookup(bank, s, address[s], line) || line != lines[s]) begin
+            fail($sformatf("line walk: block %h of set %0d lost from line %0d", address[s], s, lines[s]));
+          end
+          flip_next_read(bank, index);
+          send(quad_block(TEX_MAIN, 0, int'(quads[s].u[11:2]), int'(quads[s].v[11:2])));
+          drain("line walk error");
+          if (!fault_spent(index)) begin
+            fail($sformatf("line walk: line %0d of bank %0d was never read", line, bank));
+          end
+          tex_fault_pkg::clear_faults();
+          if (requests_of(address[s]) != earlier + 1) begin
+            fail($sformatf("line walk: line %0d refetched %0d times", line, requests_of(address[s]) - earlier));
+          end
+          model_error(bank, line);
+          bank_parity[bank]++;
+          bank_refetch[bank]++;
+        end
+        expect_counts($sformatf("line walk, round %0d, pass %0d", round, pass));
+      end
+      check_deleted(bank, model_deleted_lines(bank), $sformatf("line walk, round %0d", round));
+      check_reg(REG_BANK_SETS + 12'(4 * bank), {bist_always[bank], model_exhausted[bank]}, 32'hFFFF_FFFF,
+                $sformatf("line walk, round %0d: BANK_SETS[%0d]", round, bank));
+    end
+    check_status(5'b00100, 5'b00100, "after the line walk");
   endtask
 
   // The delete run: in every bank one set keeps two ways, and in two banks one set keeps one
@@ -2323,6 +2537,37 @@ module tex_l1_tb;
     sole_way_traffic(4'b1000, sole, 60);
     check_bist_registers("bank without lines");
 
+    // A third memory test: way 3 fails in every set of bank 0, and in one set
+    // all four ways fail, so way 3 is deleted everywhere but there, where it
+    // is always-refetch. The flips in banks 0 to 2 show only at the fifth read
+    // of their row, which March C- makes in its closing up r0 element. Rows 0
+    // and 63 are where the elements turn.
+    tex_fault_pkg::clear_faults();
+    set_three = pick(1, 14);
+    void'(tex_fault_pkg::add_fault_rows(0, "data1", 3, 4, pick(0, 255), tex_fault_pkg::FAULT_STUCK1));
+    void'(add_fault(0, "data0", 4 * set_three + 0, pick(0, 255), tex_fault_pkg::FAULT_STUCK0));
+    void'(add_fault(0, "parity", 4 * set_three + 1, pick(0, 27), tex_fault_pkg::FAULT_STUCK1));
+    void'(add_fault(0, "data0", 4 * set_three + 2, -1, tex_fault_pkg::FAULT_DEAD));
+    void'(tex_fault_pkg::add_late_flip(0, "parity", 0, pick(0, 15), 4));
+    void'(tex_fault_pkg::add_late_flip(1, "data0", 63, pick(0, 255), 4));
+    void'(tex_fault_pkg::add_late_flip(2, "data1", pick(1, 62), -1, 4));
+    memory_test(1'b0, 1'b0);
+    define_textures();
+    for (int n = 0; n < 300; n++) begin
+      send(random_quad(TEX_MAIN));
+    end
+    drain("way 3 lost in bank 0");
+    check_bist_registers("way 3 lost in bank 0");
+    for (int b = 0; b < 4; b++) begin
+      int parity;
+      int refetch;
+      read_bank_counts(b, parity, refetch);
+      if (parity != 0 || (b != 0 && refetch != 0)) begin
+        fail($sformatf("way 3 lost in bank 0: bank %0d counted %0d errors and %0d refetches", b,
+                       parity, refetch));
+      end
+    end
+
     // A clean memory test clears every deletion
     tex_fault_pkg::clear_faults();
     memory_test(1'b0, 1'b0);
@@ -2454,17 +2699,22 @@ module tex_l1_tb;
       drain("after descriptor change");
     end
 
-    // Invalidate with misses outstanding
+    // Invalidate with misses outstanding. In the last round the misses fill
+    // every tracker and miss queue, so the write finds a quad waiting at the
+    // north edge for request credits and the next one offered.
     for (int round = 0; round < 3; round++) begin
       int start;
       warm_region(TEX_MAIN, 8 * pick(0, 6), 8 * pick(0, 6));
       u_l2.frozen = 1'b1;
-      for (int n = 0; n < 3; n++) begin
+      for (int n = 0; n < ((round == 2) ? 24 : 3); n++) begin
         send(quad_near(TEX_LARGE, 0, pick(0, 255), pick(0, 255), 1'b1));
       end
       clocks(60);
-      if (driving || send_queue.size() > 0) begin
+      if (round < 2 && (driving || send_queue.size() > 0)) begin
         fail("misses were not accepted while L2 held its fills");
+      end
+      if (round == 2 && !driving) begin
+        fail("every quad was accepted while L2 held 24 quads of misses");
       end
       pause_quads = 1'b1;
       reg_write(REG_CONTROL, 32'h1);

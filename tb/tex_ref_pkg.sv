@@ -138,6 +138,33 @@ package tex_ref_pkg;
     return parity;
   endfunction
 
+  // Replacement in a 4-way set
+  // The pseudo-LRU tree of a set starts at zero after rst_n. Bit 0 names the
+  // pair to replace next (1 for ways 2 and 3), bits 1 and 2 the way inside
+  // pair 0-1 and pair 2-3. A pointer to a way that cannot be taken gives way
+  // to the other side.
+
+  function automatic int plru_victim(logic [2:0] tree, logic [3:0] free);
+    logic right;
+    logic odd;
+    right = (free[3:2] != 2'b00) && (tree[0] || free[1:0] == 2'b00);
+    odd = right ? free[3] && (tree[2] || !free[2]) : free[1] && (tree[1] || !free[0]);
+    return 2 * int'(right) + int'(odd);
+  endfunction
+
+  // A hit or an allocation points the tree away from the way it used.
+  function automatic logic [2:0] plru_touch(logic [2:0] tree, int way);
+    logic [2:0] next;
+    next = tree;
+    next[0] = way < 2;
+    if (way < 2) begin
+      next[1] = way == 0;
+    end else begin
+      next[2] = way == 2;
+    end
+    return next;
+  endfunction
+
   // Quad geometry
 
   function automatic logic [11:0] texel_u(logic [95:0] quad_u, int i);

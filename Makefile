@@ -5,12 +5,15 @@ BUILD ?= build
 JOBS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all ci bench bench-bank bench-top early early-bank early-top lint clean
+.PHONY: all ci bench bench-bank bench-top check-mbist check-mbist-bad early early-bank early-top lint clean
 
 all: ci
 
-# the landing checks: bench on both levels, bank through global placement, early constraint checks
-ci: bench flow-ci early check-floorplan-bad
+# the landing checks: bench and coverage on both levels, the bank through
+# placement with its scan chains shifted, early constraint checks, the
+# four-state reset check, and the bad-input cases of the project's checks
+ci: bench check-mbist coverage flow-ci early check-floorplan-bad check-mbist-bad coverage-bad \
+  scan-shift-bank scan-stitch-bad xcheck xcheck-bad
 
 bench: bench-bank bench-top
 
@@ -19,6 +22,13 @@ bench-bank:
 
 bench-top:
 	$(SIGNOFF) run signoff/tex_l1.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/ci/tex_l1_bench
+
+# memory test length from the top bench's figure, and a figure over the limit
+check-mbist: bench-top
+	python3 scripts/check_mbist.py $(BUILD)/ci/tex_l1_bench/report.json
+
+check-mbist-bad:
+	! python3 scripts/check_mbist.py tests/cases/mbist_long.json
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module tex_l1 scripts/lint.vlt \

@@ -205,10 +205,13 @@ the design or its documents:
        670 east-west wires in the west arm; the vertical channel needs about
        630 tracks against 584 usable.
      - high
-     - Open. Report refetches through the bank's miss port (no error-tag
-       wires), read bank status through one multiplexer at the centre, and
-       fence the west-strip units.
-     - global routing of the top (runs/top.rst, top-2 overflows)
+     - Partly fixed. Refetches go through the bank's miss port (no
+       error-tag wires), bank status is read through one multiplexer at the
+       centre, and the miss path and descriptor table are fenced into the
+       west strip. Still open: the 512 merged texels fill each arm of the
+       vertical channel, and the channel's other nets spill over the banks.
+     - global routing of the top (runs/top.rst, top-3 still overflows);
+       bench runs parity and delete for the refetch path
    * - R18
      - Without a stated rule, an ``advance`` could be sampled on the edge of
        a ``rewind`` with stale head registers, reading a younger quad ahead

@@ -69,3 +69,80 @@ read the four banks' status words through one multiplexer at the centre;
 and fence the west-strip units so the placer cannot spread them across a
 bank row. The top is therefore not yet accepted: its channels are not free of
 overflow.
+
+top-3 took the changes of finding R17: a failing bank sends its refetch on
+its own miss port (no ``err_line`` and ``err_tag`` wires to the centre and
+no refetch wires from the back end to the miss path), the four status words
+meet in one multiplexer at the centre, and the miss path and descriptor
+table are fenced into the west strip (they keep their hierarchy in
+synthesis so that every cell is found by name). The banks came from the
+resized outline (134.4 x 121.0 um), so the die shrank to 320.9 x 274.1 um,
+and the scan chains were stitched after global placement (14 chains of 196
+clk flops and 2 of 49 fclk flops). The fence needed two more steps: new
+repair buffers of a fenced unit, and any cell placed across the fence's
+edge, join its group before each detailed placement, and the placement
+improver that follows legalization is off, since it moved fenced cells out.
+
+Placed timing at the slow corner after setup repair, in the flow's combined
+mode:
+
+.. code-block:: text
+
+   worst slack max -44.26
+   tns max -345.84
+
+which is within 5% of the period. A three-iteration global route of the
+placed top still overflowed:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              698573        175317           25.10%             7 /  1 / 11918
+   M3              769763        255505           33.19%             1 /  8 / 41823
+   M5              570919        123234           21.59%             1 /  6 /  8115
+   Total          3295583        779339           23.65%            21 / 20 / 66295
+
+Sorted by region (the router's congestion report, first 80,000 lines), most
+of the overflow lies in gcells over the banks whose capacity is zero on the
+layer used, and the rest in the vertical channel and the west arm of the
+horizontal channel:
+
+.. list-table:: Overflow by region, top-3, three iterations
+   :header-rows: 1
+
+   * - Region
+     - Overflow
+   * - over a bank, vertical layers (capacity 0)
+     - 12,324
+   * - over a bank, horizontal layers (capacity 0)
+     - 11,176
+   * - horizontal channel, west arm
+     - 1,747
+   * - vertical channel, north arm
+     - 1,582
+   * - vertical channel, south arm
+     - 1,233
+   * - north strip
+     - 655
+
+The nets over the banks are spill from the channels. The largest group is
+the 512 buffered ``texel_north`` nets from the north pair's OR2 down to the
+OR3 of the south pair, which fill each arm of the vertical channel (512
+wires against about 584 usable tracks on M3, M5 and M7), so every other
+vertical net of the arm has to go round. The next are repeaters of long
+nets between the west strip and the vertical channel, which cross a bank row
+in a straight line and must be taken round through the horizontal channel.
+The err_line and err_tag wires that top-2 carried are gone, but the texels
+alone leave the arm too little room.
+
+top-4 tried the front end fenced into the horizontal channel around the
+centre, to take its steering logic out of the north arm. The three-iteration
+overflow rose to 92,388 and placed slack fell to -106.8 ps (the input
+register then sat 130 um from its north-edge pins), so the fence was
+dropped.
+
+The top floorplan is therefore still not accepted. What remains for R17 is
+a vertical channel with room beside the 512 merged texels: either the texel
+pins spread over more of the bank's inner edge and more layers, so that the
+merge gates and their wires do not crowd one stretch of the channel, or
+a merge that sends fewer than 512 wires down each arm.

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow or of the sign-off tool on the commit named.
 Slack is at the slow corner in ``func`` (``mbist`` was equal in every run
-below). SRAM timing rests on the kit's typical-only views and is an estimate.
+below), or in the flow's combined mode where the run says so (bank-4,
+top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +63,33 @@ below). SRAM timing rests on the kit's typical-only views and is an estimate.
      - 73,804
      - not run
      - 17,482 placed, 2,425 um2
+   * - bank-4
+     - tex_bank
+     - global route and views, RTL with the refetch on the miss port
+     - +3.7 (placed +18.7)
+     - 0
+     - 6.1
+     - 0
+     - not run
+     - 29,943 / 7,810 um2 (synthesis), 52% utilization
+   * - top-3
+     - tex_l1
+     - global route, 30 iterations, not converged
+     - -44.3 (placed)
+     - -346
+     - not read
+     - 77,675 (66,295 after 3)
+     - not run
+     - 14,227 (synthesis), west strip fenced, scan stitched
+   * - top-4
+     - tex_l1
+     - global route, 3 iterations (front end fenced at the centre, dropped)
+     - -106.8 (placed)
+     - -1,087
+     - not read
+     - 92,388
+     - not run
+     - 
    * - ci-3
      - both
      - CI on a clean clone, 32 minutes, exit 0
@@ -107,6 +135,6 @@ The pictures are of the placed and globally routed bank of bank-1.
 .. image:: img/tex_l1_congestion.png
    :width: 45%
 
-The top of top-2, placed, and its congestion after three global-route
-iterations: the vertical channel and the west arm of the horizontal channel
-overflow.
+The top of top-3, globally routed, and its congestion after 30
+iterations: the vertical channel and the horizontal channel overflow along
+their whole length, and the spill runs over the banks.

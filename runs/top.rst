@@ -102,7 +102,10 @@ placed top still overflowed:
    M5              570919        123234           21.59%             1 /  6 /  8115
    Total          3295583        779339           23.65%            21 / 20 / 66295
 
-Sorted by region (the router's congestion report, first 80,000 lines), most
+The full route of 30 iterations did not converge and ended at 77,675
+(M2 20,510, M3 50,897), worse than after three. Sorted by region (the
+router's congestion report of the three-iteration route, first 80,000
+lines), most
 of the overflow lies in gcells over the banks whose capacity is zero on the
 layer used, and the rest in the vertical channel and the west arm of the
 horizontal channel:

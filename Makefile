@@ -42,6 +42,13 @@ lint:
 -include flow/flat.mk
 -include tb/xcheck/xcheck.mk
 
+# The checks on the flow's databases and netlists wait for the stages that
+# write them.
+$(BANK_RESULTS)/2_floorplan.odb: $(BANK_STAMP)/floorplan.done ;
+$(BANK_RESULTS)/3_place.odb: $(BANK_STAMP)/place.done ;
+$(L1_RESULTS)/3_place.odb: $(L1_STAMP)/place.done ;
+xcheck xcheck-bad: $(L1_STAMP)/synth.done $(BANK_STAMP)/synth.done
+
 # constraints and taps of both levels, before routing
 early: early-bank early-top
 

@@ -28,7 +28,21 @@ tex_logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
 tex_run = $(call tex_orfs,$(1)) DONT_USE_CELLS="$(TEX_DONT_USE)" run \
   RUN_SCRIPT=$(TEX_ROOT)/flow/lib/$(2).tcl RUN_LOG_NAME_STEM=$(3)
 
-TEX_RTL = $(wildcard $(TEX_ROOT)/rtl/*.sv)
+TEX_RTL = $(sort $(wildcard $(TEX_ROOT)/rtl/*.sv))
+
+# Content stamps
+# A stage is redone when the content of its inputs changes, not their
+# dates. Each list of inputs has a checksum file that is rewritten only when
+# a checksum changes, and the stage depends on that file. A missing input
+# stops the build.
+define tex_sum_rule
+$(FLOW_BUILD)/sums/$(1).sum: tex-force
+	@mkdir -p $$(@D)
+	@cd $(TEX_ROOT) && sha256sum $(patsubst $(TEX_ROOT)/%,%,$(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+tex_sum = $(FLOW_BUILD)/sums/$(1).sum
+.PHONY: tex-force
 
 # Floorplan of a level: level, ORFS command. The scan swap replaces every
 # flop instance, so exceptions that name flops lose their objects and the
@@ -71,7 +85,8 @@ $(BANK_STAMP)/floorplan.done: $(BANK_STAMP)/synth.done $(TEX_FLOORPLAN_LIB) \
 
 # ORFS repairs only slew and load in placement; setup follows here, and
 # the repaired database becomes the placed one.
-$(BANK_STAMP)/place.done: $(BANK_STAMP)/floorplan.done $(TEX_ROOT)/flow/lib/repair_setup.tcl
+$(BANK_STAMP)/place.done: $(BANK_STAMP)/floorplan.done $(TEX_ROOT)/flow/lib/repair_setup.tcl \
+    $(wildcard $(TEX_ROOT)/flow/lib/scan_stitch.tcl)
 	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" do-place
 	$(call tex_run,tex_bank,repair_setup,3_6_repair_setup)
 	cp $(BANK_RESULTS)/3_6_place_repair_timing.odb $(BANK_RESULTS)/3_place.odb
@@ -126,6 +141,63 @@ $(BANK_STAMP)/views.done: $(BANK_STAMP)/grt.done $(TEX_ROOT)/flow/lib/views.tcl
 
 bank-views: $(BANK_STAMP)/views.done
 
+# Clock tree, with the macros hung on it and the repair that follows
+BANK_CTS_SCRIPTS = $(TEX_ROOT)/flow/tex_bank/cts.tcl \
+  $(addprefix $(TEX_ROOT)/flow/lib/,macro_clocks.tcl repair_clocked.tcl reports.tcl)
+$(BANK_STAMP)/cts.done: $(BANK_STAMP)/place.done $(BANK_CTS_SCRIPTS)
+	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" do-cts
+	touch $@
+
+# Global routing, with the router's repair and the gate before detailed
+# routing, then detailed routing and filler cells
+$(BANK_STAMP)/global_route.done: $(BANK_STAMP)/cts.done $(TEX_ROOT)/flow/lib/route_gate.tcl
+	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" do-5_1_grt
+	touch $@
+
+$(BANK_STAMP)/route.done: $(BANK_STAMP)/global_route.done
+	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final database, netlist, parasitics and GDS, then the routed bank's
+# timing in every mode. An ECO round rewrites the final database and
+# repeats the same steps.
+bank_final = $(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" do-6_report do-gds && \
+  for mode in $(TEX_MODES); do \
+    TEX_MODE=$$mode $(call tex_run,tex_bank,report_final,6_report_$$mode) || exit 1; \
+  done && \
+  cat $(call tex_reports,tex_bank)/6_final_*_figures.txt
+
+BANK_FINAL_SCRIPTS = $(addprefix $(TEX_ROOT)/flow/lib/,report_final.tcl reports.tcl macro_clocks.tcl tracks.tcl)
+$(BANK_STAMP)/final.done: $(BANK_STAMP)/route.done $(BANK_FINAL_SCRIPTS)
+	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(bank_final)
+	touch $@
+
+# ECO round on the routed bank, for the last violations only
+$(BANK_STAMP)/eco.done: $(BANK_STAMP)/final.done $(TEX_ROOT)/flow/tex_bank/eco.tcl
+	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" run \
+	  RUN_SCRIPT=$(TEX_ROOT)/flow/tex_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(bank_final)
+	touch $@
+
+# Picture of the routed bank: macros, cell density, pins and the M6 wiring,
+# whose reserved tracks stay empty
+bank-picture: $(BANK_STAMP)/final.done
+	klayout -zz -r $(TEX_ROOT)/flow/lib/picture.py -rd def=$(BANK_RESULTS)/6_final.def \
+	  -rd lefs="$(BANK_LEFS)" -rd layers="M6" -rd out=$(BANK_STAMP)/tex_bank_final.png
+
+# Sign-off of the routed bank, every check in every mode
+BANK_SIGNOFF_OUT ?= $(TEX_ROOT)/build/signoff/tex_bank
+bank-signoff: $(BANK_STAMP)/final.done
+	cd $(TEX_ROOT) && $(or $(SIGNOFF),signoff) run signoff/tex_bank.toml -j $(NUM_CORES) --out $(BANK_SIGNOFF_OUT)
+
+.PHONY: bank-cts bank-route bank-final bank-eco bank-picture bank-signoff
+bank-cts: $(BANK_STAMP)/cts.done
+bank-route: $(BANK_STAMP)/route.done
+bank-final: $(BANK_STAMP)/final.done
+bank-eco: $(BANK_STAMP)/eco.done
+
 # Top
 # The top reads the bank's abstract, so it follows the bank's views.
 L1_RESULTS = $(call tex_results,tex_l1)
@@ -133,31 +205,42 @@ L1_STAMP = $(FLOW_BUILD)/tex_l1
 L1_SETUP = $(TEX_ROOT)/flow/tex_l1/config.mk $(TEX_ROOT)/flow/tex_l1/setup.tcl \
   $(TEX_ROOT)/constraints/tex_l1.sdc
 L1_VERILOG ?=
-l1_orfs = $(call tex_orfs,tex_l1) $(if $(L1_VERILOG),VERILOG_FILES="$(L1_VERILOG)")
+# The bank's views; a top run can take a copy of them from elsewhere by
+# setting both.
+BANK_VIEWS ?= $(call tex_results,tex_bank)
+L1_BANK_DONE ?= $(BANK_STAMP)/views.done
+l1_orfs = $(call tex_orfs,tex_l1) BANK_VIEWS=$(BANK_VIEWS) $(if $(L1_VERILOG),VERILOG_FILES="$(L1_VERILOG)")
 
-$(L1_STAMP)/synth.done: $(TEX_RTL) $(L1_SETUP) $(BANK_STAMP)/views.done
+L1_FLOORPLAN_INPUTS = $(TEX_FLOORPLAN_LIB) $(TEX_ROOT)/flow/tex_l1/floorplan.tcl \
+  $(TEX_ROOT)/flow/tex_l1/post_floorplan.tcl $(TEX_ROOT)/flow/tex_l1/pdn.tcl \
+  $(TEX_ROOT)/constraints/tex_l1.sdc
+L1_PLACE_INPUTS = $(addprefix $(TEX_ROOT)/flow/lib/,repair_setup.tcl fence_members.tcl scan_stitch.tcl)
+$(eval $(call tex_sum_rule,l1_synth,$(TEX_RTL) $(L1_SETUP)))
+$(eval $(call tex_sum_rule,l1_floorplan,$(L1_FLOORPLAN_INPUTS)))
+$(eval $(call tex_sum_rule,l1_place,$(L1_PLACE_INPUTS)))
+$(eval $(call tex_sum_rule,l1_grt,$(TEX_ROOT)/flow/lib/global_route.tcl))
+$(eval $(call tex_sum_rule,l1_check,$(addprefix $(TEX_ROOT)/flow/lib/,check_sdc.tcl check_layout.tcl)))
+
+$(L1_STAMP)/synth.done: $(call tex_sum,l1_synth) $(L1_BANK_DONE)
 	mkdir -p $(L1_STAMP)
 	$(l1_orfs) DONT_USE_CELLS="$(TEX_SYNTH_DONT_USE)" clean_synth synth
 	touch $@
 
-$(L1_STAMP)/floorplan.done: $(L1_STAMP)/synth.done $(TEX_FLOORPLAN_LIB) \
-    $(TEX_ROOT)/flow/tex_l1/floorplan.tcl $(TEX_ROOT)/flow/tex_l1/pdn.tcl \
-    $(TEX_ROOT)/constraints/tex_l1.sdc
+$(L1_STAMP)/floorplan.done: $(L1_STAMP)/synth.done $(call tex_sum,l1_floorplan)
 	$(call tex_floorplan,tex_l1,$(l1_orfs))
 	touch $@
 
-$(L1_STAMP)/place.done: $(L1_STAMP)/floorplan.done $(TEX_ROOT)/flow/lib/repair_setup.tcl
+$(L1_STAMP)/place.done: $(L1_STAMP)/floorplan.done $(call tex_sum,l1_place)
 	$(l1_orfs) DONT_USE_CELLS="$(TEX_DONT_USE)" do-place
 	$(call tex_run,tex_l1,repair_setup,3_6_repair_setup)
 	cp $(L1_RESULTS)/3_6_place_repair_timing.odb $(L1_RESULTS)/3_place.odb
 	touch $@
 
-$(L1_STAMP)/grt.done: $(L1_STAMP)/place.done $(TEX_ROOT)/flow/lib/global_route.tcl
+$(L1_STAMP)/grt.done: $(L1_STAMP)/place.done $(call tex_sum,l1_grt)
 	$(call tex_run,tex_l1,global_route,3_7_global_route)
 	touch $@
 
-$(L1_STAMP)/check.done: $(L1_STAMP)/place.done $(TEX_ROOT)/flow/lib/check_sdc.tcl \
-    $(TEX_ROOT)/flow/lib/check_layout.tcl
+$(L1_STAMP)/check.done: $(L1_STAMP)/place.done $(call tex_sum,l1_check)
 	for mode in $(TEX_MODES); do \
 	  TEX_STAGE=3_place TEX_MODE=$$mode $(call tex_run,tex_l1,check_sdc,3_8_check_$$mode) || exit 1; \
 	done

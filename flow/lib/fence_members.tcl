@@ -38,7 +38,27 @@ proc tex_fence_members {} {
         }
       }
     }
-    puts "fence [$group getName]: $joined new cells joined"
+
+    # Members that global placement left outside are moved to the nearest
+    # point inside, where the detailed placer legalizes them. It would
+    # leave a legal cell outside its region as it is.
+    set box [lindex [$region getBoundaries] 0]
+    set moved 0
+    foreach inst [$group getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      set width [expr {[$cell xMax] - [$cell xMin]}]
+      set height [expr {[$cell yMax] - [$cell yMin]}]
+      set x [expr {max([$box xMin], min([$cell xMin], [$box xMax] - $width))}]
+      set y [expr {max([$box yMin], min([$cell yMin], [$box yMax] - $height))}]
+      if {$x != [$cell xMin] || $y != [$cell yMin]} {
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+    puts "fence [$group getName]: $joined new cells joined, $moved cells moved inside"
   }
 }
 

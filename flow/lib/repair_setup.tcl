@@ -10,7 +10,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 source $::env(TEX_ROOT)/flow/lib/fence_members.tcl
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement
 
 estimate_parasitics -placement

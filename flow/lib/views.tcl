@@ -1,4 +1,4 @@
-# Abstract of a block for the level above: Liberty for one corner, and LEF
+# Abstract of a block for the level above: Liberty and SPEF for one corner, and LEF
 #
 # make runs this once a corner (CORNERS holds one), since with several
 # corners loaded every view would get the slow corner's clock-to-output.
@@ -7,22 +7,35 @@
 # analysis.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(TEX_STAGE).odb
-set ::env(TEX_SDC_MODE) flow
-read_sdc $::env(SDC_FILE)
+set stage $::env(TEX_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(LAYER_PARASITICS_FILE)
+set corner [lindex $::env(CORNERS) 0]
+set name $::env(DESIGN_NAME)
+set ::env(TEX_SDC_MODE) flow
 
-set segments $::env(RESULTS_DIR)/$::env(TEX_STAGE).segments
-if {[file exists $segments]} {
+# A routed block is extracted in this corner's session, and the clock
+# propagates through its tree. The parasitics are read again after the
+# SDC, whose loads are otherwise timed wrongly.
+set segments $::env(RESULTS_DIR)/$stage.segments
+if {$stage eq "6_final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/${name}_$corner.spef
+  write_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  read_spef $spef
+} elseif {[file exists $segments]} {
+  read_sdc $::env(SDC_FILE)
   source $::env(FASTROUTE_TCL)
   grt::read_segments $segments
   estimate_parasitics -global_routing
 } else {
+  read_sdc $::env(SDC_FILE)
   estimate_parasitics -placement
 }
 
-set corner [lindex $::env(CORNERS) 0]
-set name $::env(DESIGN_NAME)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner -cell_name $name \
   $::env(RESULTS_DIR)/${name}_$corner.lib

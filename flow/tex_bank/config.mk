@@ -49,11 +49,45 @@ export POST_PDN_TCL = $(TEX_LIB)/check_grid.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Scan chains are stitched by location once the cells are placed.
+export TEX_SCAN_STITCH ?= $(wildcard $(TEX_LIB)/scan_stitch.tcl)
+export POST_GLOBAL_PLACE_TCL = $(TEX_SCAN_STITCH)
 export SKIP_REPORT_METRICS = 1
+
+# Repair margins
+# Global-route estimates read setup about 20 ps, hold about 10 ps and the
+# slew of long nets about 20% better than the extracted routes, so each
+# repair before detailed routing aims that far beyond the limits.
+export SETUP_SLACK_MARGIN = 25
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Clock tree
+# The tree is built of RVT BUFx12, the flops' flavour. The macros' clock
+# pins are hung on it afterwards, TEX_MACRO_CLOCK_LEAD ps ahead of their
+# input registers at the fast corner, where their 50 ps hold binds. Hold is
+# repaired to 20 ps: 10 ps are lost to the extracted routes, and a hold
+# inside the bank reads 4 to 6 ps worse in flat timing of the whole cluster.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL = $(TEX_BANK)/cts.tcl
+export POST_CTS_TCL = $(TEX_LIB)/repair_clocked.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TEX_SDC_FILE = $(SDC_FILE)
+export TEX_MACRO_CLOCK_LEAD = 50
+export TEX_MACRO_CLOCK_CORNER = fast
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
 
 # Routing
+# Detailed routing starts only from global routes whose timing is within
+# these floors (ps), after the router's own repair.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+export POST_GLOBAL_ROUTE_TCL = $(TEX_LIB)/route_gate.tcl
+export TEX_ROUTE_SETUP_FLOOR = -20
+export TEX_ROUTE_HOLD_FLOOR = -5
+
+# Fill
+# Filler cells only: decap cells placed after detailed routing can break
+# spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

@@ -59,6 +59,11 @@ export POST_PDN_TCL = $(TEX_LIB)/check_grid.tcl
 # lower layers for the banks' wiring.
 export PLACE_DENSITY = 0.30
 export PRE_DETAIL_PLACE_TCL = $(TEX_LIB)/fence_members.tcl
+# Repair puts repeaters of long top nets over the banks, and with the west
+# strip fenced the nearest free row can be 30 um away (limits in um).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {200 100}
+# The placement improver that follows moves fenced cells out of their fence.
+export ENABLE_DPO = 0
 # Scan chains are stitched after global placement. The top's own chains
 # start after the banks' 64, and chains 14 and 15 take the fclk flops.
 export POST_GLOBAL_PLACE_TCL = $(TEX_LIB)/scan_stitch.tcl

@@ -2,13 +2,13 @@
 source $::env(TEX_ROOT)/flow/lib/scan_swap.tcl
 source $::env(TEX_ROOT)/flow/lib/tracks.tcl
 
-# West strip fence
+# Fences
 # The miss path and the descriptor table stay in the west strip, in a band
 # around the horizontal channel where the L2 pins and the register files
-# are. Without the fence the placer spread them over the north and south
-# strips and the channels, and their nets then crossed the bank rows. Both
-# units keep their hierarchy in synthesis, so every cell is found by name.
-# The fence is made after the scan swap, which recreates every flop.
+# are. Without the fence the placer spread the miss path over the strips and
+# the channels. These units keep their hierarchy in synthesis, so every cell
+# is found by name. The fence is made after the scan swap, which recreates
+# every flop.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set bank_lx [$core xMax]
@@ -23,22 +23,27 @@ foreach inst [$block getInsts] {
   }
 }
 set centre_y [expr {($bank_ly + $bank_uy) / 2}]
-set half_height [tex_dbu 75.0]
-set region [odb::dbRegion_create $block west_strip]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [$core xMin] [expr {$centre_y - $half_height}] \
-  [expr {$bank_lx - [tex_dbu 1.0]}] [expr {$centre_y + $half_height}]
-set group [odb::dbGroup_create $region west_strip]
-odb::dbStringProperty_create $group tex_units {u_miss u_desc}
 
-set fenced 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_miss|u_desc)/} [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    $group addInst $inst
-    incr fenced
+proc fence {name units lx ly ux uy} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $lx $ly $ux $uy
+  set group [odb::dbGroup_create $region $name]
+  odb::dbStringProperty_create $group tex_units $units
+  set fenced 0
+  foreach inst [$block getInsts] {
+    set unit [lindex [split [$inst getName] /] 0]
+    if {[lsearch -exact $units $unit] >= 0 && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr fenced
+    }
   }
+  if {$fenced < 500} {
+    error "fence: only $fenced cells of $units found"
+  }
+  puts "fence $name: $fenced cells"
 }
-if {$fenced < 1000} {
-  error "fence: only $fenced cells of the miss path and descriptor table found"
-}
-puts "fence: $fenced cells in the west strip"
+
+fence west_strip {u_miss u_desc} [$core xMin] [expr {$centre_y - [tex_dbu 75.0]}] \
+  [expr {$bank_lx - [tex_dbu 1.0]}] [expr {$centre_y + [tex_dbu 75.0]}]

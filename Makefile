@@ -30,6 +30,17 @@ check-mbist: bench-top
 check-mbist-bad:
 	! python3 scripts/check_mbist.py tests/cases/mbist_long.json
 
+# Full sign-off of both levels and the project's own checks, from a clean
+# checkout. Run it as make -k signoff, so that every part runs and reports.
+# The top has no stages past global route yet, so its sign-off run and the
+# flat timing fail on missing files until it has.
+.PHONY: signoff signoff-top
+signoff: bank-signoff signoff-top flat-timing flat-timing-bad scan-shift scan-shift-bad \
+  xcheck xcheck-bad check-mbist check-mbist-bad
+
+signoff-top:
+	$(SIGNOFF) run signoff/tex_l1.toml -j $(JOBS) --out $(BUILD)/signoff/tex_l1
+
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module tex_l1 scripts/lint.vlt \
 	  tb/tex_fault_pkg.sv $(shell python3 scripts/rtl_files.py designs/tex_l1.json) tb/models/*.sv \

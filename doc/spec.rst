@@ -305,7 +305,12 @@ Resets and the register crossing
 There are no asynchronous reset flops. Each reset pin passes a two-flop
 synchronizer in its own domain and a second one in the other domain, and all
 logic takes reset synchronously. ``test_mode`` bypasses the synchronizers so
-that a tester controls the resets during scan.
+that a tester controls the resets during scan. Each synchronizer carries the
+pin twice, once inverted, and its output leaves reset only when both copies
+have, so a power-up state of all zeros or all ones holds the logic in reset
+until the pin's reset has passed. From any other power-up state the logic
+may run for up to two clocks before the reset reaches it, which the minimum
+reset length covers.
 
 The minimum lengths in the interface document follow from the longest chain
 that a reset must clear. For ``rst_n``: up to three ``clk`` edges to pass

@@ -72,34 +72,38 @@ BANK_LEFS = $(TEX_CELL_LEFS) $(foreach m,fakeram7_64x256 fakeram7_64x28 fakeregf
 BANK_SETUP = $(TEX_ROOT)/flow/tex_bank/config.mk $(TEX_ROOT)/flow/tex_bank/setup.tcl \
   $(TEX_ROOT)/constraints/tex_bank.sdc
 
-$(BANK_STAMP)/synth.done: $(TEX_RTL) $(BANK_SETUP)
+BANK_FLOORPLAN_INPUTS = $(TEX_FLOORPLAN_LIB) $(TEX_ROOT)/flow/tex_bank/floorplan.tcl \
+  $(TEX_ROOT)/flow/tex_bank/pdn.tcl $(TEX_ROOT)/constraints/tex_bank.sdc
+$(eval $(call tex_sum_rule,bank_synth,$(TEX_RTL) $(BANK_SETUP)))
+$(eval $(call tex_sum_rule,bank_floorplan,$(BANK_FLOORPLAN_INPUTS)))
+
+$(BANK_STAMP)/synth.done: $(call tex_sum,bank_synth)
 	mkdir -p $(BANK_STAMP)
 	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_SYNTH_DONT_USE)" clean_synth synth
 	touch $@
 
-$(BANK_STAMP)/floorplan.done: $(BANK_STAMP)/synth.done $(TEX_FLOORPLAN_LIB) \
-    $(TEX_ROOT)/flow/tex_bank/floorplan.tcl $(TEX_ROOT)/flow/tex_bank/pdn.tcl \
-    $(TEX_ROOT)/constraints/tex_bank.sdc
+$(BANK_STAMP)/floorplan.done: $(BANK_STAMP)/synth.done $(call tex_sum,bank_floorplan)
 	$(call tex_floorplan,tex_bank,$(call tex_orfs,tex_bank))
 	touch $@
 
 # ORFS repairs only slew and load in placement; setup follows here, and
 # the repaired database becomes the placed one.
-$(BANK_STAMP)/place.done: $(BANK_STAMP)/floorplan.done $(TEX_ROOT)/flow/lib/repair_setup.tcl \
-    $(wildcard $(TEX_ROOT)/flow/lib/scan_stitch.tcl)
+$(eval $(call tex_sum_rule,bank_place,$(addprefix $(TEX_ROOT)/flow/lib/,repair_setup.tcl scan_stitch.tcl)))
+$(BANK_STAMP)/place.done: $(BANK_STAMP)/floorplan.done $(call tex_sum,bank_place)
 	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" do-place
 	$(call tex_run,tex_bank,repair_setup,3_6_repair_setup)
 	cp $(BANK_RESULTS)/3_6_place_repair_timing.odb $(BANK_RESULTS)/3_place.odb
 	touch $@
 
-$(BANK_STAMP)/grt.done: $(BANK_STAMP)/place.done $(TEX_ROOT)/flow/lib/global_route.tcl
+$(eval $(call tex_sum_rule,bank_grt,$(TEX_ROOT)/flow/lib/global_route.tcl))
+$(BANK_STAMP)/grt.done: $(BANK_STAMP)/place.done $(call tex_sum,bank_grt)
 	$(call tex_run,tex_bank,global_route,3_7_global_route)
 	touch $@
 
 TEX_MODES = func mbist shift
 
-$(BANK_STAMP)/check.done: $(BANK_STAMP)/place.done $(TEX_ROOT)/flow/lib/check_sdc.tcl \
-    $(TEX_ROOT)/flow/lib/check_layout.tcl
+$(eval $(call tex_sum_rule,bank_check,$(addprefix $(TEX_ROOT)/flow/lib/,check_sdc.tcl check_layout.tcl)))
+$(BANK_STAMP)/check.done: $(BANK_STAMP)/place.done $(call tex_sum,bank_check)
 	for mode in $(TEX_MODES); do \
 	  TEX_STAGE=3_place TEX_MODE=$$mode $(call tex_run,tex_bank,check_sdc,3_8_check_$$mode) || exit 1; \
 	done
@@ -132,7 +136,8 @@ bank-images: $(BANK_STAMP)/grt.done
 # session, since with several corners loaded every view would get the
 # slow corner's clock-to-output.
 BANK_ABSTRACT_SOURCE ?= 3_7_global_route
-$(BANK_STAMP)/views.done: $(BANK_STAMP)/grt.done $(TEX_ROOT)/flow/lib/views.tcl
+$(eval $(call tex_sum_rule,bank_views,$(TEX_ROOT)/flow/lib/views.tcl))
+$(BANK_STAMP)/views.done: $(BANK_STAMP)/grt.done $(call tex_sum,bank_views)
 	for corner in slow fast typical; do \
 	  TEX_STAGE=$(BANK_ABSTRACT_SOURCE) TEX_CORNER=$$corner TEX_SDC_VIEWS=1 \
 	    $(call tex_run,tex_bank,views,views_$$corner) CORNERS=$$corner || exit 1; \
@@ -144,19 +149,27 @@ bank-views: $(BANK_STAMP)/views.done
 # Clock tree, with the macros hung on it and the repair that follows
 BANK_CTS_SCRIPTS = $(TEX_ROOT)/flow/tex_bank/cts.tcl \
   $(addprefix $(TEX_ROOT)/flow/lib/,macro_clocks.tcl repair_clocked.tcl reports.tcl)
-$(BANK_STAMP)/cts.done: $(BANK_STAMP)/place.done $(BANK_CTS_SCRIPTS)
+$(eval $(call tex_sum_rule,bank_cts,$(BANK_CTS_SCRIPTS)))
+$(BANK_STAMP)/cts.done: $(BANK_STAMP)/place.done $(call tex_sum,bank_cts)
 	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" do-cts
 	touch $@
 
 # Global routing, with the router's repair and the gate before detailed
 # routing, then detailed routing and filler cells
-$(BANK_STAMP)/global_route.done: $(BANK_STAMP)/cts.done $(TEX_ROOT)/flow/lib/route_gate.tcl
+$(eval $(call tex_sum_rule,bank_route_gate,$(TEX_ROOT)/flow/lib/route_gate.tcl))
+$(BANK_STAMP)/global_route.done: $(BANK_STAMP)/cts.done $(call tex_sum,bank_route_gate)
 	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" do-5_1_grt
 	touch $@
 
+# Filler cells only: decap cells placed after detailed routing can break
+# spacing to the wires. The platform appends its fill list for every
+# flavour, so the list is passed on the command line.
+TEX_FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 $(BANK_STAMP)/route.done: $(BANK_STAMP)/global_route.done
 	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  do-5_2_route
+	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" FILL_CELLS="$(TEX_FILL_CELLS)" \
+	  do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, netlist, parasitics and GDS, then the routed bank's
@@ -169,14 +182,16 @@ bank_final = $(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" do-6_rep
   cat $(call tex_reports,tex_bank)/6_final_*_figures.txt
 
 BANK_FINAL_SCRIPTS = $(addprefix $(TEX_ROOT)/flow/lib/,report_final.tcl reports.tcl macro_clocks.tcl tracks.tcl)
-$(BANK_STAMP)/final.done: $(BANK_STAMP)/route.done $(BANK_FINAL_SCRIPTS)
+$(eval $(call tex_sum_rule,bank_final,$(BANK_FINAL_SCRIPTS)))
+$(BANK_STAMP)/final.done: $(BANK_STAMP)/route.done $(call tex_sum,bank_final)
 	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(bank_final)
 	touch $@
 
 # ECO round on the routed bank, for the last violations only
-$(BANK_STAMP)/eco.done: $(BANK_STAMP)/final.done $(TEX_ROOT)/flow/tex_bank/eco.tcl
-	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" run \
+$(eval $(call tex_sum_rule,bank_eco,$(TEX_ROOT)/flow/tex_bank/eco.tcl))
+$(BANK_STAMP)/eco.done: $(BANK_STAMP)/final.done $(call tex_sum,bank_eco)
+	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" FILL_CELLS="$(TEX_FILL_CELLS)" run \
 	  RUN_SCRIPT=$(TEX_ROOT)/flow/tex_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(bank_final)
 	touch $@

@@ -6,16 +6,20 @@ module tex_reset_sync (
   output logic rst_n_out
 );
 
-  logic rst_sync_n;
+  logic [1:0] rst_sync;
 
   // The pin is sampled like any other asynchronous input, so assertion
   // also takes two edges. Nothing behind it uses an asynchronous reset.
-  tex_sync #(.WIDTH(1)) u_sync (
+  // Two chains carry the pin, one of them inverted, and the logic behind
+  // leaves reset only when both have. A power-up state of all zeros or all
+  // ones is then in reset, so nothing acts or is checked before the pin's
+  // reset has passed.
+  tex_sync #(.WIDTH(2)) u_sync (
     .clk (clk),
-    .d   (rst_pin_n),
-    .q   (rst_sync_n)
+    .d   ({rst_pin_n, !rst_pin_n}),
+    .q   (rst_sync)
   );
 
-  assign rst_n_out = test_mode ? rst_pin_n : rst_sync_n;
+  assign rst_n_out = test_mode ? rst_pin_n : (rst_sync[1] && !rst_sync[0]);
 
 endmodule

@@ -90,6 +90,51 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 92,388
      - not run
      - 
+   * - bank-5
+     - tex_bank
+     - clock tree, detailed route, fill, GDS
+     - -18.7
+     - -71.4
+     - -5.2 (fast)
+     - 0
+     - 0 router markers
+     - 33,167 cells, 5,011 um2, 54% utilization
+   * - bench-2
+     - both
+     - signoff ``--only lock,design,bench`` on commit 2a0132f
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 runs pass on each level; 9 clocks, 1,000 quads, MBIST 1,286
+   * - cov-1
+     - both
+     - ``make coverage`` and signoff mutants, bench of commit 7e8d24e
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lines and branches 100% both levels (one waiver); mutants 30/30 and 19/20 both levels
+   * - scan-1
+     - both
+     - ``make scan-shift`` on placed databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bank 16 of 16 chains, top with four banks 80 of 80 chains shift
+   * - xcheck-1
+     - tex_l1
+     - ``make xcheck`` on the synthesized netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no control output unknown after both minimum resets
    * - ci-3
      - both
      - CI on a clean clone, 32 minutes, exit 0
@@ -118,8 +163,9 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - PARTIAL with sdc, constrained, exceptions passed
 
-Records of the runs that decided something: `bank-1 and bank-2 <bank.rst>`_,
-`top-1 <top.rst>`_, `bench-1 and early-1 <signoff.rst>`_.
+Records of the runs that decided something: `bank-1 to bank-5 <bank.rst>`_,
+`top-1 to top-4 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
+<signoff.rst>`_, `cov-1, scan-1 and xcheck-1 <checks.rst>`_.
 
 .. image:: img/tex_bank_place.png
    :width: 45%

@@ -58,3 +58,38 @@ larger synthesis. With the core at 134.3 x 120.4 um the check reads:
 and setup repair after placement ends at ``worst slack max 19.88`` (ps, slow
 corner, the flow's combined func and mbist mode). Its global route and the
 per-mode report were not run in CI, so bank-2 remains the record for those.
+
+bank-4 took the RTL in which a failing bank sends its refetch on its miss
+port (a 25-bit capture of the failing line's tag, so 29,943 cells) through
+global route: placed +18.7 ps and +3.7 ps after global route in the flow's
+combined mode, 52% utilization and no overflow. Its views fed top-3.
+
+bank-5 continued bank-4 with the scan chains stitched after global
+placement (16 chains of 343 to 344 flops), the clock tree, detailed routing,
+fill and GDS. The tree is built of RVT BUFx12 from the clock pin at the
+inner corner. The SRAM and register-file clock pins are taken off the tree
+before it is built and hung on it afterwards, 50 ps ahead of their input
+registers at the fast corner, where their hold binds. The SDC is read again
+once the tree is built, so that the port budgets follow it, and setup and
+hold are then repaired. The final report, per mode:
+
+.. code-block:: text
+
+   tex_bank 6_final_func: slow WNS -18.7 TNS -71.4 hold 20.8 ps
+   tex_bank 6_final_func: fast WNS 273.8 TNS 0.0 hold -5.2 ps
+   tex_bank 6_final_func: slew, capacitance and fanout violators: 75
+   tex_bank 6_final_func: slow insertion mean 386.9 min 344.3 max 415.4 ps over 5497 registers
+   tex_bank 6_final_func: slow setup skew 241.1 ps
+   tex_bank 6_final_func: 33167 cells, 5010.8 um2; SLVT 196 (0.6% of cells)
+   tex_bank 6_final_func: hold buffers 1785, 130.1 um2 (2.60% of cell area); clock buffers 636
+   tex_bank 6_final_func: utilization 54.0% (cells, taps and macros over the core)
+   tex_bank 6_final_func: reserved M6 tracks: 21 bands, 0 wire points of 0 signal nets inside
+   tex_bank 6_final_func: router markers 0
+   tex_bank 6_final_shift: slow WNS 7239.6 TNS 0.0 hold 27.0 ps
+
+``mbist`` read the same as ``func``: the case analysis on ``mbist_en``
+stops at the first register that it reaches, so both modes time the same
+paths. The setup miss
+and the skew follow from the 70 clock gates, whose branches the tree builder
+balances coarsely. The scripted ECO stage (flow/tex_bank/eco.tcl) exists but
+was not run on this database.

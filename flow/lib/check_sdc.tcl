@@ -37,6 +37,10 @@ proc gated {pin} {
   if {$inst eq "NULL"} {
     return 0
   }
+  return [gated_inst $inst]
+}
+
+proc gated_inst {inst} {
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
     return 0
@@ -45,6 +49,48 @@ proc gated {pin} {
     if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       return 1
     }
+  }
+  return 0
+}
+
+# Once the chains are stitched, a scan input or scan output whose chain
+# comes from such a register has no arrival in shift mode either, so it is
+# let pass in the same way. The source is found through buffers and
+# inverters.
+proc gated_source {pin} {
+  set block [ord::get_db_block]
+  if {[string first / $pin] < 0} {
+    set term [$block findBTerm $pin]
+    if {$term eq "NULL"} {
+      return 0
+    }
+    set net [$term getNet]
+  } else {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL" || [$inst findITerm SI] eq "NULL"} {
+      return 0
+    }
+    set net [[$inst findITerm SI] getNet]
+  }
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDF* $master]} {
+      return [gated_inst $driver]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
   }
   return 0
 }
@@ -76,7 +122,7 @@ foreach line [concat [split $setup "\n"] {"Warning: There is 0 end."}] {
         if {[string match "*unconstrained*" $section] && [unstitched_output $item]} {
           continue
         }
-        if {!$excused || ![gated $item]} {
+        if {!$excused || !([gated $item] || [gated_source $item])} {
           lappend problems "$section: $item"
         }
       }

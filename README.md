@@ -15,30 +15,54 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete and
-passes the testbench on both levels (`signoff run --only lock,design,bench`).
-The bank has been placed and globally routed at 1.0 GHz within the timing
-target. Open: the top's channel congestion (global route overflows), coverage, the bank's mutant score (25 of 30), scan stitching, clock trees, detailed
-routing, GDS and the full sign-off run. Figures come from the commit that
-last changed this table and the runs in [runs/README.rst](runs/README.rst);
-SRAM figures are estimates.
+The design is **not signed off**. Figures below come from commit 250d767
+and the runs named, recorded in [runs/README.rst](runs/README.rst). SRAM
+timing rests on the kit's typical-only SRAM views, so every SRAM timing
+figure is an estimate.
+
+Closed: the RTL of both levels passes the testbench, with 100% line and
+branch coverage at both levels (one waived line) and every mutant bar met;
+the bank is placed, clock-tree built, routed and written to GDS with its
+scan chains stitched; the top is placed at 1.0 GHz within 5% of the period.
+
+Open:
+- The top's global route overflows (77,675 after 30 iterations in run
+  top-3): the 512 merged texels fill each arm of the vertical channel and
+  the rest spills over the banks (finding R17 in
+  [doc/design_review.rst](doc/design_review.rst)). The top has no clock
+  tree, routing or GDS yet, so its sign-off run, the flat timing across both
+  levels and the top's shift simulation on routed netlists have not run.
+- The routed bank misses setup by 18.7 ps at the slow corner and hold by
+  5.2 ps at the fast corner, with 75 slew and capacitance violators and a
+  setup skew of 241 ps across its 70 clock gates (run bank-5). No ECO round
+  has been run. The bank's full sign-off run is recorded in
+  [runs/signoff.rst](runs/signoff.rst).
+- RTL freeze is not declared.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Hit latency, quad in to texels captured | at most 11 clocks | 9 | bench `+test=workload` |
-| Hits, quads per 1,000 clocks | at least 1,000 | 1,000 | bench `+test=workload` |
-| MBIST, all SRAMs in parallel | within 2,000 clocks | 1,286 | bench `+test=mbist` |
-| Bank cells (synthesis, 16 texel slots) | about 24,000 | 29,614 | bank-2 |
-| Bank worst slack, slow corner, func and mbist | at least -50 ps | +19.9 ps placed (bank-3); +12.7 ps after global route (bank-2, earlier outline) | bank-2, bank-3 |
-| Bank utilization | 52% | 51.8% | bank-3 |
-| Bank global route overflow | 0 | 0 | bank-2 |
-| Top placed worst slack, slow corner, func and mbist | at least -50 ps | -44.7 ps | top-2 |
-| Top channel overflow after global route | 0 | 73,804, open | top-2 |
-| Top cells (synthesis, banks as macros) | about 16,000 | 14,367 | top-1 |
-| Everything else (clocks, routing, IR, DRC, LVS) | specification | not run | |
-
-SRAM timing rests on the kit's typical-only SRAM views, so every SRAM timing
-figure is an estimate.
+| Hit latency, quad in to texels captured | at most 11 clocks | 9 | bench-2 |
+| Hits, quads per 1,000 clocks | at least 1,000 | 1,000 | bench-2 |
+| MBIST, all SRAMs in parallel | within 2,000 clocks | 1,286 (`make check-mbist`) | bench-2 |
+| Line and branch coverage, each level | at least 90% | 100% / 100% both levels, one waived line | cov-1 |
+| Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | cov-1 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | cov-1 |
+| Bank cells (synthesis, 16 texel slots) | about 24,000 | 29,943 | bank-4 |
+| Top cells (synthesis, banks as macros) | about 16,000 | 14,227 | top-3 |
+| Bank placed worst slack, slow corner | at least -50 ps | +18.7 ps (+3.7 after global route) | bank-4 |
+| Bank routed worst slack, slow corner, func and mbist | 0 | -18.7 ps, TNS -71 ps, open | bank-5 |
+| Bank worst hold, fast corner | 0 | -5.2 ps, open | bank-5 |
+| Bank utilization | 52% | 52% placed, 54% routed | bank-4, bank-5 |
+| Bank hold buffers | under 10% of cell area | 2.6% | bank-5 |
+| Bank SLVT cells | at most 25% | 0.6% | bank-5 |
+| Bank reserved M6 third | free | 0 signal wires in the 21 bands | bank-5 |
+| Bank global route overflow | 0 | 0 | bank-4 |
+| Bank scan chains | at most 350 flops | 16 chains of 343 to 344, all shift | bank-5, scan-1 |
+| Top placed worst slack, slow corner | at least -50 ps | -44.3 ps | top-3 |
+| Top channel overflow after global route | 0 | 77,675, open | top-3 |
+| Top scan chains | at most 350 flops | 14 of 196 (clk), 2 of 49 (fclk) | top-3 |
+| Control outputs known after reset (four-state) | none unknown | none unknown | xcheck-1 |
+| Everything else (top clocks, routing, IR, DRC, LVS, flat timing) | specification | not run | |
 
 ## Using the repository
 
@@ -46,11 +70,19 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the bank's
-flow through global placement, `signoff run --early` on both levels, and the
-floorplan check. Other targets: `make model` runs the Murphi protocol models
-(outside CI), and `make bank-place`, `make bank-grt`, `make top-place` run the
-physical flow stages.
+It runs `signoff run --only lock,design,bench,mutants` on both levels, line
+and branch coverage, the bank's flow through placement with its scan chains
+stitched and shifted in a gate-level simulation, `signoff run --early` on
+both levels, the floorplan check, the four-state reset check, the MBIST
+length check, and the bad-input case of each of the project's own checks.
+
+Other targets: `make -k signoff` builds both levels as far as the flow
+goes and runs the sign-off tool on both levels with every check, the flat
+timing across both levels, the scan shift of both levels and the other
+checks (the top's parts fail until the top is routed); `make model` runs
+the Murphi protocol models; `make bank-final` and `make l1-grt` run the
+physical flow stages. The flow's stages follow the checksums of their
+inputs, and `build/` may be a link to a scratch disk.
 
 ## Tools
 

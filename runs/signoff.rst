@@ -20,3 +20,47 @@ had no typical Liberty view; the flow now writes one.
 Not run yet: coverage, mutants, gate-level simulation, equivalence,
 structure, crossings and every layout, timing and deck check, which need the
 routed databases.
+
+Bank sign-off, bank-5
+---------------------
+
+``signoff run signoff/tex_bank.toml`` with every check in every mode on the
+routed bank of bank-5 (commit 250d767) ended SIGNOFF FAIL. Passed: lock,
+design, bench, coverage, mutants, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, power, lvs, corners, parasitics, clocks,
+sdc, constrained, exceptions. Not applicable: antenna (the kit has no
+antenna rules), frozen, rebuilt, levels, goals, faults. Failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - gatesim
+     - every run from all ones
+     - an assertion of the top's memory test engine fired before the reset
+       had reached it (the bank is run inside the top's RTL)
+   * - ir
+     - 2.03% on VDD and VSS (at most 1%), 14.2 mV at the parity SRAM
+     - the bank's grid, fed only at its M6 pins, is too sparse near the
+       parity SRAM
+   * - drc
+     - 34 of rule V1.S.3 (V1 corner-to-corner spacing)
+     - vias placed by the router; 13,901 markers of rules that stock blocks
+       also break are not judged, and the deck ran on 37 of 182 windows
+   * - slack
+     - setup -18.7 ps at SS, 7 of 11,784 endpoints
+     - ``u_readout.stage_bypass`` to ``out_texel``: the refetch bypass
+       select into the crossbar output
+   * - electrical
+     - 34 pins over the 320 ps slew limit at SS (64 at FF)
+     - long nets left after the post-route repair
+   * - record
+     - no row in runs/signoff.csv
+     - no run with ``--record`` yet
+
+The gatesim cause was fixed: each reset synchronizer now holds all-zero and
+all-one power-up states in reset, and the bench turns the design's
+assertions on only once both resets have been low for 8 clocks. The others
+stay open and are listed in signoff/pending.

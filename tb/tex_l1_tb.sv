@@ -199,6 +199,16 @@ module tex_l1_tb;
   int core_high_fclk = 0;
   bit fabric_judged = 1'b0;
 
+  // The design's assertions describe states that a reset has reached. From
+  // a random power-up state they stay off until both resets have been low
+  // for 8 core clocks, long enough to pass the synchronizers and act.
+  initial begin
+    $assertoff;
+    repeat (8) @(posedge clk);
+    wait (!rst_n && !frst_n);
+    $asserton;
+  end
+
   initial begin
     for (int n = 0; n < 128; n++) begin
       desc_changed[n] = 1'b0;

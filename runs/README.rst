@@ -135,6 +135,24 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - no control output unknown after both minimum resets
+   * - gatesim-2
+     - tex_bank
+     - signoff ``--only gatesim`` on the bank-5 netlists, commit f03b497
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24 of 24 runs pass (synthesis and final, random and all-ones starts)
+   * - ci-4
+     - both
+     - CI on a clean clone of commit ec3d033, 24 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench, mutants, coverage, bank placement and checks, scan shift, xcheck, bad-input cases
    * - ci-3
      - both
      - CI on a clean clone, 32 minutes, exit 0

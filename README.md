@@ -15,8 +15,9 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. Figures below come from commit 250d767
-and the runs named, recorded in [runs/README.rst](runs/README.rst). SRAM
+The design is **not signed off**. This section was last changed with
+commit f03b497; each figure names the run behind it, recorded in
+[runs/README.rst](runs/README.rst). SRAM
 timing rests on the kit's typical-only SRAM views, so every SRAM timing
 figure is an estimate.
 
@@ -33,10 +34,14 @@ Open:
   tree, routing or GDS yet, so its sign-off run, the flat timing across both
   levels and the top's shift simulation on routed netlists have not run.
 - The routed bank misses setup by 18.7 ps at the slow corner and hold by
-  5.2 ps at the fast corner, with 75 slew and capacitance violators and a
-  setup skew of 241 ps across its 70 clock gates (run bank-5). No ECO round
-  has been run. The bank's full sign-off run is recorded in
-  [runs/signoff.rst](runs/signoff.rst).
+  5.2 ps at the fast corner, with a setup skew of 241 ps across its 70
+  clock gates (run bank-5). No ECO round has been run. Its full sign-off
+  run fails ir (2.03% against 1%), drc (34 markers of V1.S.3), slack,
+  electrical (34 slew misses at SS) and record; these stand in
+  [signoff/pending](signoff/pending) and
+  [runs/signoff.rst](runs/signoff.rst). Its gate-level runs failed from
+  random and all-ones starts and now pass 24 of 24 after the reset
+  synchronizer and bench changes (run gatesim-2).
 - RTL freeze is not declared.
 
 | Target (specification) | Limit | Measured | Run |
@@ -62,6 +67,10 @@ Open:
 | Top channel overflow after global route | 0 | 77,675, open | top-3 |
 | Top scan chains | at most 350 flops | 14 of 196 (clk), 2 of 49 (fclk) | top-3 |
 | Control outputs known after reset (four-state) | none unknown | none unknown | xcheck-1 |
+| Bank gate-level runs (synthesis and final netlists) | all pass | 24 of 24 | gatesim-2 |
+| Bank static IR drop | at most 1% | 2.03%, open | bank-5 sign-off |
+| Bank DRC (sign-off deck) | 0 | 34 (V1.S.3), open | bank-5 sign-off |
+| CI on a clean clone | passes | exit 0 in 24 minutes | ci-4 |
 | Everything else (top clocks, routing, IR, DRC, LVS, flat timing) | specification | not run | |
 
 ## Using the repository

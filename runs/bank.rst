@@ -93,3 +93,9 @@ paths. The setup miss
 and the skew follow from the 70 clock gates, whose branches the tree builder
 balances coarsely. The scripted ECO stage (flow/tex_bank/eco.tcl) exists but
 was not run on this database.
+
+.. image:: img/tex_bank_route.png
+   :width: 60%
+
+The routed bank of bank-5, as drawn by the flow's final report (the data
+SRAMs along the west edge, the texel pins on the east edge).

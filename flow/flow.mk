@@ -134,10 +134,15 @@ bank-images: $(BANK_STAMP)/grt.done
 
 # Abstract of the bank for the top: LEF, and Liberty written one corner a
 # session, since with several corners loaded every view would get the
-# slow corner's clock-to-output.
-BANK_ABSTRACT_SOURCE ?= 3_7_global_route
+# slow corner's clock-to-output. From the routed bank each session also
+# writes that corner's SPEF, beside the netlist 6_final.v and the SDC
+# 6_final.sdc. BANK_ABSTRACT_SOURCE=3_7_global_route gives an early
+# abstract of the placed bank.
+BANK_ABSTRACT_SOURCE ?= 6_final
+BANK_ABSTRACT_STAGE = $(if $(filter 6_final,$(BANK_ABSTRACT_SOURCE)),$(BANK_STAMP)/final.done \
+  $(wildcard $(BANK_STAMP)/eco.done),$(BANK_STAMP)/grt.done)
 $(eval $(call tex_sum_rule,bank_views,$(TEX_ROOT)/flow/lib/views.tcl))
-$(BANK_STAMP)/views.done: $(BANK_STAMP)/grt.done $(call tex_sum,bank_views)
+$(BANK_STAMP)/views.done: $(BANK_ABSTRACT_STAGE) $(call tex_sum,bank_views)
 	for corner in slow fast typical; do \
 	  TEX_STAGE=$(BANK_ABSTRACT_SOURCE) TEX_CORNER=$$corner TEX_SDC_VIEWS=1 \
 	    $(call tex_run,tex_bank,views,views_$$corner) CORNERS=$$corner || exit 1; \
@@ -161,10 +166,11 @@ $(BANK_STAMP)/global_route.done: $(BANK_STAMP)/cts.done $(call tex_sum,bank_rout
 	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" do-5_1_grt
 	touch $@
 
-# Filler cells only: decap cells placed after detailed routing can break
-# spacing to the wires. The platform appends its fill list for every
-# flavour, so the list is passed on the command line.
-TEX_FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+# Filler cells only, of every flavour, since the legalizer fills each
+# threshold implant with its own: decap cells placed after detailed
+# routing can break spacing to the wires. The platform appends its fill
+# list for every flavour, so the list is passed on the command line.
+TEX_FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 $(BANK_STAMP)/route.done: $(BANK_STAMP)/global_route.done
 	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" \
 	  do-5_2_route

@@ -99,6 +99,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 0
      - 0 router markers
      - 33,167 cells, 5,011 um2, 54% utilization
+   * - bank-6
+     - tex_bank
+     - M2 rails and per-macro M5 grids, repair margins; to GDS and sign-off
+     - +8.9
+     - 0
+     - -21.1 (SS), -13.8 (FF)
+     - 0
+     - 0 (sign-off deck)
+     - 54.6% utilization, hold buffers 4.1%, SLVT 1.0%
    * - bench-2
      - both
      - signoff ``--only lock,design,bench`` on commit 2a0132f

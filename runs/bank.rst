@@ -99,3 +99,45 @@ was not run on this database.
 
 The routed bank of bank-5, as drawn by the flow's final report (the data
 SRAMs along the west edge, the texel pins on the east edge).
+
+bank-6 answered bank-5's sign-off misses. The 34 V1.S.3 markers were signal
+V1 vias beside the grid's V1 arrays under the M5 straps, with only a 2 nm M2
+end-cap; M2 rails, as the kit's own grid has, removed them. The 2.03% drop
+came from the parity SRAM and the register files, which had no strap over
+their centre, where the analysis feeds each macro's current; each macro now
+has its own M5 grid at 1.35 um pitch, and the drop read 0.74%. Setup and
+slew repair run with margins (setup 25 ps, slew and capacitance 20%), since
+the global-route estimates were optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-5
+     - bank-6
+   * - WNS after detailed route, SS (ps)
+     - -18.7
+     - +8.9
+   * - Hold, SS / FF (ps)
+     - +20.8 / -5.2
+     - -20.5 / -11.4 (sign-off -21.1 / -13.8)
+   * - Hold buffers
+     - 1,785 (2.6%)
+     - 2,876 (4.1%)
+   * - IR drop
+     - 2.03%
+     - 0.74%
+   * - Sign-off DRC
+     - 34
+     - 0
+
+The hold misses are input ports into their first registers. Repair after
+global routing works from the SDC written at the tree stage, whose reference
+register for the port budgets is fixed, while the committed SDC read on the
+routed bank picks a different one. Reading the committed SDC again at the
+start of the global-route stage is the fix; it has not been run. An ECO
+round inserted 433 hold buffers and rerouted 4,583 nets, but detailed
+routing stopped twice with DRT-1231, so the final database is the one
+before it. flow/tex_bank/eco.tcl has a retry for that case, not yet run.
+From floorplan to routing the run took 92 minutes, 61 of them in detailed
+routing.

@@ -64,3 +64,9 @@ The gatesim cause was fixed: each reset synchronizer now holds all-zero and
 all-one power-up states in reset, and the bench turns the design's
 assertions on only once both resets have been low for 8 clocks. The others
 stay open and are listed in signoff/pending.
+
+bank-6's sign-off run passed ir (0.74%) and drc (0 markers) as well, and
+gatesim after the reset change; clock skew read 62 ps and port skew 34 ps.
+It failed slack (hold -21.1 ps at SS, -13.8 ps at FF on up to 432 of 11,784
+endpoints), electrical (4 pins up to 323.2 ps against 320 ps) and record,
+which are the rows of signoff/pending.

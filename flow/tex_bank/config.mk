@@ -87,7 +87,3 @@ export POST_GLOBAL_ROUTE_TCL = $(TEX_LIB)/route_gate.tcl
 export TEX_ROUTE_SETUP_FLOOR = -20
 export TEX_ROUTE_HOLD_FLOOR = -5
 
-# Fill
-# Filler cells only: decap cells placed after detailed routing can break
-# spacing to the wires.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

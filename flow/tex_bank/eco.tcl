@@ -10,19 +10,25 @@ set ::tex_figures $::env(REPORTS_DIR)/6_0_eco_figures.txt
 file delete $::tex_figures
 set block [ord::get_db_block]
 
-# Constraints from the routed tree
+# Constraints from the routed tree, with the final report's parasitics
+# read before and again after them, as a load set by the SDC is timed
+# right only once the parasitics are read after it. TEX_ECO_PARASITICS may
+# name sign-off's folder of CORNER.spef instead.
+set spefs {}
+foreach corner $::env(CORNERS) {
+  if {[info exists ::env(TEX_ECO_PARASITICS)] && $::env(TEX_ECO_PARASITICS) ne ""} {
+    dict set spefs $corner $::env(TEX_ECO_PARASITICS)/$corner.spef
+  } else {
+    dict set spefs $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+}
+dict for {corner spef} $spefs {
+  read_spef -corner $corner $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(TEX_SDC_FILE)
-
-# Parasitics: sign-off's own extraction of this database when its folder
-# is given (TEX_ECO_PARASITICS holds CORNER.spef), else OpenRCX
-define_process_corner -ext_model_index 0 X
-if {[info exists ::env(TEX_ECO_PARASITICS)] && $::env(TEX_ECO_PARASITICS) ne ""} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(TEX_ECO_PARASITICS)/$corner.spef
-  }
-} else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+dict for {corner spef} $spefs {
+  read_spef -corner $corner $spef
 }
 tex_slack_figures 6_0_eco_before
 
@@ -34,9 +40,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+# Only the misses are mended: hold to the 6 ps that flat timing of the
+# cluster takes from a hold inside the bank, setup to zero.
 repair_design
-repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 6 -verbose
 
 # Only new and resized cells move: the others are locked around the
 # legalization and placed again after it.
@@ -55,31 +63,88 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set changed {}
+# Nets whose pins changed or moved lose their wires and are routed again.
+# So do the nets of the cells beside them: the router otherwise stops with
+# DRT-1231 on a neighbour's pin that the old wiring leaves no access to.
+proc tex_unroute {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
+  if {![dict exists $before $name] || [dict get $before $name] ne \
       [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+    lappend moved $inst
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
+}
+# Cells by 1 um tile, for finding neighbours
+set tile [[ord::get_db_tech] getDbUnitsPerMicron]
+set tiles {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
+    for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
+      dict lappend tiles $tx,$ty $inst
+    }
+  }
+}
+proc tex_neighbours {inst} {
+  upvar #0 tiles tiles tile tile
+  set box [$inst getBBox]
+  set found {}
+  for {set tx [expr {[$box xMin] / $tile - 1}]} {$tx <= [$box xMax] / $tile + 1} {incr tx} {
+    for {set ty [expr {[$box yMin] / $tile - 1}]} {$ty <= [$box yMax] / $tile + 1} {incr ty} {
+      if {[dict exists $tiles $tx,$ty]} {
+        lappend found {*}[dict get $tiles $tx,$ty]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+set changed {}
+foreach inst $moved {
+  foreach other [tex_neighbours $inst] {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set changed [$net getName] $net
+      }
     }
   }
 }
 dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  tex_unroute $net
 }
-puts "eco: [dict size $changed] nets to route again"
-global_route -end_incremental
+puts "eco: [llength $moved] new or changed cells, [dict size $changed] nets to route again"
+# The detailed wires count as used resources in the incremental global
+# route, so some congestion is left to the detailed router.
+global_route -end_incremental -allow_congestion
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# A pin still left without access names its net; that net is unrouted
+# and the router runs again.
+for {set round 0} {1} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$round >= 2 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    error "eco: $message"
+  }
+  set split [string last / $pin]
+  set iterm [[$block findInst [string range $pin 0 [expr {$split - 1}]]] \
+    findITerm [string range $pin [expr {$split + 1}] end]]
+  foreach neighbour [tex_neighbours [$iterm getInst]] {
+    foreach other [$neighbour getITerms] {
+      tex_unroute [$other getNet]
+    }
+  }
+  puts "eco: no access to $pin, its neighbourhood is routed again"
+}
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
@@ -87,6 +152,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 tex_slack_figures 6_0_eco_after
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

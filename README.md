@@ -16,7 +16,7 @@ in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**. This section was last changed with
-commit f03b497; each figure names the run behind it, recorded in
+the commit that records run bank-6; each figure names the run behind it, recorded in
 [runs/README.rst](runs/README.rst). SRAM
 timing rests on the kit's typical-only SRAM views, so every SRAM timing
 figure is an estimate.
@@ -33,15 +33,13 @@ Open:
   [doc/design_review.rst](doc/design_review.rst)). The top has no clock
   tree, routing or GDS yet, so its sign-off run, the flat timing across both
   levels and the top's shift simulation on routed netlists have not run.
-- The routed bank misses setup by 18.7 ps at the slow corner and hold by
-  5.2 ps at the fast corner, with a setup skew of 241 ps across its 70
-  clock gates (run bank-5). No ECO round has been run. Its full sign-off
-  run fails ir (2.03% against 1%), drc (34 markers of V1.S.3), slack,
-  electrical (34 slew misses at SS) and record; these stand in
-  [signoff/pending](signoff/pending) and
-  [runs/signoff.rst](runs/signoff.rst). Its gate-level runs failed from
-  random and all-ones starts and now pass 24 of 24 after the reset
-  synchronizer and bench changes (run gatesim-2).
+- The routed bank (run bank-6) meets setup (+8.9 ps at the slow corner)
+  but misses hold by 21.1 ps at SS and 13.8 ps at FF on input ports into
+  their first registers, and 4 pins exceed the slew limit by up to 3 ps. An
+  ECO round stopped in detailed routing. Its full sign-off run passes every
+  check but slack, electrical and record, which stand in
+  [signoff/pending](signoff/pending) (runs/signoff.rst). The gate-level runs
+  pass 24 of 24 (run gatesim-2).
 - RTL freeze is not declared.
 
 | Target (specification) | Limit | Measured | Run |
@@ -55,12 +53,12 @@ Open:
 | Bank cells (synthesis, 16 texel slots) | about 24,000 | 29,943 | bank-4 |
 | Top cells (synthesis, banks as macros) | about 16,000 | 14,227 | top-3 |
 | Bank placed worst slack, slow corner | at least -50 ps | +18.7 ps (+3.7 after global route) | bank-4 |
-| Bank routed worst slack, slow corner, func and mbist | 0 | -18.7 ps, TNS -71 ps, open | bank-5 |
-| Bank worst hold, fast corner | 0 | -5.2 ps, open | bank-5 |
-| Bank utilization | 52% | 52% placed, 54% routed | bank-4, bank-5 |
-| Bank hold buffers | under 10% of cell area | 2.6% | bank-5 |
-| Bank SLVT cells | at most 25% | 0.6% | bank-5 |
-| Bank reserved M6 third | free | 0 signal wires in the 21 bands | bank-5 |
+| Bank routed worst slack, slow corner, func and mbist | 0 | +8.9 ps setup; hold -21.1 ps, open | bank-6 |
+| Bank worst hold, fast corner | 0 | -13.8 ps, open | bank-6 |
+| Bank utilization | 52% | 52% placed, 54.6% routed | bank-4, bank-6 |
+| Bank hold buffers | under 10% of cell area | 4.1% | bank-6 |
+| Bank SLVT cells | at most 25% | 1.0% | bank-6 |
+| Bank reserved M6 third | free | 0 signal wires in the 21 bands | bank-6 |
 | Bank global route overflow | 0 | 0 | bank-4 |
 | Bank scan chains | at most 350 flops | 16 chains of 343 to 344, all shift | bank-5, scan-1 |
 | Top placed worst slack, slow corner | at least -50 ps | -44.3 ps | top-3 |
@@ -68,8 +66,8 @@ Open:
 | Top scan chains | at most 350 flops | 14 of 196 (clk), 2 of 49 (fclk) | top-3 |
 | Control outputs known after reset (four-state) | none unknown | none unknown | xcheck-1 |
 | Bank gate-level runs (synthesis and final netlists) | all pass | 24 of 24 | gatesim-2 |
-| Bank static IR drop | at most 1% | 2.03%, open | bank-5 sign-off |
-| Bank DRC (sign-off deck) | 0 | 34 (V1.S.3), open | bank-5 sign-off |
+| Bank static IR drop | at most 1% | 0.74% | bank-6 sign-off |
+| Bank DRC (sign-off deck) | 0 | 0 | bank-6 sign-off |
 | CI on a clean clone | passes | exit 0 in 24 minutes | ci-4 |
 | Everything else (top clocks, routing, IR, DRC, LVS, flat timing) | specification | not run | |
 
@@ -79,7 +77,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, line
+(`.ci/run` adds `BANK_ABSTRACT_SOURCE=3_7_global_route`, so that the top is
+synthesized against the placed bank's abstract and CI needs no routed
+bank.) It runs `signoff run --only lock,design,bench,mutants` on both levels, line
 and branch coverage, the bank's flow through placement with its scan chains
 stitched and shifted in a gate-level simulation, `signoff run --early` on
 both levels, the floorplan check, the four-state reset check, the MBIST

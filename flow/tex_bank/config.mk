@@ -84,6 +84,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export POST_GLOBAL_ROUTE_TCL = $(TEX_LIB)/route_gate.tcl
+# The committed SDC is read again on the global routes, so that the port
+# budgets of the stage's repair count from the routed tree, as sign-off's do.
+export PRE_GLOBAL_ROUTE_TCL = $(TEX_LIB)/grt_sdc.tcl
 export TEX_ROUTE_SETUP_FLOOR = -20
 export TEX_ROUTE_HOLD_FLOOR = -5
 

@@ -81,9 +81,13 @@ proc bus {name} {
   return $bits
 }
 
-# Texels and errors, centred on the east edge at the read-data bands
+# Texels and errors, at the north end of the east edge. In the top the
+# north pair's pins then meet at the north end of the vertical channel and
+# the south pair's (mirrored) at its south end, so the merged texels leave
+# through the strips and run over the banks on M7 instead of filling the
+# channel.
 set texels [concat [bus out_texel] out_error]
-set start [expr {$middle - [llength $texels] * 0.096 / 2.0}]
+set start [expr {$core_uy - 1.0 - [llength $texels] * 0.096}]
 place_row $texels M4 east $start 0.096
 
 # Clock, queue control and request, in the south-east corner

@@ -36,7 +36,7 @@ check-mbist-bad:
 # flat timing fail on missing files until it has.
 .PHONY: signoff signoff-top
 signoff: bank-signoff signoff-top flat-timing flat-timing-bad scan-shift scan-shift-bad \
-  xcheck xcheck-bad check-mbist check-mbist-bad
+  xcheck xcheck-bad check-mbist check-mbist-bad check-targets check-targets-bad
 
 signoff-top:
 	$(SIGNOFF) run signoff/tex_l1.toml -j $(JOBS) --out $(BUILD)/signoff/tex_l1
@@ -48,6 +48,7 @@ lint:
 
 -include model/model.mk
 -include flow/flow.mk
+-include flow/targets.mk
 -include flow/scan.mk
 -include tb/coverage.mk
 -include flow/flat.mk

@@ -81,14 +81,15 @@ proc bus {name} {
   return $bits
 }
 
-# Texels and errors, at the north end of the east edge. In the top the
-# north pair's pins then meet at the north end of the vertical channel and
-# the south pair's (mirrored) at its south end, so the merged texels leave
-# through the strips and run over the banks on M7 instead of filling the
-# channel.
+# Texels and errors, over the northern 74 um of the east edge, on every
+# third M4 track. In the top the pair gates stand beside the pins in the
+# vertical channel: the bits of the edge's northern
+# half leave through the top's outer strips and those of its southern half
+# through the horizontal channel, so that each end of a channel arm
+# carries half of the texels.
 set texels [concat [bus out_texel] out_error]
-set start [expr {$core_uy - 1.0 - [llength $texels] * 0.096}]
-place_row $texels M4 east $start 0.096
+set start [expr {$core_uy - 1.0 - [llength $texels] * 0.144}]
+place_row $texels M4 east $start 0.144
 
 # Clock, queue control and request, in the south-east corner
 set request [concat clk rst_n advance rewind rewind_refetch retire head_ready next_ready \

@@ -205,13 +205,17 @@ the design or its documents:
        670 east-west wires in the west arm; the vertical channel needs about
        630 tracks against 584 usable.
      - high
-     - Partly fixed. Refetches go through the bank's miss port (no
-       error-tag wires), bank status is read through one multiplexer at the
-       centre, and the miss path and descriptor table are fenced into the
-       west strip. Still open: the 512 merged texels fill each arm of the
-       vertical channel, and the channel's other nets spill over the banks.
-     - global routing of the top (runs/top.rst, top-3 still overflows);
-       bench runs parity and delete for the refetch path
+     - Refetches go through the bank's miss port (no error-tag wires), bank
+       status is read through one multiplexer at the centre, and the miss
+       path and descriptor table are fenced into the west strip. The 512
+       merged texels, which filled each arm of the vertical channel in
+       top-3, no longer run along it: each bit leaves the channel at the
+       end nearer its pins, through a strip or the horizontal channel, to a
+       column of its own over the banks on M7 (specification, Floorplan,
+       Top).
+     - global routing of the top (runs/top.rst, top-3 overflowed; top-5
+       to top-8 with the texel columns); bench runs parity and delete for
+       the refetch path
    * - R18
      - Without a stated rule, an ``advance`` could be sampled on the edge of
        a ``rewind`` with stale head registers, reading a younger quad ahead

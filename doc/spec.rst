@@ -344,8 +344,8 @@ height is 21 periods of 90 M6 tracks, so the reserved M6 bands (tracks 30 to
 60 of each period, a third) map onto themselves when the bank is mirrored. In R0 the two data SRAMs stand one
 above the other along the west edge with their pin edges facing east and
 their read-data pins meeting at mid-height. The crossbar lies against those
-pins and the output stage runs from it to the texel pins at the middle of the
-east edge, so no texel wire crosses a macro. The fill register sits near the
+pins and the output stage runs from it to the texel pins at the north end of
+the east edge, so no texel wire crosses a macro. The fill register sits near the
 south edge, by the fill pins, and feeds the write-data pins at the outer ends
 of the SRAMs. The lookup, tags, queue and parity SRAM lie in the east and
 south parts, near the request and fill pins. Request, ready, credit and clock
@@ -362,9 +362,54 @@ the miss FIFOs, the trackers and the descriptor register files. Thin strips
 along the north and south edges hold the input and output registers.
 
 Over the banks the top uses only M7, which runs north-south, so every
-east-west top wire runs in the horizontal channel. The vertical channel
-carries the merged texels and the clock trunk. The quad's 204 bits reach the
-centre on M7 over bank 0 and step into the horizontal channel there.
+east-west top wire runs in the horizontal channel or in a strip. The vertical
+channel carries the clock trunk and the wires between the centre and the
+strips. The quad's 204 bits reach the centre on M7 over bank 0 and step into
+the horizontal channel there.
+
+The merged texels do not run along the vertical channel. A channel arm of
+11.9 um offers 763 tracks on M3, M5 and M7, about 590 after the supply
+straps and the router's reserve, and the 512 texel wires of a merge inside
+the channel left the arm's other nets too little room (runs top-2 and
+top-3). The banks' texel pins therefore cover the northern 74 um of the
+bank's east edge in R0, on every third M4 track, and each bit is merged in
+three OR2 gates: one for the north pair and one for the south pair, fixed
+in the vertical channel beside their pins, and a final one. A bit then
+leaves the channel at one end, according to where its pins lie:
+
+- the outer set (bits 128 to 511), whose pins lie near the channel's outer
+  ends: the north pair's result rises into the north strip and runs along
+  it to the bit's column, where a buffer drives one straight M7 wire over
+  both bank rows and the horizontal channel to the final OR2 in the south
+  strip, at the same column; the south pair's result runs along the south
+  strip to it;
+- the inner set (bits 0 to 127), whose pins lie near the crossing: both
+  pairs' results meet in the final OR2 in the crossing, whose result runs
+  along the horizontal channel to the bit's column, where a buffer drives
+  M7 over the south bank row.
+
+The outer end of each arm thus carries 384 merged wires and the
+horizontal channel 64 on each side of the crossing, beside the fill bus
+and the miss wires. Half of each set's columns lie over the west banks and
+half over the east banks: the inner set's 0.25 um apart next to the
+vertical channel, the outer set's beyond them, 0.33 um apart in the west
+(clear of the quad's and the west banks' scan wires over bank 0) and 0.45
+um apart in the east. The output register and each ``texel_data`` pin
+stand under their bit's column. A column is up to 275 um of M7 (12.5 ohm
+and 0.15 fF a micron), which a BUFx6f drives within the slew limit; no
+cell can stand over the banks, so the flow keeps the columns and the wires
+along the strips as drawn and does not buffer them. The soft placement
+blockage over each arm, but for the 44 um next to the crossing, keeps other
+logic out of the channel's ends. The path from the bank's output register
+to the top's merged texel register stays within the bank's 450 ps output
+budget.
+
+The global router takes the top routing layer over a hardened block
+whose obstructions reach the layer below as closed, and so gave M7 no
+capacity over the banks (run top-5). The top's global routing therefore
+runs with M8 in its range at no capacity, and the signal range returns to
+M2 to M7 before the routes are written (flow/tex_l1/setup.tcl); no route
+guide lies on M8, and detailed routing stays at M7 and below.
 
 The four banks' status words meet in one 32-bit multiplexer at the centre,
 so only the selected word and the exhausted flag cross the horizontal channel
@@ -404,7 +449,8 @@ the worst of the four placements, are:
      - flop in the west strip, wire along the horizontal channel
    * - texels, errors, misses, status, memory-test results
      - 450 ps output
-     - wire to the merge at the centre or to the west strip
+     - texels: merge through a strip and a column over the banks to the
+       south strip; the rest to the centre or the west strip
    * - ``miss_credit``, ``inval``, ``stat_addr``, ``rst_n``, ``mbist_en``
      - 350 ps input
      - flops in the west strip

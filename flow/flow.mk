@@ -161,7 +161,7 @@ $(BANK_STAMP)/cts.done: $(BANK_STAMP)/place.done $(call tex_sum,bank_cts)
 
 # Global routing, with the router's repair and the gate before detailed
 # routing, then detailed routing and filler cells
-$(eval $(call tex_sum_rule,bank_route_gate,$(TEX_ROOT)/flow/lib/route_gate.tcl))
+$(eval $(call tex_sum_rule,bank_route_gate,$(addprefix $(TEX_ROOT)/flow/lib/,route_gate.tcl grt_sdc.tcl)))
 $(BANK_STAMP)/global_route.done: $(BANK_STAMP)/cts.done $(call tex_sum,bank_route_gate)
 	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" do-5_1_grt
 	touch $@
@@ -233,9 +233,11 @@ L1_BANK_DONE ?= $(BANK_STAMP)/views.done
 l1_orfs = $(call tex_orfs,tex_l1) BANK_VIEWS=$(BANK_VIEWS) $(if $(L1_VERILOG),VERILOG_FILES="$(L1_VERILOG)")
 
 L1_FLOORPLAN_INPUTS = $(TEX_FLOORPLAN_LIB) $(TEX_ROOT)/flow/tex_l1/floorplan.tcl \
+  $(TEX_ROOT)/flow/tex_l1/texel_columns.tcl \
   $(TEX_ROOT)/flow/tex_l1/post_floorplan.tcl $(TEX_ROOT)/flow/tex_l1/pdn.tcl \
   $(TEX_ROOT)/constraints/tex_l1.sdc
-L1_PLACE_INPUTS = $(addprefix $(TEX_ROOT)/flow/lib/,repair_setup.tcl fence_members.tcl scan_stitch.tcl)
+L1_PLACE_INPUTS = $(addprefix $(TEX_ROOT)/flow/lib/,repair_setup.tcl fence_members.tcl scan_stitch.tcl) \
+  $(TEX_ROOT)/flow/tex_l1/texel_hold.tcl
 $(eval $(call tex_sum_rule,l1_synth,$(TEX_RTL) $(L1_SETUP)))
 $(eval $(call tex_sum_rule,l1_floorplan,$(L1_FLOORPLAN_INPUTS)))
 $(eval $(call tex_sum_rule,l1_place,$(L1_PLACE_INPUTS)))
@@ -288,6 +290,45 @@ l1-timing: $(L1_STAMP)/grt.done
 # Track budget of each channel arm against the global routes
 l1-channels: $(L1_STAMP)/grt.done
 	TEX_STAGE=3_7_global_route $(call tex_run,tex_l1,channel_budget,3_9_channel_budget)
+
+# Clock tree, global and detailed routing, and the final database of the
+# top, as for the bank
+L1_CTS_SCRIPTS = $(TEX_ROOT)/flow/tex_l1/cts.tcl \
+  $(addprefix $(TEX_ROOT)/flow/lib/,macro_clocks.tcl repair_clocked.tcl reports.tcl)
+$(eval $(call tex_sum_rule,l1_cts,$(L1_CTS_SCRIPTS)))
+$(eval $(call tex_sum_rule,l1_route_gate,$(addprefix $(TEX_ROOT)/flow/lib/,route_gate.tcl grt_sdc.tcl) \
+  $(addprefix $(TEX_ROOT)/flow/tex_l1/,grt_pre.tcl grt_post.tcl)))
+$(eval $(call tex_sum_rule,l1_final,$(BANK_FINAL_SCRIPTS)))
+
+$(L1_STAMP)/cts.done: $(L1_STAMP)/place.done $(call tex_sum,l1_cts)
+	$(l1_orfs) DONT_USE_CELLS="$(TEX_DONT_USE)" do-cts
+	touch $@
+
+$(L1_STAMP)/global_route.done: $(L1_STAMP)/cts.done $(call tex_sum,l1_route_gate)
+	$(l1_orfs) DONT_USE_CELLS="$(TEX_DONT_USE)" do-5_1_grt
+	touch $@
+
+$(L1_STAMP)/route.done: $(L1_STAMP)/global_route.done
+	$(l1_orfs) DONT_USE_CELLS="$(TEX_DONT_USE)" do-5_2_route
+	$(l1_orfs) DONT_USE_CELLS="$(TEX_DONT_USE)" FILL_CELLS="$(TEX_FILL_CELLS)" \
+	  do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+l1_final = $(l1_orfs) DONT_USE_CELLS="$(TEX_DONT_USE)" do-6_report do-gds && \
+  for mode in $(TEX_MODES); do \
+    TEX_MODE=$$mode $(call tex_run,tex_l1,report_final,6_report_$$mode) BANK_VIEWS=$(BANK_VIEWS) || exit 1; \
+  done && \
+  cat $(call tex_reports,tex_l1)/6_final_*_figures.txt
+
+$(L1_STAMP)/final.done: $(L1_STAMP)/route.done $(call tex_sum,l1_final)
+	$(l1_orfs) DONT_USE_CELLS="$(TEX_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(l1_final)
+	touch $@
+
+.PHONY: l1-cts l1-route l1-final
+l1-cts: $(L1_STAMP)/cts.done
+l1-route: $(L1_STAMP)/route.done
+l1-final: $(L1_STAMP)/final.done
 
 L1_LEFS = $(TEX_CELL_LEFS) $(PLATFORM_LEF)/fakeregfile_128x64.lef \
   $(call tex_results,tex_bank)/tex_bank.lef

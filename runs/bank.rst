@@ -141,3 +141,35 @@ routing stopped twice with DRT-1231, so the final database is the one
 before it. flow/tex_bank/eco.tcl has a retry for that case, not yet run.
 From floorplan to routing the run took 92 minutes, 61 of them in detailed
 routing.
+
+bank-7 and bank-8
+-----------------
+
+bank-7 moved the texel pins to the north end of the east edge (for the
+top's texel columns, runs/top.rst) and read the committed SDC again at the
+start of the global-route stage (flow/lib/grt_sdc.tcl). It was taken to
+GDS. Its final figures (6_final reports of the flow):
+
+.. code-block:: text
+
+   tex_bank 5_1_grt: slow WNS 22.2 TNS 0.0 hold 20.8 ps
+   tex_bank 5_1_grt: fast WNS 207.5 TNS 0.0 hold 19.2 ps
+   tex_bank 6_final_func: slow WNS 16.9 TNS 0.0 hold 18.4 ps
+   tex_bank 6_final_func: fast WNS 229.4 TNS 0.0 hold 8.2 ps
+   tex_bank 6_final_func: slew, capacitance and fanout violators: 50
+   tex_bank 6_final_func: hold buffers 2975, 216.9 um2 (4.25% of cell area); clock buffers 641
+   tex_bank 6_final_func: utilization 54.6% (cells, taps and macros over the core)
+   tex_bank 6_final_func: router markers 0
+
+Reading the SDC again on the global routes closed the input-port hold
+misses of bank-6 (-21.1 ps at SS, -13.8 ps at FF): hold is now +18.4 and
++8.2 ps. The 50 slew violators are the loads of one net, ``net5019``, a
+BUFx10 with 131 OA21 loads, whose routed slew is up to 345 ps against the
+320 ps limit; the estimate at global routing had kept it under the limit
+with its 20% margin. The ECO round was started for it and stopped when
+the top's texel plan changed the bank's pins again.
+
+bank-8 spreads the texel pins over the northern 74 um of the east edge on
+every third M4 track, so that in the top half of each pair's texels leave
+the vertical channel at its outer end and half at the crossing. It placed
+at +32.4 ps and reached global routing at +24.2 ps, with no overflow.

@@ -149,3 +149,53 @@ a vertical channel with room beside the 512 merged texels: either the texel
 pins spread over more of the bank's inner edge and more layers, so that the
 merge gates and their wires do not crowd one stretch of the channel, or
 a merge that sends fewer than 512 wires down each arm.
+
+top-5 to top-8: the merged texels leave the vertical channel
+-----------------------------------------------------------
+
+All four runs placed the top on the bank's global-route abstract (the
+bank's pins of the run named) and judged the floorplan by a
+three-iteration global route of the placed top; the overflow figures
+below are that route's totals.
+
+top-5 put the banks' texel pins at the north end of the east edge (bank-7)
+and sent each merged bit through a strip to a column of its own over the
+banks on M7. Its global route overflowed by 211,488, nearly all of it on
+M3 over the banks: the router had routed the columns straight through the
+banks on M3. It had given M7 no capacity over the banks either. A route
+with the banks removed gave M7 2,156,730 tracks of resource against
+570,876 with them, and one with M8 in the router's range gave M7
+1,248,522: the global router closes the top routing layer over a hardened
+block whose obstructions reach the layer below. With M8 in its range at no
+capacity (no route guide landed on M8), the same placement overflowed by
+14,615.
+
+top-6 kept that setting. With all 512 merged bits leaving at the channel's
+outer ends, the ends overflowed (25,585 in all, 4,905 of it vertical in
+the channel), since 512 wires and the pair gates' pin access fill a 12 um
+arm's 590 tracks.
+
+bank-8 spread the texel pins over the northern 74 um of the edge. top-7
+sent the 256 bits nearest the crossing through the horizontal channel and
+256 through the strips: the vertical channel was clear (18 overflow), and
+the horizontal channel, which also carries the fill bus and the miss
+wires, overflowed (12,118 in all). top-8 sends 128 through the horizontal
+channel, with their columns next to the vertical channel, and 384 through
+the strips:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        740376   184779      24.96%       5 /  0 / 1353
+   M3        888576   217630      24.49%       0 /  7 / 92
+   M4        706072   166198      23.54%       6 /  1 / 698
+   M5        741568   124126      16.74%       0 /  3 / 23
+   M6        408062   101586      24.89%       5 /  0 / 1388
+   M7       1008367   189527      18.80%       1 /  2 / 20
+
+3,574 in all after three iterations, against 66,295 for top-3. What is
+left lies in the horizontal channel next to the crossing (fill-bus
+repeaters, miss tags and the banks' status words) and its spill over the
+banks. Placed slack in the flow's combined mode was -111.5 ps, on the
+bank's inputs, whose setup on the global-route abstract of the bank has
+no clock tree in it; it is read again on the routed bank's views.

@@ -17,6 +17,9 @@ utl::teeStringBegin
 global_route -congestion_iterations 30 -congestion_report_file $congestion \
   -allow_congestion -verbose
 set log [utl::teeStringEnd]
+if {[info commands tex_routing_range] ne ""} {
+  tex_routing_range
+}
 
 write_db $stem.odb
 write_sdc -no_timestamp $stem.sdc

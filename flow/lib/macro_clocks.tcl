@@ -121,11 +121,12 @@ proc tex_distance_to_net {net x y} {
 }
 
 # Hang every macro taken off by tex_detach_macro_clocks on the register tree,
-# lead ps ahead of the mean clock of its input registers at the given corner.
+# lead ps ahead of the mean clock of its input registers at the given corner,
+# or the lead that the dict leads gives for the macro's master.
 # Each macro gets its own buffer beside its clock pins. The tap is chosen
 # by its own arrival plus the buffer and the stub to it, an offset that
 # each trial corrects, so a few trials find the tap that comes closest.
-proc tex_hang_macro_clocks {buffer_cell lead corner} {
+proc tex_hang_macro_clocks {buffer_cell lead corner {leads {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set registers [dict create]
@@ -175,7 +176,9 @@ proc tex_hang_macro_clocks {buffer_cell lead corner} {
       }
       dict set means $corner_name [tex_mean $times]
     }
-    set target [expr {[dict get $means $corner] - $lead}]
+    set master [[$inst getMaster] getName]
+    set macro_lead [expr {[dict exists $leads $master] ? [dict get $leads $master] : $lead}]
+    set target [expr {[dict get $means $corner] - $macro_lead}]
 
     # Buffer beside the clock pins, outside the macro's keep-out
     set xs {}

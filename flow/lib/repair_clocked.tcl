@@ -12,7 +12,8 @@ estimate_parasitics -placement
 # Macros back on the register tree
 if {[info exists ::tex_macro_clocks]} {
   tex_hang_macro_clocks [lindex $::env(CTS_BUF_LIST) 0] $::env(TEX_MACRO_CLOCK_LEAD) \
-    $::env(TEX_MACRO_CLOCK_CORNER)
+    $::env(TEX_MACRO_CLOCK_CORNER) \
+    [expr {[info exists ::env(TEX_MACRO_CLOCK_LEADS)] ? $::env(TEX_MACRO_CLOCK_LEADS) : {}}]
   detailed_placement
   estimate_parasitics -placement
 }

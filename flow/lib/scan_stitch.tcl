@@ -228,10 +228,17 @@ proc tex_scan_qn_net {flop} {
   return $net
 }
 
+# The swap leaves SI on the flop's D net, which the floorplan may hold as
+# drawn (a texel column of the top): the hold is lifted for the disconnect
+# alone.
 proc tex_scan_connect_si {flop net} {
   set pin [$flop findITerm SI]
-  if {[$pin getNet] ne "NULL"} {
+  set old [$pin getNet]
+  if {$old ne "NULL"} {
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $pin disconnect
+    $old setDoNotTouch $held
   }
   $pin connect $net
 }

@@ -34,6 +34,9 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_LEF)/fakeregfile_128x64.lef $(BANK_VIEWS)/tex_bank.lef
 export ADDITIONAL_LIBS = $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BANK_VIEWS)/tex_bank_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The banks' layout, once the bank is routed; a top built on an early
+# abstract has none and stops at the GDS merge.
+export ADDITIONAL_GDS = $(wildcard $(BANK_VIEWS)/6_final.gds)
 
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BANK_VIEWS)/tex_bank_slow.lib
@@ -42,13 +45,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_LIB)/fakeregfile_128x64.
 # Floorplan
 # West strip 40 um, banks 134.406 x 120.992 um, vertical channel 11.9 um,
 # horizontal channel 11.488 um (so that both bank rows keep one 5.76 um M6
-# pattern), south strip 12 um and north strip 8 um.
-export DIE_AREA = 0 0 320.868 274.05
-export CORE_AREA = 0.054 0.27 320.814 273.78
+# pattern), south strip 12 um and north strip 12.1 um. The strips carry the
+# merged texels from the channel's ends to their columns over the banks.
+export DIE_AREA = 0 0 320.868 278.1
+export CORE_AREA = 0.054 0.27 320.814 277.83
 export FOOTPRINT_TCL = $(TEX_L1)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TEX_L1)/post_floorplan.tcl
 export LAYER_PARASITICS_FILE = $(TEX_L1)/setup.tcl
 export MACRO_ROWS_HALO_X = 1
+export POST_TAPCELL_TCL = $(TEX_L1)/texel_columns.tcl
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TEX_L1)/pdn.tcl
 export POST_PDN_TCL = $(TEX_LIB)/check_grid.tcl
@@ -66,6 +71,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {200 100}
 export ENABLE_DPO = 0
 # Scan chains are stitched after global placement. The top's own chains
 # start after the banks' 64, and chains 14 and 15 take the fclk flops.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TEX_L1)/texel_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(TEX_LIB)/scan_stitch.tcl
 export TEX_SCAN_FIRST = 64
 export TEX_SCAN_CHAINS = clk 14 fclk 2
@@ -81,3 +87,27 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+# The router writes its routes even when congested, for reading; the gate
+# after it (grt_post.tcl) refuses any overflow before detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(TEX_L1)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TEX_L1)/grt_post.tcl
+export TEX_ROUTE_SETUP_FLOOR = -20
+export TEX_ROUTE_HOLD_FLOOR = -5
+
+# Clock tree
+# RVT BUFx12 as in the bank. The banks and the descriptor register files
+# are hung on the register tree after it is built (cts.tcl): the register
+# files TEX_MACRO_CLOCK_LEAD ps ahead of their input registers, and each
+# bank ahead of the top's registers that feed it by the bank's clock
+# latency at the fast corner (TEX_MACRO_CLOCK_LEADS, from the bank's tree).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL = $(TEX_L1)/cts.tcl
+export POST_CTS_TCL = $(TEX_LIB)/repair_clocked.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TEX_SDC_FILE = $(SDC_FILE)
+export TEX_MACRO_CLOCK_LEAD = 50
+export TEX_MACRO_CLOCK_CORNER = fast
+# The bank's mean clock insertion at its registers, fast corner, run bank-7.
+TEX_BANK_CLOCK_LATENCY ?= 226
+export TEX_MACRO_CLOCK_LEADS = tex_bank $(TEX_BANK_CLOCK_LATENCY)

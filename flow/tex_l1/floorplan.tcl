@@ -47,12 +47,36 @@ place $bank1 $east_x $north_y MY
 place $bank2 $west_x $south_y MX
 place $bank3 $east_x $south_y R180
 
-# Texel merge, split by bank row
-# Synthesis ORs the four banks' texels in one OR4 a bit, which pulls all
-# 2,048 bank outputs to one point and overflows the vertical channel. Each
-# OR4 becomes an OR2 of the north pair, which lands between banks 0 and 1,
-# and an OR3 of that with the south pair, so each arm of the channel
-# carries 512 wires. A bit that is not one such OR4 stops the flow.
+# Texel merge, through the strips and the horizontal channel, over the banks
+# Synthesis ORs the four banks' texels in one OR4 a bit. Each OR4 becomes
+# an OR2 of the north pair and an OR2 of the south pair, fixed in the
+# vertical channel beside their pins, and a final OR2. The banks' texel
+# pins cover the northern 74 um of the bank's east edge in R0, so a bit's
+# pins lie either near the channel's outer ends (bits 128 to 511, the
+# outer set) or near the horizontal channel (bits 0 to 127, the inner
+# set): the outer end of a channel arm carries 384 merged wires and the
+# horizontal channel 64 on each side of the crossing, which is what its
+# fill bus and miss wires leave free.
+#
+# Outer set: the north pair's result rises into the north strip and runs
+# along it to the bit's column, where a fixed buffer drives one straight
+# M7 wire over both bank rows to the final OR2, fixed in the south strip
+# at the same column; the south pair's result runs along the south strip
+# to it. Inner set: both pairs' results meet in the final OR2, fixed in
+# the crossing of the channels, whose result runs along the horizontal
+# channel to the bit's column, where a fixed buffer drives M7 over the
+# south bank row to the south strip. The output register and each
+# texel_data pin stand under their bit's column.
+#
+# The router gives M7 over a bank about five tracks a micron. Half of each
+# set goes west and half east. The inner set's columns stand 0.25 um apart
+# next to the vertical channel, so that their wires along the horizontal
+# channel are short. The outer set's stand beyond them: 0.33 um apart in
+# the west, beyond the address unit's and the west banks' scan wires over
+# bank 0, and 0.45 um apart in the east. A bit that is not one such OR4
+# stops the flow.
+set texel_inner_bits 128
+set inner_west [expr {$west_x + $bank_width}]
 proc texel_net {bank bit} {
   set iterm [$bank findITerm "out_texel\[$bit\]"]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -61,8 +85,62 @@ proc texel_net {bank bit} {
   return [$iterm getNet]
 }
 
+# The row whose bottom edge lies nearest y (um) within the strip from low
+# to high, and its orientation
+proc strip_row {y low high} {
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set bottom [tex_um [[$row getBBox] yMin]]
+    set top [tex_um [[$row getBBox] yMax]]
+    if {$bottom < $low || $top > $high} {
+      continue
+    }
+    set distance [expr {abs($bottom - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $bottom [$row getOrient]]
+    }
+  }
+  if {$best eq ""} {
+    error "floorplan: no row between $low and $high um"
+  }
+  return [lrange $best 1 2]
+}
+
+# Placed here and fixed after the tap cells are in (texel_columns.tcl),
+# since the macro placer refuses fixed cells and the taps need their sites.
+proc fix_cell {inst x row} {
+  lassign $row y orient
+  set site 0.054
+  set x [expr {$site * round($x / $site)}]
+  place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status PLACED
+}
+
+set bank_top [expr {$north_y + $bank_height}]
+set channel_centre [expr {$inner_west + $vertical_channel / 2.0}]
+
+# A pair gate in the channel at its pins' height, three gates a row
+proc pair_beside_pins {inst bank bit channel_centre core_ly core_uy} {
+  set box [[$bank findITerm "out_texel\[$bit\]"] getBBox]
+  set y [tex_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {$channel_centre - 0.16 + (($bit % 3) - 1) * 1.6}]
+  fix_cell $inst $x [strip_row $y $core_ly $core_uy]
+}
+set column_rows [list [strip_row [expr {$bank_top + 2.0}] $bank_top $core_uy] \
+  [strip_row [expr {$bank_top + 2.27}] $bank_top $core_uy]]
+set merge_rows [list [strip_row 6.0 $core_ly $south_y] [strip_row 6.27 $core_ly $south_y]]
+set channel_low [expr {$south_y + $bank_height}]
+set channel_rows [list [strip_row [expr {$channel_low + 5.2}] $channel_low $north_y] \
+  [strip_row [expr {$channel_low + 5.47}] $channel_low $north_y] \
+  [strip_row [expr {$channel_low + 5.74}] $channel_low $north_y]]
+foreach rows [list $column_rows $merge_rows $channel_rows] {
+  if {[lindex $rows 0 0] == [lindex $rows 1 0]} {
+    error "floorplan: the texel columns need two rows in each strip"
+  }
+}
+
 set bit 0
 set db [ord::get_db]
+set columns {}
 while {[$bank0 findITerm "out_texel\[$bit\]"] ne "NULL"} {
   set nets [lmap bank [list $bank0 $bank1 $bank2 $bank3] {texel_net $bank $bit}]
   set gates {}
@@ -83,18 +161,87 @@ while {[$bank0 findITerm "out_texel\[$bit\]"] ne "NULL"} {
   odb::dbInst_destroy $gate
 
   set north [odb::dbNet_create $block texel_north_$bit]
-  set pair [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_$flavour] texel_merge_north_$bit]
+  set pair [odb::dbInst_create $block [$db findMaster OR2x4_ASAP7_75t_$flavour] texel_pair_north_$bit]
   [$pair findITerm A] connect [lindex $nets 0]
   [$pair findITerm B] connect [lindex $nets 1]
   [$pair findITerm Y] connect $north
-  set rest [odb::dbInst_create $block [$db findMaster OR3x1_ASAP7_75t_$flavour] texel_merge_south_$bit]
-  [$rest findITerm A] connect $north
-  [$rest findITerm B] connect [lindex $nets 2]
-  [$rest findITerm C] connect [lindex $nets 3]
-  [$rest findITerm Y] connect $output
+  pair_beside_pins $pair $bank0 $bit $channel_centre $core_ly $core_uy
+  set south [odb::dbNet_create $block texel_south_$bit]
+  set pair [odb::dbInst_create $block [$db findMaster OR2x4_ASAP7_75t_$flavour] texel_pair_south_$bit]
+  [$pair findITerm A] connect [lindex $nets 2]
+  [$pair findITerm B] connect [lindex $nets 3]
+  [$pair findITerm Y] connect $south
+  pair_beside_pins $pair $bank2 $bit $channel_centre $core_ly $core_uy
+  set merge [odb::dbInst_create $block [$db findMaster OR2x4_ASAP7_75t_$flavour] texel_merge_$bit]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_$flavour] texel_column_buffer_$bit]
+  [$merge findITerm B] connect $south
+
+  if {$bit < $texel_inner_bits} {
+    # Inner set: final OR2 in the crossing, eight a row
+    set k $bit
+    set merged [odb::dbNet_create $block texel_merged_$bit]
+    [$merge findITerm A] connect $north
+    [$merge findITerm Y] connect $merged
+    [$buffer findITerm A] connect $merged
+    [$buffer findITerm Y] connect $output
+    fix_cell $merge [expr {$inner_west + 0.8 + ($k % 8) * 1.3}] \
+      [strip_row [expr {$channel_low + 1.3 + ($k / 8) * 0.27}] $channel_low $north_y]
+    if {$k < 64} {
+      set x [expr {$inner_west - 1.4 - $k * 0.25}]
+    } else {
+      set x [expr {$east_x + 1.1 + ($k - 64) * 0.25}]
+    }
+    fix_cell $buffer $x [lindex $channel_rows [expr {$k % 3}]]
+    set wires [list $north $south $merged]
+  } else {
+    # Outer set: column buffer in the north strip, final OR2 in the south
+    set k [expr {$bit - $texel_inner_bits}]
+    set column [odb::dbNet_create $block texel_column_$bit]
+    [$buffer findITerm A] connect $north
+    [$buffer findITerm Y] connect $column
+    [$merge findITerm A] connect $column
+    [$merge findITerm Y] connect $output
+    if {$k < 192} {
+      set x [expr {$inner_west - 65.0 - $k * 0.33}]
+    } else {
+      set x [expr {$east_x + 18.0 + ($k - 192) * 0.45}]
+    }
+    fix_cell $buffer $x [lindex $column_rows [expr {$k % 2}]]
+    fix_cell $merge $x [lindex $merge_rows [expr {$k % 2}]]
+    set wires [list $north $south $column]
+  }
+  # Repair sees a column with the platform's average wire and would buffer
+  # it over the banks, where no cell can stand; on M7 one BUFx6f drives it
+  # within the slew limit. The wires along the strips and the horizontal
+  # channel, up to 130 um, are driven by OR2x4 gates. All stay as drawn;
+  # an inner column, which is the output register's input, is held once the
+  # scan flops are in (texel_columns.tcl).
+  # The gates are held once the power grid has connected them
+  # (texel_hold.tcl), since global_connect passes over held cells.
+  foreach net $wires {
+    $net setDoNotTouch 1
+  }
+  lappend columns $x
   incr bit
 }
-puts "floorplan: $bit texel bits merged by bank row"
+if {$bit != 512} {
+  error "floorplan: $bit texel bits, 512 expected"
+}
+set ::tex_texel_columns $columns
+
+# Each arm of the vertical channel, but for the 44 um next to the
+# crossing that hold the banks' request pins, holds the pair gates and the
+# merged texels that leave its ends, 384 at the outer end against about
+# 590 vertical tracks, so no other cell is placed there.
+set reach 44.0
+foreach {low high} [list [expr {$north_y + $reach}] $bank_top $south_y [expr {$channel_low - $reach}]] {
+  # Soft, since a hard blockage takes the rows' end caps and the pair
+  # gates out of their rows for the legalizer.
+  set blockage [odb::dbBlockage_create $block [tex_dbu $inner_west] [tex_dbu $low] \
+    [tex_dbu $east_x] [tex_dbu $high]]
+  $blockage setSoft
+}
+puts "floorplan: $bit texel bits merged through columns over the banks"
 
 # Descriptor register files, in the west strip beside the horizontal
 # channel, pins facing east to the miss path
@@ -154,11 +301,19 @@ place_pin -pin_name clk -layer M7 -location [list $channel_x [tex_um [$die yMax]
 
 # Address unit, north edge, above the east half of bank 0
 set quad [concat quad_valid quad_ready [bus quad_texture] [bus quad_mip] [bus quad_u] [bus quad_v]]
-place_row $quad M5 north [expr {$west_x + $bank_width - 4.0 - [llength $quad] * 0.096}] 0.096
+# Spread over 49 um, within the router's M7 supply over the bank.
+place_row $quad M5 north [expr {$west_x + $bank_width - 4.0 - [llength $quad] * 0.24}] 0.24
 
-# Filter, south edge, centred on the vertical channel
-set texel [concat texel_valid texel_credit [bus texel_data]]
-place_row $texel M5 south [centred $texel $channel_x 0.096] 0.096
+# Filter, south edge: each texel_data bit under its column, valid and
+# credit at the vertical channel
+place_row {texel_valid texel_credit} M5 south [centred {texel_valid texel_credit} $channel_x 0.192] 0.192
+set texel_data [bus texel_data]
+if {[llength $texel_data] != [llength $::tex_texel_columns]} {
+  error "floorplan: [llength $texel_data] texel_data pins for [llength $::tex_texel_columns] columns"
+}
+foreach name $texel_data x $::tex_texel_columns {
+  place_row [list $name] M5 south [expr {$x + 0.16}] 0
+}
 
 # L2, west edge, centred on the horizontal channel
 set l2 [concat l2_req_valid l2_req_ready [bus l2_req_addr] [bus l2_req_id] \
@@ -188,11 +343,13 @@ proc bank_scan {bank chains} {
   return [concat [lrange [bus scan_in] $first $last] [lrange [bus scan_out] $first $last]]
 }
 set inner_west [expr {$west_x + $bank_width}]
-set reach [expr {2 * $bank_chains * 0.192}]
-place_row [bank_scan 0 $bank_chains] M5 north [expr {$inner_west - 30.0 - $reach}] 0.192
-place_row [bank_scan 1 $bank_chains] M5 north [expr {$east_x + 10.0}] 0.192
-place_row [bank_scan 2 $bank_chains] M5 south [expr {$inner_west - 30.0 - $reach}] 0.192
-place_row [bank_scan 3 $bank_chains] M5 south [expr {$east_x + 30.0}] 0.192
+# The west banks' rows lie between the address unit's pins and the west
+# texel columns; the east banks' rows are spread among the east columns.
+set west_scan [expr {$inner_west - 53.5 - 2 * $bank_chains * 0.33}]
+place_row [bank_scan 0 $bank_chains] M5 north $west_scan 0.33
+place_row [bank_scan 1 $bank_chains] M5 north [expr {$east_x + 10.0}] 0.66
+place_row [bank_scan 2 $bank_chains] M5 south $west_scan 0.33
+place_row [bank_scan 3 $bank_chains] M5 south [expr {$east_x + 35.0}] 0.66
 
 # Reserved M6 tracks
 # Each bank row's reserved tracks continue across the west strip and the

@@ -11,11 +11,38 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 set_wire_rc -clock -layer M5
 
 # Routing resources for global route
-# The lower layers keep the platform's quarter for pin access. The upper
-# ones, which carry the channels' buses, give up less.
-set ::tex_layer_adjustment {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# The top has few cells, so every layer gives up less than the platform's
+# quarter for pin access: the channel's ends need nearly all of
+# their vertical tracks for the texels, and M7 over the banks carries the
+# texel columns.
+#
+# The global router takes the top routing layer over a hardened block whose
+# obstructions reach the layer below as closed, since a wire there could
+# neither rise nor drop, and so gave M7 no capacity over the banks. Global
+# routing therefore runs with M8 in its range at no capacity, which leaves
+# M7 open over the banks and puts no route on M8; the signal range goes
+# back to M2 to M7 before the routes are written (tex_routing_range), so
+# detailed routing stays at M7 and below.
+set ::tex_layer_adjustment {M2 0.20 M3 0.15 M4 0.10 M5 0.05 M6 0.10 M7 0.05}
 proc tex_routing_resources {} {
+  set_routing_layers -signal M2-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
   dict for {layer adjustment} $::tex_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_global_routing_layer_adjustment M8 1.0
+}
+proc tex_routing_range {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set above 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] eq "M8"} {
+        incr above
+      }
+    }
+  }
+  if {$above} {
+    error "global route: $above route guides on M8, above the top's signal layers"
   }
 }

@@ -1,0 +1,26 @@
+# Texel gates held as drawn, sourced before global placement
+#
+# The texel merge's gates and buffers (floorplan.tcl, Texel merge) are
+# fixed in place; here they are also kept from resizing, which would make
+# them overlap their neighbours, now that the power grid has connected
+# their supply pins.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^texel_(column_buffer|merge|pair_north|pair_south)_\d+$} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "texel hold: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+    }
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    error "texel hold: [$inst getName] is not fixed"
+  }
+  $inst setDoNotTouch 1
+  incr held
+}
+if {$held != 2048} {
+  error "texel hold: $held texel gates and buffers, 2048 expected"
+}
+puts "texel hold: $held texel gates and buffers held"

@@ -102,6 +102,11 @@ export TEX_ROUTE_HOLD_FLOOR = -5
 # bank ahead of the top's registers that feed it by the bank's clock
 # latency at the fast corner (TEX_MACRO_CLOCK_LEADS, from the bank's tree).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# The tree's buffers keep off the banks, where no row is, and no dummy
+# loads are added: placed over a bank, the legalizer found no row for
+# them (DPL-0036). CTS_ARGS replaces the flow's arguments, so all are here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
+  -dont_use_dummy_load -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL = $(TEX_L1)/cts.tcl
 export POST_CTS_TCL = $(TEX_LIB)/repair_clocked.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

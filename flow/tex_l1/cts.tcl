@@ -16,3 +16,22 @@ if {[dict get $masters tex_bank] != 4 || [dict get $masters fakeregfile_128x64] 
     || [dict size $masters] != 2} {
   error "cts: macros on the clock are $masters, 4 tex_bank and 2 fakeregfile_128x64 expected"
 }
+
+# The west strip's fence kept other logic out while the cells were
+# placed. Clock buffers join no group, and the tree's leaf buffers for the
+# strip's registers stand inside it, where the legalizer refuses them
+# (DPL-0036, also with the region made inclusive). The placement is done,
+# so the fence is removed here; later legalization moves cells only a
+# little.
+set block [ord::get_db_block]
+set groups [$block getGroups]
+set regions [$block getRegions]
+if {[llength $groups] != 1 || [llength $regions] != 1} {
+  error "cts: [llength $groups] groups and [llength $regions] regions, the west strip's fence expected"
+}
+foreach group $groups {
+  odb::dbGroup_destroy $group
+}
+foreach region $regions {
+  odb::dbRegion_destroy $region
+}

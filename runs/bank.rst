@@ -170,6 +170,28 @@ with its 20% margin. The ECO round was started for it and stopped when
 the top's texel plan changed the bank's pins again.
 
 bank-8 spreads the texel pins over the northern 74 um of the east edge on
-every third M4 track, so that in the top half of each pair's texels leave
-the vertical channel at its outer end and half at the crossing. It placed
-at +32.4 ps and reached global routing at +24.2 ps, with no overflow.
+every third M4 track, so that in the top some of each pair's texels leave
+the vertical channel at its outer end and the rest at the crossing. It
+placed at +32.4 ps and reached global routing at +24.2 ps, with no
+overflow, and was taken to GDS:
+
+.. code-block:: text
+
+   tex_bank 6_final_func: slow WNS 24.4 TNS 0.0 hold 33.2 ps
+   tex_bank 6_final_func: fast WNS 283.1 TNS 0.0 hold 12.2 ps
+   tex_bank 6_final_func: slew, capacitance and fanout violators: 30
+   tex_bank 6_final_func: slow insertion mean 383.4 min 351.9 max 414.9 ps over 5497 registers
+   tex_bank 6_final_func: fast insertion mean 205.5 min 184.0 max 221.5 ps over 5497 registers
+   tex_bank 6_final_func: 34388 cells, 5108.1 um2; SLVT 228 (0.7% of cells)
+   tex_bank 6_final_func: hold buffers 3215, 234.4 um2 (4.59% of cell area); clock buffers 645
+   tex_bank 6_final_func: utilization 54.6% (cells, taps and macros over the core)
+   tex_bank 6_final_func: reserved M6 tracks: 21 bands, 0 wire points of 0 signal nets inside
+   tex_bank 6_final_func: router markers 0
+
+The 30 slew violators are again the loads of one buffered net
+(``net5373``, a BUFx6f with 32 OA22 loads, up to 364 ps against 320 ps).
+Its views were written one corner a session from the final database; the
+top of run top-9 is built on them. The scan stitcher was changed after
+bank-8 was placed, only for nets that the top holds as drawn, of which
+the bank has none; the bank's stage stamps were brought up to the new
+checksum by hand rather than placing the bank again.

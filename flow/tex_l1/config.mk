@@ -113,6 +113,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TEX_SDC_FILE = $(SDC_FILE)
 export TEX_MACRO_CLOCK_LEAD = 50
 export TEX_MACRO_CLOCK_CORNER = fast
-# The bank's mean clock insertion at its registers, fast corner, run bank-7.
-TEX_BANK_CLOCK_LATENCY ?= 226
+# The bank's mean clock insertion at its registers, fast corner, run bank-8.
+TEX_BANK_CLOCK_LATENCY ?= 206
 export TEX_MACRO_CLOCK_LEADS = tex_bank $(TEX_BANK_CLOCK_LATENCY)

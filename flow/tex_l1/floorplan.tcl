@@ -218,7 +218,9 @@ while {[$bank0 findITerm "out_texel\[$bit\]"] ne "NULL"} {
   # scan flops are in (texel_columns.tcl).
   # The gates are held once the power grid has connected them
   # (texel_hold.tcl), since global_connect passes over held cells.
-  foreach net $wires {
+  # The banks' texel nets, pin to pair gate, are a few microns and held too:
+  # repair cannot buffer into a held gate (RSZ-3009).
+  foreach net [concat $wires $nets] {
     $net setDoNotTouch 1
   }
   lappend columns $x

@@ -108,6 +108,60 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 0
      - 0 (sign-off deck)
      - 54.6% utilization, hold buffers 4.1%, SLVT 1.0%
+   * - bank-7
+     - tex_bank
+     - texel pins at the north end, SDC read again on the global routes; to GDS
+     - +16.9
+     - 0
+     - +18.4 (SS), +8.2 (FF)
+     - 0
+     - 0 router markers
+     - 54.6% utilization, hold buffers 4.25%, 50 slew violators (one net)
+   * - top-5
+     - tex_l1
+     - placed on bank-7's abstract, texel columns; 3-iteration global route
+     - 
+     - 
+     - 
+     - 211,488 (M7 closed over the banks); 14,615 with M8 in the router's range
+     - not run
+     - 
+   * - top-6
+     - tex_l1
+     - all merged texels through the strips; 3-iteration global route
+     - -115.1 (placed)
+     - -2,140
+     - 
+     - 25,585
+     - not run
+     - 
+   * - bank-8
+     - tex_bank
+     - texel pins over the northern 74 um; to GDS and sign-off
+     - +24.4 (sign-off +24.1)
+     - 0
+     - +33.2 (SS), +12.2 (FF); sign-off +11.7
+     - 0
+     - 0 (sign-off deck)
+     - 54.6% utilization, hold buffers 4.59%, SLVT 0.7%, 30 slew violators (one net)
+   * - top-7
+     - tex_l1
+     - 256 texel bits through the horizontal channel, 256 through the strips; 3-iteration global route
+     - -129.7 (placed)
+     - -7,685
+     - 
+     - 12,118
+     - not run
+     - 
+   * - top-8
+     - tex_l1
+     - 128 through the horizontal channel, 384 through the strips; 3-iteration global route
+     - -111.5 (placed, early bank abstract)
+     - -4,040
+     - 
+     - 3,574
+     - not run
+     - 
    * - bench-2
      - both
      - signoff ``--only lock,design,bench`` on commit 2a0132f
@@ -153,6 +207,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - 24 of 24 runs pass (synthesis and final, random and all-ones starts)
+   * - ci-7
+     - both
+     - CI on a clean clone of commit f4186fe, 28 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench, mutants, coverage, bank placement and checks, scan shift, xcheck, bad-input cases
    * - ci-4
      - both
      - CI on a clean clone of commit ec3d033, 24 minutes, exit 0
@@ -190,8 +253,8 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - PARTIAL with sdc, constrained, exceptions passed
 
-Records of the runs that decided something: `bank-1 to bank-5 <bank.rst>`_,
-`top-1 to top-4 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
+Records of the runs that decided something: `bank-1 to bank-8 <bank.rst>`_,
+`top-1 to top-8 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
 <signoff.rst>`_, `cov-1, scan-1 and xcheck-1 <checks.rst>`_.
 
 .. image:: img/tex_bank_place.png

@@ -15,31 +15,35 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. This section was last changed with
-the commit that records run bank-6; each figure names the run behind it, recorded in
-[runs/README.rst](runs/README.rst). SRAM
-timing rests on the kit's typical-only SRAM views, so every SRAM timing
-figure is an estimate.
+The design is **not signed off**. This section was last changed with the
+commit that records runs bank-8 and top-8; each figure names the run
+behind it, recorded in [runs/README.rst](runs/README.rst). SRAM timing
+rests on the kit's typical-only SRAM views, so every SRAM timing figure is
+an estimate.
 
 Closed: the RTL of both levels passes the testbench, with 100% line and
 branch coverage at both levels (one waived line) and every mutant bar met;
 the bank is placed, clock-tree built, routed and written to GDS with its
-scan chains stitched; the top is placed at 1.0 GHz within 5% of the period.
+scan chains stitched, and its sign-off run passes every check but one
+net's slew and the record (run bank-8: setup +24.1 ps, hold +11.7 ps, DRC
+0, IR drop within 1%); the top's vertical channel no longer carries the
+merged texels (run top-8).
 
 Open:
-- The top's global route overflows (77,675 after 30 iterations in run
-  top-3): the 512 merged texels fill each arm of the vertical channel and
-  the rest spills over the banks (finding R17 in
-  [doc/design_review.rst](doc/design_review.rst)). The top has no clock
-  tree, routing or GDS yet, so its sign-off run, the flat timing across both
-  levels and the top's shift simulation on routed netlists have not run.
-- The routed bank (run bank-6) meets setup (+8.9 ps at the slow corner)
-  but misses hold by 21.1 ps at SS and 13.8 ps at FF on input ports into
-  their first registers, and 4 pins exceed the slew limit by up to 3 ps. An
-  ECO round stopped in detailed routing. Its full sign-off run passes every
-  check but slack, electrical and record, which stand in
-  [signoff/pending](signoff/pending) (runs/signoff.rst). The gate-level runs
-  pass 24 of 24 (run gatesim-2).
+- The bank's electrical check: the 30 loads of one buffered net reach
+  363.7 ps against the 320 ps slew limit (run bank-8); an ECO round on the
+  routed bank repairs it. The bank has no recorded sign-off row yet
+  ([signoff/pending](signoff/pending)).
+- The top's global route still overflows: 3,574 after three iterations in
+  run top-8, in the horizontal channel next to the crossing, where the fill
+  bus, the miss wires, the banks' status words and 128 texel bits meet
+  (finding R17 in [doc/design_review.rst](doc/design_review.rst)). The
+  top's clock tree, routing, GDS, sign-off run, flat timing and the top's
+  shift simulation on routed netlists are a first, dirty pass at most
+  (runs/top.rst).
+- The top's clock tree spreads 475 ps at the slow corner after its first
+  build (run top-9), and its placed worst slack, -111.5 ps on the bank's
+  early abstract, is outside 5% of the period.
 - RTL freeze is not declared.
 
 | Target (specification) | Limit | Measured | Run |
@@ -50,26 +54,26 @@ Open:
 | Line and branch coverage, each level | at least 90% | 100% / 100% both levels, one waived line | cov-1 |
 | Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | cov-1 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | cov-1 |
-| Bank cells (synthesis, 16 texel slots) | about 24,000 | 29,943 | bank-4 |
+| Bank cells (synthesis, 16 texel slots) | about 24,000 | 29,938 | bank-8 sign-off |
 | Top cells (synthesis, banks as macros) | about 16,000 | 14,227 | top-3 |
-| Bank placed worst slack, slow corner | at least -50 ps | +18.7 ps (+3.7 after global route) | bank-4 |
-| Bank routed worst slack, slow corner, func and mbist | 0 | +8.9 ps setup; hold -21.1 ps, open | bank-6 |
-| Bank worst hold, fast corner | 0 | -13.8 ps, open | bank-6 |
-| Bank utilization | 52% | 52% placed, 54.6% routed | bank-4, bank-6 |
-| Bank hold buffers | under 10% of cell area | 4.1% | bank-6 |
-| Bank SLVT cells | at most 25% | 1.0% | bank-6 |
-| Bank reserved M6 third | free | 0 signal wires in the 21 bands | bank-6 |
-| Bank global route overflow | 0 | 0 | bank-4 |
+| Bank placed worst slack, slow corner | at least -50 ps | +32.4 ps (+24.2 after global route) | bank-8 |
+| Bank routed worst slack, all corners and modes | 0 | setup +24.1 ps, hold +11.7 ps | bank-8 sign-off |
+| Bank utilization | 52% | 52% placed, 54.6% routed | bank-4, bank-8 |
+| Bank hold buffers | under 10% of cell area | 4.59% | bank-8 |
+| Bank SLVT cells | at most 25% | 0.7% | bank-8 |
+| Bank reserved M6 third | free | 0 signal wires in the 21 bands | bank-8 |
+| Bank slew | at most 320 ps | 363.7 ps on 30 pins of one net, open | bank-8 sign-off |
+| Bank global route overflow | 0 | 0 | bank-8 |
 | Bank scan chains | at most 350 flops | 16 chains of 343 to 344, all shift | bank-5, scan-1 |
-| Top placed worst slack, slow corner | at least -50 ps | -44.3 ps | top-3 |
-| Top channel overflow after global route | 0 | 77,675, open | top-3 |
+| Top placed worst slack, slow corner | at least -50 ps | -111.5 ps on the bank's early abstract, open (-44.3 ps in top-3) | top-8 |
+| Top channel overflow after global route | 0 | 3,574 after three iterations, open | top-8 |
 | Top scan chains | at most 350 flops | 14 of 196 (clk), 2 of 49 (fclk) | top-3 |
 | Control outputs known after reset (four-state) | none unknown | none unknown | xcheck-1 |
-| Bank gate-level runs (synthesis and final netlists) | all pass | 24 of 24 | gatesim-2 |
-| Bank static IR drop | at most 1% | 0.74% | bank-6 sign-off |
-| Bank DRC (sign-off deck) | 0 | 0 | bank-6 sign-off |
-| CI on a clean clone | passes | exit 0 in 24 minutes | ci-4 |
-| Everything else (top clocks, routing, IR, DRC, LVS, flat timing) | specification | not run | |
+| Bank gate-level runs (synthesis and final netlists) | all pass | 24 of 24 | bank-8 sign-off |
+| Bank static IR drop | at most 1% | passes | bank-8 sign-off |
+| Bank DRC (sign-off deck) | 0 | 0 | bank-8 sign-off |
+| CI on a clean clone | passes | exit 0 | ci-7 |
+| Everything else (top routing, IR, DRC, LVS, flat timing) | specification | not run or dirty pass | |
 
 ## Using the repository
 
@@ -89,8 +93,9 @@ Other targets: `make -k signoff` builds both levels as far as the flow
 goes and runs the sign-off tool on both levels with every check, the flat
 timing across both levels, the scan shift of both levels and the other
 checks (the top's parts fail until the top is routed); `make model` runs
-the Murphi protocol models; `make bank-final` and `make l1-grt` run the
-physical flow stages. The flow's stages follow the checksums of their
+the Murphi protocol models; `make bank-final`, `make l1-grt` and `make
+l1-final` run the physical flow stages, and `make check-targets` checks the
+layout targets that the sign-off tool does not measure. The flow's stages follow the checksums of their
 inputs, and `build/` may be a link to a scratch disk.
 
 ## Tools

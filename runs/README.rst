@@ -162,6 +162,24 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 3,574
      - not run
      - 
+   * - top-9
+     - tex_l1
+     - full flow on bank-8's final views, dirty pass; clock tree, global route stopped
+     - -158.5 (after the tree)
+     - -796
+     - +38.8 (SS), +15.8 (FF)
+     - 2,700 to 7,365, not converging
+     - not run
+     - hold buffers 9.08%, tree skew 475 ps (SS)
+   * - ci-8
+     - both
+     - CI on a clean clone of commit 8b90ab6, 26 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench, mutants, coverage, bank placement and checks, scan shift, xcheck, bad-input cases
    * - bench-2
      - both
      - signoff ``--only lock,design,bench`` on commit 2a0132f
@@ -254,7 +272,7 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - PARTIAL with sdc, constrained, exceptions passed
 
 Records of the runs that decided something: `bank-1 to bank-8 <bank.rst>`_,
-`top-1 to top-8 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
+`top-1 to top-9 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
 <signoff.rst>`_, `cov-1, scan-1 and xcheck-1 <checks.rst>`_.
 
 .. image:: img/tex_bank_place.png

@@ -199,3 +199,37 @@ repeaters, miss tags and the banks' status words) and its spill over the
 banks. Placed slack in the flow's combined mode was -111.5 ps, on the
 bank's inputs, whose setup on the global-route abstract of the bank has
 no clock tree in it; it is read again on the routed bank's views.
+
+top-9: a first pass past placement, stopped in global routing
+--------------------------------------------------------------
+
+top-9 took the floorplan of top-8 through the flow on bank-8's final
+views (LEF, and Liberty written one corner a session), with the gate
+before detailed routing opened for a first, dirty pass
+(``TEX_ROUTE_ALLOW_OVERFLOW=1`` and floors of -1,000 ps on the command
+line). The clock tree was built with the banks and the descriptor
+register files hung on it afterwards; the banks came 167 to 185 ps ahead
+of the top's registers that feed them at the fast corner, against the
+206 ps asked:
+
+.. code-block:: text
+
+   tex_l1 4_cts_tree: slow insertion mean 491.7 min 102.4 max 660.6 ps over 2850 registers
+   tex_l1 4_cts_tree: slow setup skew 475.1 ps
+   tex_l1 4_cts: slow WNS -158.5 TNS -796.1 hold 38.8 ps
+   tex_l1 4_cts: fast WNS -76.1 TNS -76.1 hold 15.8 ps
+   tex_l1 4_cts: hold buffers 3534, 257.6 um2 (9.08% of cell area); clock buffers 389
+
+The worst setup paths after the tree, in the flow's combined mode, are a
+scan output port (-158.5 ps, ``scan_out[65]``, whose last flop stands far
+from its west-edge pin), the fabric clock's reset synchronizer from the
+core domain (-68.3 ps) and the miss path's request register (-37 ps).
+The tree's insertion spreads over 558 ps at the slow corner, since the
+registers lie in three strips and two channels around the banks.
+
+Global routing after the tree did not converge: the congestion reports
+of the router's first 30 iterations gave 1,654 to 3,328 overflowing gcells
+(2,700 to 7,365 overflow), and a second round with the clock nets'
+non-default rules dropped was no better after 15 iterations. The run was
+stopped there. The top therefore has no routed database, GDS or
+sign-off run yet.

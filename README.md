@@ -16,7 +16,7 @@ in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**. This section was last changed with the
-commit that records runs bank-8 and top-8; each figure names the run
+commit that records runs bank-8, top-8 and top-9; each figure names the run
 behind it, recorded in [runs/README.rst](runs/README.rst). SRAM timing
 rests on the kit's typical-only SRAM views, so every SRAM timing figure is
 an estimate.
@@ -38,12 +38,14 @@ Open:
   run top-8, in the horizontal channel next to the crossing, where the fill
   bus, the miss wires, the banks' status words and 128 texel bits meet
   (finding R17 in [doc/design_review.rst](doc/design_review.rst)). The
-  top's clock tree, routing, GDS, sign-off run, flat timing and the top's
-  shift simulation on routed netlists are a first, dirty pass at most
-  (runs/top.rst).
+  top's first pass through the clock tree (run top-9) stopped in global
+  routing, which did not converge (2,700 to 7,365 overflow), so the top has
+  no routed database, GDS or sign-off run, and the flat timing and the
+  top's shift simulation on routed netlists have not run.
 - The top's clock tree spreads 475 ps at the slow corner after its first
-  build (run top-9), and its placed worst slack, -111.5 ps on the bank's
-  early abstract, is outside 5% of the period.
+  build, and its worst slack after the tree is -158.5 ps (a scan output
+  port, the fabric reset synchronizer and the miss request register; run
+  top-9), outside 5% of the period.
 - RTL freeze is not declared.
 
 | Target (specification) | Limit | Measured | Run |
@@ -66,13 +68,13 @@ Open:
 | Bank global route overflow | 0 | 0 | bank-8 |
 | Bank scan chains | at most 350 flops | 16 chains of 343 to 344, all shift | bank-5, scan-1 |
 | Top placed worst slack, slow corner | at least -50 ps | -111.5 ps on the bank's early abstract, open (-44.3 ps in top-3) | top-8 |
-| Top channel overflow after global route | 0 | 3,574 after three iterations, open | top-8 |
+| Top channel overflow after global route | 0 | 3,574 after three iterations (top-8); not converging after the tree (top-9), open | top-8, top-9 |
 | Top scan chains | at most 350 flops | 14 of 196 (clk), 2 of 49 (fclk) | top-3 |
 | Control outputs known after reset (four-state) | none unknown | none unknown | xcheck-1 |
 | Bank gate-level runs (synthesis and final netlists) | all pass | 24 of 24 | bank-8 sign-off |
 | Bank static IR drop | at most 1% | passes | bank-8 sign-off |
 | Bank DRC (sign-off deck) | 0 | 0 | bank-8 sign-off |
-| CI on a clean clone | passes | exit 0 | ci-7 |
+| CI on a clean clone | passes | exit 0 in 26 minutes | ci-8 |
 | Everything else (top routing, IR, DRC, LVS, flat timing) | specification | not run or dirty pass | |
 
 ## Using the repository

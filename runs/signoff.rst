@@ -93,3 +93,19 @@ again on the global routes, so the pending row for slack was removed. The
 electrical miss is one net's loads (runs/bank.rst, bank-8); DRC, IR drop,
 equivalence, gate-level simulation, crossings, routing and the other
 checks pass.
+
+The same database was signed off again with ``--record``
+(``signoff run signoff/tex_bank.toml -j 10 --record``), which wrote the
+bank's figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   OPEN  electrical   10 of 19 items passed
+   FAIL  record       0 of 1 items passed
+         fail pending/*: nothing fails under the pending row tex_bank:record: remove the row
+         note: 15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL tex_bank (not signed off): 26 passed; failed: record; open: electrical
+
+The pending row for the record was then removed; the electrical row is
+the bank's one open item.

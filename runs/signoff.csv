@@ -1,0 +1,16 @@
+name,figure,value
+tex_bank,bench_hit_latency_clocks,9
+tex_bank,bench_hit_quads_per_kclock,1000
+tex_bank,bench_mbist_clocks,1286
+tex_bank,cell_area_um2,5113.75
+tex_bank,core_area_um2,16172.2
+tex_bank,die_area_um2,16262.1
+tex_bank,excepted_endpoints,0
+tex_bank,exceptions,5
+tex_bank,hold_slack_ns,0.011705
+tex_bank,period_ns,1
+tex_bank,power_mw,39.2723
+tex_bank,setup_slack_ns,0.024118
+tex_bank,synth_cells,29938
+tex_bank,timed_endpoints,37152
+tex_bank,wire_length_um,310458

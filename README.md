@@ -25,15 +25,16 @@ Closed: the RTL of both levels passes the testbench, with 100% line and
 branch coverage at both levels (one waived line) and every mutant bar met;
 the bank is placed, clock-tree built, routed and written to GDS with its
 scan chains stitched, and its sign-off run passes every check but one
-net's slew and the record (run bank-8: setup +24.1 ps, hold +11.7 ps, DRC
+net's slew (run bank-8: setup +24.1 ps, hold +11.7 ps, DRC
 0, IR drop within 1%); the top's vertical channel no longer carries the
 merged texels (run top-8).
 
 Open:
-- The bank's electrical check: the 30 loads of one buffered net reach
-  363.7 ps against the 320 ps slew limit (run bank-8); an ECO round on the
-  routed bank repairs it. The bank has no recorded sign-off row yet
-  ([signoff/pending](signoff/pending)).
+- The bank's electrical check, its one open sign-off item: the 30 loads of
+  one buffered net reach 363.7 ps against the 320 ps slew limit (run
+  bank-8; [signoff/pending](signoff/pending)); an ECO round on the routed
+  bank repairs it. The bank's sign-off figures are recorded in
+  [runs/signoff.csv](runs/signoff.csv).
 - The top's global route still overflows: 3,574 after three iterations in
   run top-8, in the horizontal channel next to the crossing, where the fill
   bus, the miss wires, the banks' status words and 128 texel bits meet

@@ -202,6 +202,18 @@ $(BANK_STAMP)/eco.done: $(BANK_STAMP)/final.done $(call tex_sum,bank_eco)
 	$(bank_final)
 	touch $@
 
+# Threshold-voltage ECO on the routed bank: drivers of nets over the slew
+# limit take their SLVT twin, with no change to the wiring
+$(eval $(call tex_sum_rule,bank_eco_vt,$(TEX_ROOT)/flow/tex_bank/eco_vt.tcl))
+$(BANK_STAMP)/eco_vt.done: $(BANK_STAMP)/final.done $(call tex_sum,bank_eco_vt)
+	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" run \
+	  RUN_SCRIPT=$(TEX_ROOT)/flow/tex_bank/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$(bank_final)
+	touch $@
+
+.PHONY: bank-eco-vt
+bank-eco-vt: $(BANK_STAMP)/eco_vt.done
+
 # Picture of the routed bank: macros, cell density, pins and the M6 wiring,
 # whose reserved tracks stay empty
 bank-picture: $(BANK_STAMP)/final.done

@@ -195,3 +195,13 @@ top of run top-9 is built on them. The scan stitcher was changed after
 bank-8 was placed, only for nets that the top holds as drawn, of which
 the bank has none; the bank's stage stamps were brought up to the new
 checksum by hand rather than placing the bank again.
+
+An ECO round on the routed bank-8 (flow/tex_bank/eco.tcl) put in the
+buffers for the slew but its detailed routing, at four threads, restarted
+from its first pass after DRT-1231 on a neighbour's pin and was stopped
+for time. A threshold-voltage ECO stage (flow/tex_bank/eco_vt.tcl, ``make
+bank-eco-vt``) then gave the net's driver, and the buffer before it, their
+SLVT twins, which changes no wire: the worst slew fell from 363.7 to 355.5
+ps and the violators from 30 to 27, with setup and hold unchanged
+(+24.4 ps and +33.2 / +12.2 ps in the flow's report). The net is
+wire-bound and needs splitting.

@@ -109,3 +109,16 @@ bank's figures to runs/signoff.csv:
 
 The pending row for the record was then removed; the electrical row is
 the bank's one open item.
+
+After the threshold-voltage ECO (runs/bank.rst), the bank was signed off
+once more with ``--record``:
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed
+         fail slew/func/SS: 27 pins over; worst _48953_/A1 0.3549 ns (at most 0.32)
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN tex_bank (not signed off): 26 passed; open: electrical
+
+Every check passes but the electrical one, which stands in
+signoff/pending; the recorded figures did not change.

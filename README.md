@@ -30,10 +30,11 @@ net's slew (run bank-8: setup +24.1 ps, hold +11.7 ps, DRC
 merged texels (run top-8).
 
 Open:
-- The bank's electrical check, its one open sign-off item: the 30 loads of
-  one buffered net reach 363.7 ps against the 320 ps slew limit (run
-  bank-8; [signoff/pending](signoff/pending)); an ECO round on the routed
-  bank repairs it. The bank's sign-off figures are recorded in
+- The bank's electrical check, its one open sign-off item (`SIGNOFF OPEN
+  tex_bank`: 26 passed, electrical open): the 27 loads of one buffered net
+  reach 355.5 ps against the 320 ps slew limit after an SLVT swap of its
+  driver (run bank-8; [signoff/pending](signoff/pending)); the net is
+  wire-bound and needs the buffer that the routing ECO round inserts. The bank's sign-off figures are recorded in
   [runs/signoff.csv](runs/signoff.csv).
 - The top's global route still overflows: 3,574 after three iterations in
   run top-8, in the horizontal channel next to the crossing, where the fill
@@ -65,7 +66,7 @@ Open:
 | Bank hold buffers | under 10% of cell area | 4.59% | bank-8 |
 | Bank SLVT cells | at most 25% | 0.7% | bank-8 |
 | Bank reserved M6 third | free | 0 signal wires in the 21 bands | bank-8 |
-| Bank slew | at most 320 ps | 363.7 ps on 30 pins of one net, open | bank-8 sign-off |
+| Bank slew | at most 320 ps | 355.5 ps on 27 pins of one net, open | bank-8 sign-off |
 | Bank global route overflow | 0 | 0 | bank-8 |
 | Bank scan chains | at most 350 flops | 16 chains of 343 to 344, all shift | bank-5, scan-1 |
 | Top placed worst slack, slow corner | at least -50 ps | -111.5 ps on the bank's early abstract, open (-44.3 ps in top-3) | top-8 |

@@ -171,6 +171,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 2,700 to 7,365, not converging
      - not run
      - hold buffers 9.08%, tree skew 475 ps (SS)
+   * - ci-9
+     - both
+     - CI on a clean clone of commit fc53082, 24 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench, mutants, coverage, bank placement and checks, scan shift, xcheck, bad-input cases
    * - ci-8
      - both
      - CI on a clean clone of commit 8b90ab6, 26 minutes, exit 0

@@ -76,7 +76,7 @@ Open:
 | Bank gate-level runs (synthesis and final netlists) | all pass | 24 of 24 | bank-8 sign-off |
 | Bank static IR drop | at most 1% | passes | bank-8 sign-off |
 | Bank DRC (sign-off deck) | 0 | 0 | bank-8 sign-off |
-| CI on a clean clone | passes | exit 0 in 26 minutes | ci-8 |
+| CI on a clean clone | passes | exit 0 in 24 minutes | ci-9 |
 | Everything else (top routing, IR, DRC, LVS, flat timing) | specification | not run or dirty pass | |
 
 ## Using the repository

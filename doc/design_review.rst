@@ -247,3 +247,14 @@ the design or its documents:
      - ``quad_ready`` is formed from the credit flops through a few gates;
        three credits are in use at full rate.
      - ``workload`` (1,000 quads per 1,000 clocks)
+   * - R22
+     - The fill bus runs the whole horizontal channel to reach the east
+       banks' fill pins at its east end, and meets the texels, misses,
+       status words and requests at the crossing; the top's global route
+       overflowed there after the clock tree (run top-9).
+     - high
+     - Two thirds of the fill bits reach the east banks through the north
+       and south strips and M7 columns over the banks, by fixed buffers
+       (specification, Floorplan, Top); the rest stay in the channel.
+     - global routing of the top (runs/top.rst, top-11 onwards); the
+       fill-bus budget in the top's timing runs

@@ -232,7 +232,8 @@ the new descriptor.
 
 Fill beats are registered at the west edge and passed one clock later onto
 the 256-bit fill bus, which runs along the horizontal channel to the fill
-pins of all four banks. A bank writes its line on the clock after the second
+pins of the west banks and, for two thirds of its bits, through the north
+and south strips to those of the east banks (Floorplan, Top). A bank writes its line on the clock after the second
 beat, and the top blocks ``advance`` in that clock in every bank, so fills
 have priority over reads.
 
@@ -410,6 +411,29 @@ capacity over the banks (run top-5). The top's global routing therefore
 runs with M8 in its range at no capacity, and the signal range returns to
 M2 to M7 before the routes are written (flow/tex_l1/setup.tcl); no route
 guide lies on M8, and detailed routing stays at M7 and below.
+
+The fill bus (264 bits with its line and beat) reaches the west banks'
+fill pins from the west strip along the horizontal channel. The east
+banks' fill pins face each other near the channel's east end, and a bus
+running on to them crossed the whole channel and its crossing, where the
+horizontal channel overflowed in runs top-8 and top-9. A third of the bits
+still do; the others are buffered four times, by cells fixed in place, and
+reach the east banks through a strip (flow/tex_l1/fill_bus.tcl):
+
+- a feed buffer in the horizontal channel at the edge of bank 0 (66 bits)
+  or bank 2 (110 bits) drives an M7 column over that bank into the north
+  or south strip;
+- a turn buffer there drives the wire along the strip;
+- a drop buffer in the strip over the east banks' outer 78 um drives an M7
+  column over bank 1 or bank 3 down to a land buffer in the channel, which
+  drives both east pins.
+
+The global router gives M7 over a bank about 5.3 tracks a micron and none
+in a gcell that a supply strap covers (run top-11), so the fill columns
+stand in the gaps between the texel columns or where no other column is,
+and at least 0.6 um from a supply strap. The strip wires are up to 270 um
+long on M4 and M6, driven by a BUFx12f; the path to the east banks gains
+four buffers, about 270 ps estimated, within the 450 ps fill-bus budget.
 
 The four banks' status words meet in one 32-bit multiplexer at the centre,
 so only the selected word and the exhausted flag cross the horizontal channel

@@ -139,8 +139,7 @@ bank-images: $(BANK_STAMP)/grt.done
 # 6_final.sdc. BANK_ABSTRACT_SOURCE=3_7_global_route gives an early
 # abstract of the placed bank.
 BANK_ABSTRACT_SOURCE ?= 6_final
-BANK_ABSTRACT_STAGE = $(if $(filter 6_final,$(BANK_ABSTRACT_SOURCE)),$(BANK_STAMP)/final.done \
-  $(wildcard $(BANK_STAMP)/eco.done),$(BANK_STAMP)/grt.done)
+BANK_ABSTRACT_STAGE = $(if $(filter 6_final,$(BANK_ABSTRACT_SOURCE)),$(BANK_STAMP)/eco.done,$(BANK_STAMP)/grt.done)
 $(eval $(call tex_sum_rule,bank_views,$(TEX_ROOT)/flow/lib/views.tcl))
 $(BANK_STAMP)/views.done: $(BANK_ABSTRACT_STAGE) $(call tex_sum,bank_views)
 	for corner in slow fast typical; do \
@@ -194,9 +193,10 @@ $(BANK_STAMP)/final.done: $(BANK_STAMP)/route.done $(call tex_sum,bank_final)
 	$(bank_final)
 	touch $@
 
-# ECO round on the routed bank, for the last violations only
+# ECO round on the routed bank, for the last violations only, after the
+# threshold-voltage round below
 $(eval $(call tex_sum_rule,bank_eco,$(TEX_ROOT)/flow/tex_bank/eco.tcl))
-$(BANK_STAMP)/eco.done: $(BANK_STAMP)/final.done $(call tex_sum,bank_eco)
+$(BANK_STAMP)/eco.done: $(BANK_STAMP)/eco_vt.done $(call tex_sum,bank_eco)
 	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" FILL_CELLS="$(TEX_FILL_CELLS)" run \
 	  RUN_SCRIPT=$(TEX_ROOT)/flow/tex_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(bank_final)
@@ -245,6 +245,7 @@ L1_BANK_DONE ?= $(BANK_STAMP)/views.done
 l1_orfs = $(call tex_orfs,tex_l1) BANK_VIEWS=$(BANK_VIEWS) $(if $(L1_VERILOG),VERILOG_FILES="$(L1_VERILOG)")
 
 L1_FLOORPLAN_INPUTS = $(TEX_FLOORPLAN_LIB) $(TEX_ROOT)/flow/tex_l1/floorplan.tcl \
+  $(TEX_ROOT)/flow/tex_l1/fill_bus.tcl \
   $(TEX_ROOT)/flow/tex_l1/texel_columns.tcl \
   $(TEX_ROOT)/flow/tex_l1/post_floorplan.tcl $(TEX_ROOT)/flow/tex_l1/pdn.tcl \
   $(TEX_ROOT)/constraints/tex_l1.sdc

@@ -233,3 +233,81 @@ of the router's first 30 iterations gave 1,654 to 3,328 overflowing gcells
 non-default rules dropped was no better after 15 iterations. The run was
 stopped there. The top therefore has no routed database, GDS or
 sign-off run yet.
+
+top-10: the dirty pass of top-9 taken on, stopped in global routing
+--------------------------------------------------------------------
+
+top-10 took top-9's clock tree into global routing again with ten
+overflow iterations, no repair after global routing
+(``SKIP_INCREMENTAL_REPAIR=1``) and the gate opened
+(``TEX_ROUTE_ALLOW_OVERFLOW=1``). The router ended at 3,780 overflow, and
+the flow's incremental route after power recovery, which takes no
+``-allow_congestion``, stopped the stage (GRT-0116). A second attempt, with
+a wrapper that gave the incremental routes ``-allow_congestion``, ended at
+6,644 overflow and stopped when the antenna repair had invalidated the
+routes (EST-0005). The wrapper was not kept, and the old floorplan was
+given up for top-11 onwards.
+
+top-11 to top-15: the fill bus leaves the horizontal channel
+-------------------------------------------------------------
+
+top-9's congestion reports put most of the overflow at and beside the
+crossing of the channels: 256 of the nets there were fill-bus bits, each
+a buffer in the west arm driving the four banks' pins, which for banks 1
+and 3 lie at the channel's east end (review R22). The runs below placed
+the top on bank-8's final views (placement in its own build folder, four
+threads) and judged it by a three-iteration global route of the placed
+design, as top-5 to top-8 were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fill bus to the east banks
+     - Overflow
+     - Where
+   * - top-8
+     - along the horizontal channel (reference)
+     - 3,574
+     - horizontal channel at the crossing, spill over the banks
+   * - top-11
+     - all 264 bits through the strips, columns at the pins
+     - 8,466
+     - M7 over the banks (4,391: columns 0.192 um apart beside the texel
+       columns), north strip (1,262)
+   * - top-12
+     - a third along the channel, a third through each strip, columns
+       spread
+     - 2,613
+     - whole M7 columns where a fill column met a supply strap (211 a
+       column), north strip (400), west end of the channel (187)
+   * - top-13
+     - three in eight of the strip bits north, five south; columns clear
+       of the supply straps
+     - 2,040
+     - drop columns at the east pins: the router ran the strip wire to the
+       pins' x and climbed there
+   * - top-14
+     - a land buffer in the channel under each drop column
+     - 1,863
+     - two gcell columns with four columns in three tracks
+   * - top-15
+     - each fill column in a gcell of its own choosing, at most three
+       columns a gcell with the texel columns, clear of the straps
+     - 2,204
+     - three long nets straight across a bank (west strip to the
+       vertical channel, and a top scan chain's end), 1,100 in all; north
+       strip (207); west end of the channel (166)
+
+The router gives a gcell (0.57 um) over a bank three M7 tracks, about 5.3
+a micron, and none or two where an M7 supply strap crosses it; the
+columns are placed by that count (flow/tex_l1/fill_bus.tcl). From top-12
+on the crossing and the east arm of the horizontal channel are clear; what
+is left after three iterations is mostly single nets that the first
+iterations lay straight across a bank, which later iterations move, the
+north strip where the merged texels and the fill bits run side by side,
+and the west end of the channel, where the fill bus and the miss wires
+leave the west strip. Placed slack on these runs was -69 to -102 ps at
+global route (the L2 request register behind ``l2_req_ready``, whose
+input budget leaves 450 ps, and a top scan chain's end far from its
+port); top-16 takes top-15's floorplan through the whole flow.

@@ -1,9 +1,10 @@
 # tex_bank ECO round on the routed bank, for the last setup, hold, slew and
-# capacitance misses. It reads the routed and filled database, repairs with
-# the routed parasitics, moves only new and resized cells, reroutes the
-# nets they touch and writes the database that the final report reads.
+# capacitance misses. It reads the routed and filled database after the
+# threshold-voltage round (eco_vt.tcl), repairs with the routed
+# parasitics, moves only new and resized cells, reroutes the nets they
+# touch and writes the database that the final report reads.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(TEX_ROOT)/flow/lib/macro_clocks.tcl
 source $::env(TEX_ROOT)/flow/lib/reports.tcl
 set ::tex_figures $::env(REPORTS_DIR)/6_0_eco_figures.txt

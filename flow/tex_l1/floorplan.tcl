@@ -365,3 +365,6 @@ foreach bank [list $bank0 $bank2] {
       [$die xMax] [tex_dbu [expr {$bottom + $high}]]
   }
 }
+
+# Fill bus to the east banks, through the strips
+source $::env(TEX_ROOT)/flow/tex_l1/fill_bus.tcl

@@ -1,7 +1,9 @@
-# Texel columns fixed, sourced after the tap cells are inserted
+# Texel columns and fill-bus buffers fixed, sourced after the tap cells are
+# inserted
 #
-# The floorplan placed each bit's pair gates beside their pins, its final
-# OR2 and its column buffer (floorplan.tcl, Texel merge). A tap cell can stand
+# The floorplan placed each texel bit's pair gates beside their pins, its
+# final OR2 and its column buffer (floorplan.tcl, Texel merge), and the
+# fill bus's feed, turn, drop and land buffers (fill_bus.tcl). A tap cell can stand
 # on such a site: the cell then moves to the nearest free sites of its row,
 # within 1 um, and every one is fixed so that placement leaves it there.
 set block [ord::get_db_block]
@@ -11,8 +13,12 @@ set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 # Occupied spans of each row, by the row's bottom edge
 set spans [dict create]
 set columns {}
+set fill_cells 0
 foreach inst [$block getInsts] {
-  if {[regexp {^texel_(column_buffer|merge|pair_north|pair_south)_\d+$} [$inst getName]]} {
+  set texel [regexp {^texel_(column_buffer|merge|pair_north|pair_south)_\d+$} [$inst getName]]
+  set fill [regexp {^fill_(feed|turn|drop|land)_\d+$} [$inst getName]]
+  incr fill_cells $fill
+  if {$texel || $fill} {
     if {[$inst getPlacementStatus] ne "PLACED"} {
       error "texel columns: [$inst getName] is [$inst getPlacementStatus], not placed by the floorplan"
     }
@@ -25,8 +31,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
-if {[llength $columns] != 2048} {
-  error "texel columns: [llength $columns] texel gates and buffers, 2048 expected"
+if {[llength $columns] != 2048 + 704 || $fill_cells != 704} {
+  error "texel columns: [llength $columns] texel gates and fill buffers, $fill_cells of them fill buffers; 2048 and 704 expected"
 }
 
 proc free_at {spans y x width} {
@@ -87,4 +93,4 @@ foreach inst $columns {
 if {$held != 128} {
   error "texel columns: $held inner columns held, 128 expected"
 }
-puts "texel columns: 2048 cells fixed, $moved moved off tap cells"
+puts "texel columns: 2048 texel cells and 704 fill buffers fixed, $moved moved off tap cells"

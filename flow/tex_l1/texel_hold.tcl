@@ -1,12 +1,16 @@
-# Texel gates held as drawn, sourced before global placement
+# Texel gates and fill-bus buffers held as drawn, sourced before global
+# placement
 #
-# The texel merge's gates and buffers (floorplan.tcl, Texel merge) are
-# fixed in place; here they are also kept from resizing, which would make
-# them overlap their neighbours, now that the power grid has connected
-# their supply pins.
+# The texel merge's gates and buffers (floorplan.tcl, Texel merge) and the
+# fill bus's turn, drop and land buffers (fill_bus.tcl) are fixed in place; here
+# they are also kept from resizing, which would make them overlap their
+# neighbours, now that the power grid has connected their supply pins. The
+# fill bus's feed buffers are fixed but not held, since the net in front
+# of them stays free for repair.
 set held 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^texel_(column_buffer|merge|pair_north|pair_south)_\d+$} [$inst getName]]} {
+  if {![regexp {^texel_(column_buffer|merge|pair_north|pair_south)_\d+$} [$inst getName]] &&
+      ![regexp {^fill_(turn|drop|land)_\d+$} [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -20,7 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $inst setDoNotTouch 1
   incr held
 }
-if {$held != 2048} {
-  error "texel hold: $held texel gates and buffers, 2048 expected"
+if {$held != 2048 + 528} {
+  error "texel hold: $held texel gates and fill buffers, 2576 expected"
 }
-puts "texel hold: $held texel gates and buffers held"
+puts "texel hold: $held texel gates and fill buffers held"

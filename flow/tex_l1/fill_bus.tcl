@@ -1,0 +1,242 @@
+# Fill bus to the east banks, a third along the horizontal channel and the
+# rest through the strips; sourced by floorplan.tcl
+#
+# The fill bus (fill_beat, fill_refetch, fill_line and fill_data, 264 bits)
+# goes to all four banks. The banks' fill pins lie on the edge that faces
+# the horizontal channel, 36 to 62 um from the bank's outer edge, so for
+# banks 1 and 3 they lie at the channel's east end, and a bus along the
+# channel crosses all of it, crossing included, where the texels, misses,
+# status words and requests already meet (runs top-8 and top-9). A third
+# of the bits (index 0 modulo 3) still runs along the channel; of the
+# others, three in eight reach the east banks through the north strip and
+# five in eight through the south strip, which has more room (run top-12):
+#
+# - the feed buffer stands in the horizontal channel, at the edge of bank 0
+#   (north) or bank 2 (south), and drives one M7 column over that bank into
+#   its strip;
+# - the turn buffer stands in the strip at that column and drives the wire
+#   along the strip;
+# - the drop buffer stands in the strip over the east banks' outer 78 um
+#   and drives one M7 column over bank 1 (north) or bank 3 (south) down to
+#   the land buffer, at the same column in the horizontal channel, which
+#   drives the bit's pins on banks 1 and 3; these face each other across
+#   the channel, near its east end. Without the land buffer the router
+#   may run the column at the pins, 0.096 um apart (run top-13).
+#
+# The router gives a gcell over a bank three M7 tracks (run top-11) and
+# fewer where a supply strap crosses it (top-14), and the texel columns
+# already take up to two. Each fill column therefore takes a gcell clear
+# of the straps among the texel columns, at most three columns a gcell in
+# all: the north feeds over bank 0 among the west texel columns, the south
+# feeds over bank 2 between its scan columns and the inner texel columns
+# and then among the west texel columns, the drops over the east banks'
+# outer 78 um.
+#
+# A column is up to 135 um of M7 and a strip wire up to 270 um of M4 and
+# M6, driven by a BUFx6f and a BUFx12f within the slew limit at the slow
+# corner. The cells are fixed, and the wires after the feed buffer and
+# the turn, drop and land buffers are held. The wire from the fill register to
+# the west banks and the feed buffer stays free for repair, so the feed
+# buffer is not held (repair cannot buffer a net in front of a held load,
+# RSZ-3006); its row neighbours stand at least 1.29 um apart, so that it
+# may grow to a BUFx16f. The four buffers and their wires add about 270 ps to a bit's path
+# to the east banks, inside the bank's 450 ps fill-bus budget.
+
+proc bank_bus {bank name} {
+  set bits {}
+  for {set i 0} {[$bank findITerm "$name\[$i\]"] ne "NULL"} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  if {![llength $bits]} {
+    error "fill bus: [$bank getName] has no bus $name"
+  }
+  return $bits
+}
+set fill_bits [concat fill_beat fill_refetch [bank_bus $bank0 fill_line] [bank_bus $bank0 fill_data]]
+if {[llength $fill_bits] != 264} {
+  error "fill bus: [llength $fill_bits] shared bits, 264 expected"
+}
+
+# Rows: feed and land buffers in the horizontal channel, seven and six
+# rows at the edge of the bank they feed from or land on; turn and drop
+# buffers in the strips, six rows clear of the texel columns' rows
+proc fill_rows {count first step low high} {
+  set rows {}
+  for {set r 0} {$r < $count} {incr r} {
+    lappend rows [strip_row [expr {$first + $r * $step}] $low $high]
+  }
+  if {[llength [lsort -unique $rows]] != $count} {
+    error "fill bus: $count rows wanted between $low and $high um"
+  }
+  return $rows
+}
+set fill_row_sets [dict create \
+  north_feed [fill_rows 7 [expr {$north_y - 1.6}] -0.27 $channel_low $north_y] \
+  south_feed [fill_rows 7 [expr {$channel_low + 1.5}] 0.27 $channel_low $north_y] \
+  north_land [fill_rows 6 [expr {$north_y - 1.6}] -0.27 $channel_low $north_y] \
+  south_land [fill_rows 6 [expr {$channel_low + 1.5}] 0.27 $channel_low $north_y] \
+  north_strip [fill_rows 6 [expr {$bank_top + 3.0}] 0.27 $bank_top $core_uy] \
+  south_strip [fill_rows 6 [expr {$south_y - 3.3}] -0.27 $core_ly $south_y]]
+
+
+# M7 columns by global-routing cell (gcell, 0.57 um square). The router
+# gives a gcell over a bank three M7 tracks, and fewer where an M7 supply
+# strap (pdn.tcl: pairs 1.344 um wide every 10.8 um from 2.0 um into the
+# core) crosses it (run top-14). Each fill column takes a gcell that no
+# strap touches, within the range given, beside the texel columns already
+# there: first up to two columns a gcell, then three, taking every gcell
+# in turn so that the columns spread over the range. A BUFx6f's output
+# pin lies 0.362 um east of its origin.
+set ::tex_fill_gcell 0.57
+set fill_pin_offset 0.362
+proc fill_gcell_of {x} {
+  return [expr {int(floor($x / $::tex_fill_gcell))}]
+}
+# Texel columns over each bank (Texel merge): the inner set's west half
+# over bank 2 and east half over bank 3, the outer set's west half over
+# banks 0 and 2 and east half over banks 1 and 3.
+set ::tex_fill_taken [dict create 0 {} 1 {} 2 {} 3 {}]
+set texel_bit 0
+foreach x $::tex_texel_columns {
+  set wire [expr {0.054 * round($x / 0.054) + $fill_pin_offset}]
+  set west [expr {$wire < $inner_west}]
+  if {$texel_bit < $texel_inner_bits} {
+    set over [expr {$west ? 2 : 3}]
+  } else {
+    set over [expr {$west ? {0 2} : {1 3}}]
+  }
+  foreach bank $over {
+    set taken [dict get $::tex_fill_taken $bank]
+    dict incr taken [fill_gcell_of $wire]
+    dict set ::tex_fill_taken $bank $taken
+  }
+  incr texel_bit
+}
+proc fill_columns {bank low high count core_lx} {
+  set gcell $::tex_fill_gcell
+  set taken [dict get $::tex_fill_taken $bank]
+  set cells {}
+  for {set g [expr {int(ceil($low / $gcell))}]} {($g + 1) * $gcell <= $high} {incr g} {
+    set left [expr {$g * $gcell}]
+    set clear 1
+    for {set n 0} {$n < 30} {incr n} {
+      set strap [expr {$core_lx + 2.0 + 10.8 * $n}]
+      if {$left < $strap + 1.344 + 0.1 && $left + $gcell > $strap - 0.1} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend cells $g
+    }
+  }
+  set found {}
+  foreach limit {2 3} {
+    foreach g $cells {
+      set have [expr {[dict exists $taken $g] ? [dict get $taken $g] : 0}]
+      if {$have < $limit && [llength $found] < $count} {
+        dict incr taken $g
+        lappend found $g
+      }
+    }
+  }
+  if {[llength $found] < $count} {
+    error "fill bus: room for [llength $found] of $count columns over bank $bank from $low to $high um"
+  }
+  dict set ::tex_fill_taken $bank $taken
+  # Columns of one gcell stand 0.15, 0.30 and 0.45 um into it.
+  set columns {}
+  set previous ""
+  set slot 0
+  foreach g [lsort -integer $found] {
+    set slot [expr {$g eq $previous ? $slot + 1 : 0}]
+    lappend columns [expr {$g * $gcell + 0.15 + 0.15 * $slot}]
+    set previous $g
+  }
+  return $columns
+}
+# North feeds over bank 0 among the west texel columns, west of the
+# banks' scan columns (pins from inner_west - 64 um); south feeds over
+# bank 2 between its scan columns and the inner texel columns, then among
+# the west texel columns; drops over the east banks beyond their scan
+# columns (to east_x + 56 um).
+set scan_west [expr {$inner_west - 64.5}]
+set fill_column_sets [dict create \
+  north_feed [fill_columns 0 [expr {$west_x + 0.5}] $scan_west 66 $core_lx] \
+  south_feed [concat [fill_columns 2 [expr {$inner_west - 53.0}] [expr {$inner_west - 18.0}] 88 $core_lx] \
+    [fill_columns 2 [expr {$west_x + 0.5}] $scan_west 22 $core_lx]] \
+  north_drop [fill_columns 1 [expr {$east_x + 56.0}] [expr {$core_ux - 0.5}] 66 $core_lx] \
+  south_drop [fill_columns 3 [expr {$east_x + 56.0}] [expr {$core_ux - 0.5}] 110 $core_lx]]
+
+set buffer [$db findMaster BUFx6f_ASAP7_75t_L]
+set strong [$db findMaster BUFx12f_ASAP7_75t_L]
+set fill_cells 0
+set index 0
+set counts {channel 0 north 0 south 0}
+foreach name $fill_bits {
+  set net [[$bank0 findITerm $name] getNet]
+  foreach bank [list $bank1 $bank2 $bank3] {
+    if {$net eq "NULL" || [[$bank findITerm $name] getNet] ne $net} {
+      error "fill bus: $name does not reach all four banks on one net"
+    }
+  }
+  set bit $index
+  incr index
+  if {$bit % 3 == 0} {
+    dict incr counts channel
+    continue
+  }
+  set ordinal [expr {$bit - $bit / 3 - 1}]
+  set side [expr {$ordinal % 8 in {0 3 6} ? "north" : "south"}]
+  set m [dict get $counts $side]
+  dict incr counts $side
+
+  set feed_cell [odb::dbInst_create $block $buffer fill_feed_$bit]
+  set turn_cell [odb::dbInst_create $block $strong fill_turn_$bit]
+  set drop_cell [odb::dbInst_create $block $buffer fill_drop_$bit]
+  set land_cell [odb::dbInst_create $block $buffer fill_land_$bit]
+  incr fill_cells 4
+  # feed: driven by the bus, drives the column over the west bank
+  [$feed_cell findITerm A] connect $net
+  set feed [odb::dbNet_create $block fill_feed_$bit]
+  [$feed_cell findITerm Y] connect $feed
+  [$turn_cell findITerm A] connect $feed
+  # turn: drives the strip wire to the drop buffer
+  set turn [odb::dbNet_create $block fill_turn_$bit]
+  [$turn_cell findITerm Y] connect $turn
+  [$drop_cell findITerm A] connect $turn
+  # drop: drives the column over the east bank to the land buffer
+  set drop [odb::dbNet_create $block fill_drop_$bit]
+  [$drop_cell findITerm Y] connect $drop
+  [$land_cell findITerm A] connect $drop
+  # land: drives both east pins
+  set land [odb::dbNet_create $block fill_land_$bit]
+  [$land_cell findITerm Y] connect $land
+  foreach bank [list $bank1 $bank3] {
+    set iterm [$bank findITerm $name]
+    $iterm disconnect
+    $iterm connect $land
+  }
+
+  # Cells in order of their column, feeds one row in seven and the others
+  # one in six, so that neighbours in a row stand at least 1.29 um (feeds)
+  # or 1.14 um apart.
+  set feeds [dict get $fill_column_sets ${side}_feed]
+  set drops [dict get $fill_column_sets ${side}_drop]
+  set x_feed [expr {[lindex $feeds $m] - $fill_pin_offset}]
+  set x_drop [expr {[lindex $drops $m] - $fill_pin_offset}]
+  set feed_order [lsearch -exact [lsort -real $feeds] [lindex $feeds $m]]
+  set drop_order [lsearch -exact [lsort -real $drops] [lindex $drops $m]]
+  foreach {cell x kind order} [list $feed_cell $x_feed feed $feed_order $turn_cell $x_feed strip $feed_order \
+      $drop_cell $x_drop strip $drop_order $land_cell $x_drop land $drop_order] {
+    set rows [dict get $fill_row_sets ${side}_$kind]
+    fix_cell $cell $x [lindex $rows [expr {$order % [llength $rows]}]]
+  }
+  foreach wire [list $feed $turn $drop $land] {
+    $wire setDoNotTouch 1
+  }
+}
+if {$fill_cells != 704 || [dict get $counts north] != 66 || [dict get $counts south] != 110} {
+  error "fill bus: $fill_cells buffers for $counts bits"
+}
+puts "fill bus: [dict get $counts channel] bits along the horizontal channel,\
+  [dict get $counts north] through the north strip, [dict get $counts south] through the south strip"

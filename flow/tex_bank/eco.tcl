@@ -64,88 +64,45 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires and are routed again.
-# So do the nets of the cells beside them: the router otherwise stops with
-# DRT-1231 on a neighbour's pin that the old wiring leaves no access to.
+# Nets whose pins changed or moved lose their wires, and the incremental
+# global route gives them new routes.
 proc tex_unroute {net} {
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set moved {}
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne \
       [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend moved $inst
-  }
-}
-# Cells by 1 um tile, for finding neighbours
-set tile [[ord::get_db_tech] getDbUnitsPerMicron]
-set tiles {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
-    for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
-      dict lappend tiles $tx,$ty $inst
+    incr moved
+    foreach iterm [$inst getITerms] {
+      tex_unroute [$iterm getNet]
     }
   }
 }
-proc tex_neighbours {inst} {
-  upvar #0 tiles tiles tile tile
-  set box [$inst getBBox]
-  set found {}
-  for {set tx [expr {[$box xMin] / $tile - 1}]} {$tx <= [$box xMax] / $tile + 1} {incr tx} {
-    for {set ty [expr {[$box yMin] / $tile - 1}]} {$ty <= [$box yMax] / $tile + 1} {incr ty} {
-      if {[dict exists $tiles $tx,$ty]} {
-        lappend found {*}[dict get $tiles $tx,$ty]
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-set changed {}
-foreach inst $moved {
-  foreach other [tex_neighbours $inst] {
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $changed {
-  tex_unroute $net
-}
-puts "eco: [llength $moved] new or changed cells, [dict size $changed] nets to route again"
-# The detailed wires count as used resources in the incremental global
-# route, so some congestion is left to the detailed router.
 global_route -end_incremental -allow_congestion
 
-# A pin still left without access names its net; that net is unrouted
-# and the router runs again.
-for {set round 0} {1} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# Detailed routing of the whole block on the global routes, which every net
+# keeps in the database. A detailed route of the changed nets alone among
+# the old wires stopped with DRT-1231 (a pin without access point) on nets
+# that the round had not touched, and unrouting their neighbourhood only
+# moved the stop to another pin (runs bank-7 to bank-9).
+set nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
   }
-  if {$round >= 2 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-    error "eco: $message"
+  if {![llength [$net getGuides]]} {
+    error "eco: [$net getName] has no global route"
   }
-  set split [string last / $pin]
-  set iterm [[$block findInst [string range $pin 0 [expr {$split - 1}]]] \
-    findITerm [string range $pin [expr {$split + 1}] end]]
-  foreach neighbour [tex_neighbours [$iterm getInst]] {
-    foreach other [$neighbour getITerms] {
-      tex_unroute [$other getNet]
-    }
-  }
-  puts "eco: no access to $pin, its neighbourhood is routed again"
+  tex_unroute $net
+  incr nets
 }
+puts "eco: $moved new or changed cells; $nets signal nets routed again"
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }

@@ -309,16 +309,20 @@ l1-channels: $(L1_STAMP)/grt.done
 L1_CTS_SCRIPTS = $(TEX_ROOT)/flow/tex_l1/cts.tcl \
   $(addprefix $(TEX_ROOT)/flow/lib/,macro_clocks.tcl repair_clocked.tcl reports.tcl)
 $(eval $(call tex_sum_rule,l1_cts,$(L1_CTS_SCRIPTS)))
-$(eval $(call tex_sum_rule,l1_route_gate,$(addprefix $(TEX_ROOT)/flow/lib/,route_gate.tcl grt_sdc.tcl) \
-  $(addprefix $(TEX_ROOT)/flow/tex_l1/,grt_pre.tcl grt_post.tcl)))
+$(eval $(call tex_sum_rule,l1_route_gate,$(addprefix $(TEX_ROOT)/flow/lib/,route_gate.tcl grt_sdc.tcl \
+  global_route_dirty.tcl) $(addprefix $(TEX_ROOT)/flow/tex_l1/,grt_pre.tcl grt_post.tcl)))
 $(eval $(call tex_sum_rule,l1_final,$(BANK_FINAL_SCRIPTS)))
 
 $(L1_STAMP)/cts.done: $(L1_STAMP)/place.done $(call tex_sum,l1_cts)
 	$(l1_orfs) DONT_USE_CELLS="$(TEX_DONT_USE)" do-cts
 	touch $@
 
+# A first, dirty pass (TEX_ROUTE_ALLOW_OVERFLOW=1) keeps the router's
+# congested routes and skips the repair after them (global_route_dirty.tcl).
 $(L1_STAMP)/global_route.done: $(L1_STAMP)/cts.done $(call tex_sum,l1_route_gate)
-	$(l1_orfs) DONT_USE_CELLS="$(TEX_DONT_USE)" do-5_1_grt
+	$(if $(filter 1,$(TEX_ROUTE_ALLOW_OVERFLOW)), \
+	  $(call tex_run,tex_l1,global_route_dirty,5_1_grt) BANK_VIEWS=$(BANK_VIEWS), \
+	  $(l1_orfs) DONT_USE_CELLS="$(TEX_DONT_USE)" do-5_1_grt)
 	touch $@
 
 $(L1_STAMP)/route.done: $(L1_STAMP)/global_route.done

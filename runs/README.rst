@@ -171,6 +171,69 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 2,700 to 7,365, not converging
      - not run
      - hold buffers 9.08%, tree skew 475 ps (SS)
+   * - top-10
+     - tex_l1
+     - top-9's tree, global route with 10 iterations, dirty pass; stopped
+     - 
+     - 
+     - 
+     - 3,780 and 6,644 (two attempts)
+     - not run
+     - incremental route after repair refuses congestion (GRT-0116)
+   * - top-11
+     - tex_l1
+     - placement and 3-iteration global route, all fill bits through the strips
+     - -310.9 (global route)
+     - -3,457
+     - not read
+     - 8,466
+     - not run
+     - M7 over the banks and the north strip overflow
+   * - top-12
+     - tex_l1
+     - as top-11, a third of the fill bits along the channel
+     - -69.0 (global route)
+     - -922
+     - not read
+     - 2,613
+     - not run
+     - crossing clear; columns meet the M7 supply straps
+   * - top-13
+     - tex_l1
+     - as top-12, columns clear of the straps
+     - -73.8 (global route)
+     - -1,671
+     - not read
+     - 2,040
+     - not run
+     - 
+   * - top-14
+     - tex_l1
+     - as top-13, land buffers under the drop columns
+     - -333.0 (global route, a scan port)
+     - 
+     - not read
+     - 1,863
+     - not run
+     - 
+   * - top-15
+     - tex_l1
+     - as top-14, columns placed by the router's gcell count
+     - -228.7 (global route, a scan port)
+     - 
+     - not read
+     - 2,204
+     - not run
+     - floorplan taken into top-16
+   * - top-16
+     - tex_l1
+     - full flow on bank-8's final views, fill bus through the strips; placement, clock tree; global route not converging, stopped
+     - +4.8 placed (func and mbist); -46.2 after the tree
+     - -169 (after the tree)
+     - +33.4 (SS), +20.0 (FF), after the tree
+     - 2,897 (placed, 30 iterations)
+     - not run
+     - 22,641 cells, 2,974 um2; hold buffers 9.05%; tree insertion 103.6 to 614.9 ps (SS)
    * - ci-9
      - both
      - CI on a clean clone of commit fc53082, 24 minutes, exit 0
@@ -281,7 +344,7 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - PARTIAL with sdc, constrained, exceptions passed
 
 Records of the runs that decided something: `bank-1 to bank-8 <bank.rst>`_,
-`top-1 to top-9 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
+`top-1 to top-16 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
 <signoff.rst>`_, `cov-1, scan-1 and xcheck-1 <checks.rst>`_.
 
 .. image:: img/tex_bank_place.png
@@ -298,6 +361,10 @@ The pictures are of the placed and globally routed bank of bank-1.
 .. image:: img/tex_l1_congestion.png
    :width: 45%
 
-The top of top-3, globally routed, and its congestion after 30
-iterations: the vertical channel and the horizontal channel overflow along
-their whole length, and the spill runs over the banks.
+The top of top-16, placed with the fill bus through the strips, and its
+congestion after a 30-iteration global route of the placed design (2,897
+overflow): the east arm of the horizontal channel is clear; the vertical
+channel, the north strip beside it and the west end of the horizontal
+channel stay over their tracks, and the spill runs over the banks' edges
+on M6. Run top-3's pictures showed both channels overflowing along their
+whole length.

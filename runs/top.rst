@@ -311,3 +311,54 @@ leave the west strip. Placed slack on these runs was -69 to -102 ps at
 global route (the L2 request register behind ``l2_req_ready``, whose
 input budget leaves 450 ps, and a top scan chain's end far from its
 port); top-16 takes top-15's floorplan through the whole flow.
+
+top-16: the fill bus through the strips, placed within 5% and through the tree
+---------------------------------------------------------------------------------
+
+top-16 took top-15's floorplan through the flow on bank-8's final views
+(``BANK_VIEWS`` set to a copy of them, ten threads), with the scan ports
+false outside shift (constraints/tex_l1.sdc). Placed slack, read by
+``report_modes.tcl`` on the placed database (placement parasitics, ideal
+clocks):
+
+.. code-block:: text
+
+   tex_l1 3_place func: slow WNS 4.8 TNS 0.0 hold 14.4 ps; fast WNS 152.0 TNS 0.0 hold 3.4 ps;
+   tex_l1 3_place mbist: slow WNS 4.8 TNS 0.0 hold 14.4 ps; fast WNS 152.0 TNS 0.0 hold 3.4 ps;
+   tex_l1 3_place shift: slow WNS 5416.8 TNS 0.0 hold 14.4 ps; fast WNS 5601.4 TNS 0.0 hold 3.4 ps;
+
+The clock tree:
+
+.. code-block:: text
+
+   tex_l1 4_cts: slow WNS -46.2 TNS -169.2 hold 33.4 ps
+   tex_l1 4_cts: fast WNS 135.1 TNS 0.0 hold 20.0 ps
+   tex_l1 4_cts: slow insertion mean 493.0 min 103.6 max 614.9 ps over 2850 registers
+   tex_l1 4_cts: macro u_bank0 lead slow 310.8 fast 166.4 ps
+   tex_l1 4_cts: 22641 cells, 2973.6 um2; SLVT 232 (1.0% of cells)
+   tex_l1 4_cts: hold buffers 3690, 269.0 um2 (9.05% of cell area); clock buffers 390
+
+The 30-iteration global route of the placed design (``make l1-grt``)
+ended at 2,897 overflow, 2,209 of it on M6, and with -890 ps of slack on
+its detoured routes:
+
+.. code-block:: text
+
+   M2              807154        250899           31.08%             2 /  1 / 73
+   M3              888576        310589           34.95%             0 /  2 / 83
+   M4              706072        203642           28.84%             3 /  0 / 364
+   M5              741568        191098           25.77%             1 /  2 / 72
+   M6              408062        109241           26.77%             3 /  0 / 2209
+   M7             1008367        171150           16.97%             1 /  2 / 96
+   Total          4559799       1236619           27.12%            10 /  7 / 2897
+
+2,048 of the overflowing gcells hold one wire each on a layer that the
+bank closes, within 6 um of a bank's edge, most of them along the
+vertical channel: the channel's horizontal tracks (M2, M4 and the two
+thirds of M6 that the reserved bands leave) are taken by the texel pins'
+hops to their pair gates, and nets that cross the channel spill over the
+edges. The vertical channel also overflows vertically in its south arm
+(121), where the south pairs' results run to the south strip. The global
+route after the tree did not converge either: two rounds of 30
+iterations (the second with the clock's non-default rule dropped) gave
+1,334 to 5,183 overflowing gcells, and the run was stopped for top-17.

@@ -139,7 +139,7 @@ bank-images: $(BANK_STAMP)/grt.done
 # 6_final.sdc. BANK_ABSTRACT_SOURCE=3_7_global_route gives an early
 # abstract of the placed bank.
 BANK_ABSTRACT_SOURCE ?= 6_final
-BANK_ABSTRACT_STAGE = $(if $(filter 6_final,$(BANK_ABSTRACT_SOURCE)),$(BANK_STAMP)/eco.done,$(BANK_STAMP)/grt.done)
+BANK_ABSTRACT_STAGE = $(if $(filter 6_final,$(BANK_ABSTRACT_SOURCE)),$(BANK_STAMP)/eco_vt.done,$(BANK_STAMP)/grt.done)
 $(eval $(call tex_sum_rule,bank_views,$(TEX_ROOT)/flow/lib/views.tcl))
 $(BANK_STAMP)/views.done: $(BANK_ABSTRACT_STAGE) $(call tex_sum,bank_views)
 	for corner in slow fast typical; do \
@@ -194,7 +194,9 @@ $(BANK_STAMP)/final.done: $(BANK_STAMP)/route.done $(call tex_sum,bank_final)
 	touch $@
 
 # ECO round on the routed bank, for the last violations only, after the
-# threshold-voltage round below
+# threshold-voltage round below. It is not part of the bank's build: its
+# rerouted database of run bank-9 put signal wires on the reserved M6
+# tracks and left another net over the slew limit (runs/bank.rst).
 $(eval $(call tex_sum_rule,bank_eco,$(TEX_ROOT)/flow/tex_bank/eco.tcl))
 $(BANK_STAMP)/eco.done: $(BANK_STAMP)/eco_vt.done $(call tex_sum,bank_eco)
 	$(call tex_orfs,tex_bank) DONT_USE_CELLS="$(TEX_DONT_USE)" FILL_CELLS="$(TEX_FILL_CELLS)" run \

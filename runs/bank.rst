@@ -205,3 +205,36 @@ SLVT twins, which changes no wire: the worst slew fell from 363.7 to 355.5
 ps and the violators from 30 to 27, with setup and hold unchanged
 (+24.4 ps and +33.2 / +12.2 ps in the flow's report). The net is
 wire-bound and needs splitting.
+
+bank-9: the routing ECO on the threshold-swapped bank, not kept
+----------------------------------------------------------------
+
+bank-9 ran the routing ECO (``make bank-eco``, five threads) on bank-8's
+database after the threshold-voltage round. Repair found two slew
+violations and inserted two buffers, one of them for ``net5373``. The
+detailed route of the changed nets among the old wires stopped twice more
+with DRT-1231, on pins that the round had not touched
+(``u_lookup.erred[6]``'s SE, then a ``line_tag`` flop's D), so the stage
+was changed to remove every signal wire and route the block again on the
+global routes that every net keeps. That route converged to 0 violations
+in 45 minutes, with setup and hold unchanged, but the final report read:
+
+.. code-block:: text
+
+   tex_bank 6_final_func: slow WNS 25.1 TNS 0.0 hold 34.3 ps
+   tex_bank 6_final_func: fast WNS 283.3 TNS 0.0 hold 14.2 ps
+   tex_bank 6_final_func: slew, capacitance and fanout violators: 19
+   tex_bank 6_final_func: reserved M6 tracks: 21 bands, 228 wire points of 51 signal nets inside _01502_ net5502 net5289 net5250 net5245
+
+The rerouted wiring put 51 nets on the reserved M6 tracks, which the
+flow's own detailed routing step had kept free, and another select net of
+the same crossbar, also a BUFx6f with about 32 OA22 loads, now reached
+386 ps on 19 pins: the select nets of the crossbar all sit near the slew
+limit, and the rerouting moves the excess from one to another. The
+database was not kept; the bank stays at bank-8 after its SLVT swap (the
+sign-off figures recorded in runs/signoff.csv), the routing ECO stays out
+of the bank's build, and the bank's views follow the threshold-voltage
+round. The slew is to be met where it arises: a fanout or wire-length
+limit for the crossbar's select nets in the bank's placement, so that
+repair splits every one of them, which needs the bank to be placed and
+routed again.

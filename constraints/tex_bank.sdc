@@ -39,6 +39,16 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# Fanout, in the flow's own mode only
+# No net drives more than 24 loads, so that repair splits the crossbar's
+# select nets (about 32 OA22 loads each, spread over 25 um), whose routed
+# slew reached up to 66 ps over the limit where the global-route estimate
+# put it under (runs bank-8 and bank-9). Sign-off's modes keep the
+# library's limits.
+if {$mode eq "flow"} {
+  set_max_fanout 24 [current_design]
+}
+
 # Port electrical environment
 # Views of the block are written without the driving cell, because
 # write_timing_model would add its delay to every arc of the view.

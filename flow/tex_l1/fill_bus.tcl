@@ -195,21 +195,23 @@ foreach name $fill_bits {
   set drop_cell [odb::dbInst_create $block $buffer fill_drop_$bit]
   set land_cell [odb::dbInst_create $block $buffer fill_land_$bit]
   incr fill_cells 4
+  # Nets are named apart from their drivers, since a netlist gives cells
+  # and wires one name space.
   # feed: driven by the bus, drives the column over the west bank
   [$feed_cell findITerm A] connect $net
-  set feed [odb::dbNet_create $block fill_feed_$bit]
+  set feed [odb::dbNet_create $block fill_rise_$bit]
   [$feed_cell findITerm Y] connect $feed
   [$turn_cell findITerm A] connect $feed
   # turn: drives the strip wire to the drop buffer
-  set turn [odb::dbNet_create $block fill_turn_$bit]
+  set turn [odb::dbNet_create $block fill_strip_$bit]
   [$turn_cell findITerm Y] connect $turn
   [$drop_cell findITerm A] connect $turn
   # drop: drives the column over the east bank to the land buffer
-  set drop [odb::dbNet_create $block fill_drop_$bit]
+  set drop [odb::dbNet_create $block fill_fall_$bit]
   [$drop_cell findITerm Y] connect $drop
   [$land_cell findITerm A] connect $drop
   # land: drives both east pins
-  set land [odb::dbNet_create $block fill_land_$bit]
+  set land [odb::dbNet_create $block fill_east_$bit]
   [$land_cell findITerm Y] connect $land
   foreach bank [list $bank1 $bank3] {
     set iterm [$bank findITerm $name]

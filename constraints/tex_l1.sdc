@@ -107,13 +107,12 @@ if {$mode eq "shift"} {
   set_input_delay {*}$fabric -max 1000 $ahb_inputs
   set_output_delay {*}$fabric -max 1000 $ahb_outputs
 
-  # Scan ports carry chain data only in shift, where they are timed at the
-  # tester's 100 MHz. In these modes scan_en is held low, so scan_in
-  # reaches only first flops' SI pins, which the flops do not take, and
-  # scan_out shows a functional flop that nothing outside reads: neither
-  # is a path at 1 GHz. A top chain can end 300 um from its port
-  # (runs top-9 to top-15).
-  set_false_path -from [get_ports scan_in*]
+  # scan_out carries chain data only in shift, where it is timed at the
+  # tester's 100 MHz. In these modes scan_en is held low and scan_out
+  # shows a functional flop that nothing outside reads, so it is no path
+  # at 1 GHz; a top chain can end 300 um from its port (runs top-9 to
+  # top-15). scan_in keeps its budget: an untimed input would count as
+  # asynchronous in the crossing check.
   set_false_path -to [get_ports scan_out*]
 }
 set_input_delay {*}$core -min 0 $core_inputs

@@ -58,3 +58,23 @@ scheme = "reset"
 from = ["rst_n", "frst_n"]
 modes = ["func", "mbist"]
 reason = "resets are asynchronous pins, each synchronized by two flops in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_xing_core.answer_toggle", "u_regs.u_xing_fabric.request_toggle"]
+reason = "register crossing: each side's toggle reaches the other clock through two flops (interface, Register crossing)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_xing_fabric.request_addr", "u_regs.u_xing_fabric.request_write", "u_regs.u_xing_fabric.request_wdata", "u_regs.u_xing_core.answer_data", "u_regs.u_xing_core.answer_error"]
+reason = "register crossing: request and answer words stay stable from their toggle until the other side's synchronized toggle enables their capture (interface, Register crossing)"
+
+[[allow]]
+what = "constant_output"
+names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]", "l2_req_addr[4]", "l2_req_addr[5]"]
+reason = "requests are for 64-byte blocks, so bits 5:0 of the byte address are zero (interface, l2_req_addr)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes a transfer on HTRANS[1] alone (NONSEQ or SEQ); IDLE and BUSY differ only in bit 0 and are both ignored (interface, AHB-Lite)"

@@ -48,9 +48,12 @@ if {$mode eq "func"} {
 } else {
   # Flow mode: the reset bypass is for the tester only. scan_en reaches
   # every scan flop of the top and of the banks; at 1 GHz that path means
-  # nothing, since shift runs at 100 MHz, so the flow holds it too.
+  # nothing, since shift runs at 100 MHz, so the flow does not time it.
+  # It stays free, so that repair buffers its tree for slew: held at a
+  # constant, it was left unbuffered, 53 ns at the output registers' SE
+  # pins (run top-17).
   set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 
 # Port electrical environment

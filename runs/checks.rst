@@ -48,6 +48,12 @@ a wrong domain split and a wrong first port (``make scan-stitch-bad``). The
 SRAM and register-file macros are stubs in this simulation, since they are
 in no chain.
 
+scan-2: the same shift on the routed bank: ``make scan-shift-bank
+SCAN_BANK_DB=build/flow/tex_bank/results/asap7/tex_bank/base/6_final.odb``
+wrote the netlist of bank-8's final database (after its SLVT swap) and
+shifted every chain: ``scan shift: PASS, 16 chains shift as mapped``
+(lengths 343 and 344). The top's routed shift waits for a routed top.
+
 xcheck-1: ``make xcheck`` ran the synthesized netlists of both levels in
 Icarus from an all-X start, with both resets held for exactly 16 ``clk`` and
 8 ``fclk`` edges and ``mbist_en`` pulsed in reset, then 25 register reads

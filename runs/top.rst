@@ -362,3 +362,38 @@ edges. The vertical channel also overflows vertically in its south arm
 route after the tree did not converge either: two rounds of 30
 iterations (the second with the clock's non-default rule dropped) gave
 1,334 to 5,183 overflowing gcells, and the run was stopped for top-17.
+
+top-17: a first, dirty pass to GDS
+----------------------------------
+
+top-17 took top-16's clock tree on to GDS with the congested routes kept
+(``make l1-final TEX_ROUTE_ALLOW_OVERFLOW=1`` with ten overflow iterations,
+flow/lib/global_route_dirty.tcl, no repair after global routing, floors of
+-1,000 ps) and detailed routing cut at two optimization iterations
+(``DETAILED_ROUTE_END_ITERATION=2``; a first attempt at 15 iterations,
+at about 13 minutes an iteration, was stopped):
+
+.. code-block:: text
+
+   global route:  Total 4559799 1197791 26.27% 17 / 13 / 5184  (3,958 overflowing gcells)
+   tex_l1 5_1_grt: slow WNS -421.7 TNS -17498.6 hold -75.8 ps
+   detailed route: 22,339 violations after the first pass, 7,907 after the second
+   tex_l1 6_final_func: slow WNS -196.9 TNS -10965.0 hold -31.6 ps
+   tex_l1 6_final_func: fast WNS 19.3 TNS 0.0 hold -77.1 ps
+   tex_l1 6_final_func: slew, capacitance and fanout violators: 3431
+   tex_l1 6_final_func: hold buffers 3690, 269.0 um2 (9.05% of cell area); clock buffers 390
+   tex_l1 6_final_func: utilization 77.2% (cells, taps and macros over the core)
+   tex_l1 6_final_func: reserved M6 tracks: 48 bands, 12136 wire points of 1384 signal nets inside
+   tex_l1 6_final_func: router markers 8020
+
+The fill bus's buffers and their nets had been given the same names,
+which made the written netlist illegal (sign-off's equivalence check:
+``Failed to detect width for identifier \fill_land_8``). fill_bus.tcl now
+names the nets apart; for top-17 the 704 nets were renamed on the final
+database by a one-off script, which also wrote the netlist and the
+parasitics again, and the GDS was merged again on the bank's final layout
+(the flow had merged the copy of bank-8's layout from before its SLVT
+swap). The result is the top's first GDS; it is not a routed design: its
+routes break the reserved M6 tracks and thousands of spacing rules, and
+its scan enable is unbuffered (held at a constant in the flow's mode,
+which the SDC now leaves free).

@@ -238,3 +238,33 @@ round. The slew is to be met where it arises: a fanout or wire-length
 limit for the crossbar's select nets in the bank's placement, so that
 repair splits every one of them, which needs the bank to be placed and
 routed again.
+
+bank-10: at most 24 loads a net in the flow
+--------------------------------------------
+
+bank-10 placed and routed the bank again from synthesis with one change,
+``set_max_fanout 24`` in the SDC's flow mode (constraints/tex_bank.sdc),
+in a build folder of its own on a clone of commit 9dc4d54 (five threads).
+Repair at placement inserted 1,382 buffers in 392 nets, which split the
+crossbar's select nets. The flow's reports:
+
+.. code-block:: text
+
+   tex_bank 4_cts: slow WNS 25.3 TNS 0.0 hold 35.8 ps
+   tex_bank 5_1_grt: slow WNS 24.3 TNS 0.0 hold 37.6 ps
+   tex_bank 5_1_grt: fast WNS 240.5 TNS 0.0 hold 13.4 ps
+   tex_bank 6_final_func: slow WNS 22.9 TNS 0.0 hold 32.2 ps
+   tex_bank 6_final_func: fast WNS 305.5 TNS 0.0 hold 11.4 ps
+   tex_bank 6_final_func: slew, capacitance and fanout violators: 0
+   tex_bank 6_final_func: slow insertion mean 377.4 min 326.9 max 418.5 ps over 5497 registers
+   tex_bank 6_final_func: fast insertion mean 202.3 min 170.9 max 219.6 ps over 5497 registers
+   tex_bank 6_final_func: 35297 cells, 5154.6 um2; SLVT 200 (0.6% of cells)
+   tex_bank 6_final_func: hold buffers 3465, 252.6 um2 (4.90% of cell area); clock buffers 639
+   tex_bank 6_final_func: utilization 54.9% (cells, taps and macros over the core)
+   tex_bank 6_final_func: reserved M6 tracks: 21 bands, 0 wire points of 0 signal nets inside
+   tex_bank 6_final_func: router markers 0
+
+No net is over the slew limit, so the threshold-voltage round changed
+nothing (``eco_vt: no slew violators``); the whole build, synthesis to
+views, took 80 minutes. Setup is 1.5 ps below bank-8's and hold at the
+fast corner 0.8 ps below; the bank's cells grew by 909 and 46 um2.

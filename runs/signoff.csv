@@ -2,31 +2,31 @@ name,figure,value
 tex_bank,bench_hit_latency_clocks,9
 tex_bank,bench_hit_quads_per_kclock,1000
 tex_bank,bench_mbist_clocks,1286
-tex_bank,cell_area_um2,5113.75
+tex_bank,cell_area_um2,5160.24
 tex_bank,core_area_um2,16172.2
 tex_bank,die_area_um2,16262.1
 tex_bank,excepted_endpoints,0
 tex_bank,exceptions,5
-tex_bank,hold_slack_ns,0.011705
+tex_bank,hold_slack_ns,0.008394
 tex_bank,period_ns,1
-tex_bank,power_mw,39.2723
-tex_bank,setup_slack_ns,0.024118
+tex_bank,power_mw,39.2859
+tex_bank,setup_slack_ns,0.02287
 tex_bank,synth_cells,29938
 tex_bank,timed_endpoints,37152
-tex_bank,wire_length_um,310458
+tex_bank,wire_length_um,309500
 tex_l1,bench_hit_latency_clocks,9
 tex_l1,bench_hit_quads_per_kclock,1000
 tex_l1,bench_mbist_clocks,1286
 tex_l1,cell_area_um2,2973.84
 tex_l1,core_area_um2,89030.1
 tex_l1,die_area_um2,89233.4
-tex_l1,excepted_endpoints,1070
-tex_l1,exceptions,18
+tex_l1,excepted_endpoints,990
+tex_l1,exceptions,17
 tex_l1,hold_slack_ns,-0.077125
 tex_l1,max_delays_ns,11
 tex_l1,period_ns,1
 tex_l1,power_mw,189.276
 tex_l1,setup_slack_ns,-0.363667
 tex_l1,synth_cells,14271
-tex_l1,timed_endpoints,24565
+tex_l1,timed_endpoints,24645
 tex_l1,wire_length_um,683585

@@ -234,6 +234,51 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 2,897 (placed, 30 iterations)
      - not run
      - 22,641 cells, 2,974 um2; hold buffers 9.05%; tree insertion 103.6 to 614.9 ps (SS)
+   * - top-17
+     - tex_l1
+     - top-16's tree to GDS, dirty pass: congested routes kept, detailed route cut at 2 iterations; sign-off run
+     - -196.9 (flow); sign-off -363.7
+     - -10,965 (flow)
+     - -31.6 (SS), -77.1 (FF)
+     - 5,184 (10 iterations)
+     - 7,907 router markers; sign-off drc, lvs (190 shorts) open
+     - SIGNOFF OPEN tex_l1, 21 passed (function, equivalence, bench, gate-level, crossings); IR 2.46% / 4.44%
+   * - bank-9
+     - tex_bank
+     - routing ECO on bank-8, whole block routed again; not kept
+     - +25.1
+     - 0
+     - +34.3 (SS), +14.2 (FF)
+     - 
+     - 0 router markers
+     - 19 slew violators on another select net; 228 wire points on the reserved M6 tracks
+   * - bank-10
+     - tex_bank
+     - at most 24 loads a net in the flow; synthesis to GDS and sign-off
+     - +22.9 (sign-off +22.9)
+     - 0
+     - +32.2 (SS), +11.4 (FF); sign-off +8.4
+     - 0
+     - 0 (sign-off deck)
+     - SIGNOFF PASS tex_bank; 0 slew violators; 54.9% utilization, hold buffers 4.90%, SLVT 0.6%
+   * - flat-2
+     - both
+     - flat timing, top-17 with bank-10, three modes, two corners
+     - -452.9 (func, SS)
+     - -112,924
+     - -51.5 (SS), -77.1 (FF)
+     - 
+     - 
+     - scan-3: 80 chains shift on the routed netlists
+   * - ci-10
+     - both
+     - CI on a clean clone of 3967a0a, 23 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci-9
      - both
      - CI on a clean clone of commit fc53082, 24 minutes, exit 0
@@ -343,9 +388,9 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - PARTIAL with sdc, constrained, exceptions passed
 
-Records of the runs that decided something: `bank-1 to bank-8 <bank.rst>`_,
-`top-1 to top-16 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
-<signoff.rst>`_, `cov-1, scan-1 and xcheck-1 <checks.rst>`_.
+Records of the runs that decided something: `bank-1 to bank-10 <bank.rst>`_,
+`top-1 to top-17 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
+<signoff.rst>`_, `cov-1, scan-1 to scan-3, flat-1, flat-2 and xcheck-1 <checks.rst>`_.
 
 .. image:: img/tex_bank_place.png
    :width: 45%

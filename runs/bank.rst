@@ -97,8 +97,9 @@ was not run on this database.
 .. image:: img/tex_bank_route.png
    :width: 60%
 
-The routed bank of bank-5, as drawn by the flow's final report (the data
-SRAMs along the west edge, the texel pins on the east edge).
+The routed bank of bank-10, the signed-off one (flow/lib/picture.py on
+its final DEF, M6 shown; the data SRAMs along the west edge, the texel
+pins on the east edge, the reserved M6 bands empty).
 
 bank-6 answered bank-5's sign-off misses. The 34 V1.S.3 markers were signal
 V1 vias beside the grid's V1 arrays under the M5 straps, with only a 2 nm M2

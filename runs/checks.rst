@@ -54,6 +54,47 @@ wrote the netlist of bank-8's final database (after its SLVT swap) and
 shifted every chain: ``scan shift: PASS, 16 chains shift as mapped``
 (lengths 343 and 344). The top's routed shift waits for a routed top.
 
+scan-3: the shift of the top on routed netlists: ``make scan-shift-top``
+with the final databases of top-17 and bank-10 (``SCAN_L1_DB`` and
+``SCAN_BANK_DB``) shifted all 80 chains, the bank's netlist in each bank:
+``scan shift: PASS, 80 chains shift as mapped`` (14 top chains of 196
+flops on clk, 2 of 51 on fclk, 64 bank chains of 343 and 344). The
+simulation reads connectivity, not the routed geometry, so the dirty
+pass's shorts (runs/signoff.rst) are not seen here.
+
+flat-1 and flat-2: ``make flat-timing`` on real netlists: each level's
+final netlist, the top linked with the bank in its four places, each
+SPEF read (the bank's with ``-path`` for each instance), every mode at
+both corners, one corner a session. flat-1 (top-17 with bank-8, on the
+SDC that still made ``scan_in`` false outside shift) read -395.3 ps setup
+and -31.6 / -77.1 ps hold in func. flat-2, on top-17 with bank-10 and the
+current SDC:
+
+.. code-block:: text
+
+   corner=slow mode=func wns_ps=-452.9 tns_ps=-112923.8 whs_ps=-51.5 setup_violations=1446 hold_violations=7 unconstrained=0
+   corner=slow mode=mbist wns_ps=-452.9 tns_ps=-112923.8 whs_ps=-51.5 setup_violations=1446 hold_violations=7 unconstrained=0
+   corner=slow mode=shift wns_ps=5509.5 tns_ps=0.0 whs_ps=-54.0 setup_violations=0 hold_violations=7 unconstrained=13940
+   corner=fast mode=func wns_ps=-83.8 tns_ps=-1445.8 whs_ps=-77.1 setup_violations=45 hold_violations=284 unconstrained=0
+   corner=fast mode=mbist wns_ps=-83.8 tns_ps=-1445.8 whs_ps=-77.1 setup_violations=45 hold_violations=284 unconstrained=0
+   corner=fast mode=shift wns_ps=5665.6 tns_ps=0.0 whs_ps=-77.1 setup_violations=0 hold_violations=231 unconstrained=13940
+
+The script ran in all three modes at both corners; slack is not met, as
+top-17 is a dirty pass built around bank-8's timing views (the top's own
+sign-off reads -363.7 ps on its views). In shift the 13,940 unconstrained
+endpoints are the D pins that scan flops do not take while they shift.
+
+targets-2: ``make check-targets TARGETS_DEPS=`` on bank-10 and top-17
+(scripts/check_targets.tcl). Every bank figure passes: SLVT 0.56%, hold
+buffers 4.90%, utilization 54.91%, aspect 1.111, no pin off the east and
+south edges, no signal shape on the reserved M6 tracks. The top passes
+SLVT (1.02%), hold buffers (9.07%), utilization and the four channel
+widths (11.916 and 11.496 um), and fails 19 figures: 2,357 signal shapes
+on M6 over the banks (the dirty routes) and the clock at the banks' clock
+pins, which arrives 147.1 to 183.4 ps at the slow corner against the
+167.1 ps that the bank's latency asks, a spread of 36.3 ps against 20 ps
+(37.3 ps at the fast corner), in every mode.
+
 xcheck-1: ``make xcheck`` ran the synthesized netlists of both levels in
 Icarus from an all-X start, with both resets held for exactly 16 ``clk`` and
 8 ``fclk`` edges and ``mbist_en`` pulsed in reset, then 25 register reads

@@ -122,3 +122,85 @@ once more with ``--record``:
 
 Every check passes but the electrical one, which stands in
 signoff/pending; the recorded figures did not change.
+
+Sign-off of bank-10: SIGNOFF PASS
+----------------------------------
+
+bank-10 (runs/bank.rst) limits every net in the flow to 24 loads. Its
+sign-off (``signoff run signoff/tex_bank.toml --record``, first on a
+clone of commit 9dc4d54 in its own build folder, where the lock check had
+no lock to compare with):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   figures: ... cell_area_um2=5160.2 wire_length_um=3.095e+05 power_mw=39.286 period_ns=1
+            setup_slack_ns=0.02287 hold_slack_ns=0.008394 timed_endpoints=37152 ...
+   SIGNOFF PASS tex_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Run again in the repository on the same database
+(``signoff run signoff/tex_bank.toml --record -j 8``), with the lock
+compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS tex_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The bank is signed off. Its row in signoff/pending is gone, and its
+figures in runs/signoff.csv are this run's.
+
+First sign-off of the top, top-17
+---------------------------------
+
+``signoff run signoff/tex_l1.toml --record -j 10`` on the dirty first pass
+of run top-17 (runs/top.rst), three times:
+
+1. SIGNOFF FAIL, 19 passed. Besides the layout's misses, structure failed
+   on the six zero offset bits of ``l2_req_addr`` and on ``ahb_htrans[0]``,
+   which the slave does not read, both as specified; crossings failed on
+   the register crossing, which had no entries, and on ``scan_in``, which a
+   false path in the SDC had made an asynchronous input; and LVS and DRC
+   found the bank drawn otherwise than its library, since the flow had
+   merged the copy of bank-8's layout from before its SLVT swap.
+   signoff/tex_l1.toml now lists the crossing's two synchronizers and its
+   held words (scheme ``qualified``) and allows the two port cases with
+   their reasons; ``scan_in`` keeps its budget.
+2. SIGNOFF FAIL, 21 passed: structure and crossings passed. The GDS,
+   merged again on the bank's final layout from a DEF written without the
+   routing obstructions' deletion, lacked 35,866 wires of the database; it
+   was written again as the flow's final step writes it.
+3. With the misses in signoff/pending:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, equiv, crossings, design, placement, grid, bench,
+         parasitics, corners, power, gatesim, coverage, macros, rtl, exceptions,
+         constrained, sdc, mutants, goals (21)
+   OPEN  electrical   10 of 19 items passed
+         fail slew/func/SS: 3575 pins over; worst u_back.texel_data[511]$_DFF_P_/SE 53.5 ns (at most 0.32)
+   OPEN  slack        39 of 54 items passed
+         fail setup/func/SS: -0.36367 ns, u_miss/u_fill.fill_data[12]$_DFFE_PP_/QN to u_bank3/fill_data[12]; 226 of 7599 endpoints miss
+         fail hold/func/SS: -0.06002 ns, scan_in[77] to u_front.input_u[4]$_DFFE_PP_/SI; 8 of 7593 endpoints miss
+         fail hold/func/FF: -0.077125 ns, u_back.texel_data[216]$_DFF_P_/QN to u_back.texel_data[215]$_DFF_P_/SI; 196 of 7593 endpoints miss
+   OPEN  clocks       15 of 24 items passed
+         fail port_skew/func/SS/clk: 0.15018 ns (at most 0.05); 484 of 1042 port registers over
+   OPEN  ir           fail drop/VDD: 2.4587 % (at most 2); fail drop/VSS: 4.439 % (at most 2)
+   OPEN  lvs          fail shorts: 190 shorts
+   OPEN  routing, drc (the dirty routes' spacing, cut and bend markers)
+   OPEN  levels       tex_bank's report then said OPEN (bank-8)
+   figures: synth_cells=14271 die_area_um2=89233 cell_area_um2=2973.8 wire_length_um=6.8358e+05
+            power_mw=189.28 setup_slack_ns=-0.36367 hold_slack_ns=-0.077125 timed_endpoints=24645 ...
+   SIGNOFF OPEN tex_l1 (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, levels
+
+The function checks pass on the top's final netlist: equivalence with the
+RTL (scan_en and test_mode low), the bench on the netlists, coverage,
+mutants, crossings and structure. Every layout and timing miss is the
+dirty pass's and stands in signoff/pending with its cause. Once bank-10
+signed off, the top's levels check passes (``--only levels``), and its
+pending row was removed.

@@ -397,3 +397,10 @@ swap). The result is the top's first GDS; it is not a routed design: its
 routes break the reserved M6 tracks and thousands of spacing rules, and
 its scan enable is unbuffered (held at a constant in the flow's mode,
 which the SDC now leaves free).
+
+.. image:: img/tex_l1_route.png
+   :width: 60%
+
+top-17's final layout (flow/lib/picture.py on its final DEF, M7 shown):
+the texel and fill-bus columns over the banks on M7, among the supply
+straps.

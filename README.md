@@ -7,7 +7,7 @@ BIST and scan. It is built in ASAP7 at 1.0 GHz as two levels: the bank
 partition `tex_bank`, hardened once and placed four times, and the top
 `tex_l1`.
 
-![placed bank](runs/img/tex_bank_place.png)
+![routed bank](runs/img/tex_bank_route.png)
 
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -15,39 +15,42 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. This section was last changed with the
-commit that records runs bank-8, top-8 and top-9; each figure names the run
-behind it, recorded in [runs/README.rst](runs/README.rst). SRAM timing
-rests on the kit's typical-only SRAM views, so every SRAM timing figure is
-an estimate.
+The bank is **signed off** (`SIGNOFF PASS tex_bank`, run bank-10); the
+top is **not**: its first pass to GDS is dirty and its sign-off is open.
+This section was last changed with the commit that records runs bank-10,
+top-16, top-17, flat-2 and scan-3; each figure names the run behind it,
+recorded in [runs/README.rst](runs/README.rst). SRAM timing rests on the
+kit's typical-only SRAM views, so every SRAM timing figure is an estimate.
 
-Closed: the RTL of both levels passes the testbench, with 100% line and
-branch coverage at both levels (one waived line) and every mutant bar met;
-the bank is placed, clock-tree built, routed and written to GDS with its
-scan chains stitched, and its sign-off run passes every check but one
-net's slew (run bank-8: setup +24.1 ps, hold +11.7 ps, DRC
-0, IR drop within 1%); the top's vertical channel no longer carries the
-merged texels (run top-8).
+Closed:
+- The RTL of both levels passes the testbench, with 100% line and branch
+  coverage at both levels (one waived line) and every mutant bar met.
+- The bank, with at most 24 loads a net in the flow, is placed, routed
+  and written to GDS with its views, and passes every check of the
+  sign-off tool (run bank-10: setup +22.9 ps, hold +8.4 ps, no net over the
+  slew limit, DRC 0, IR drop within 1%, reserved M6 tracks free).
+- Both levels are placed within 5% of the period at the slow corner:
+  bank +32.4 ps (bank-8), top +4.8 ps in `func` and `mbist` (top-16).
+- The top has a GDS (top-17), its first full sign-off run (`SIGNOFF OPEN
+  tex_l1`, 21 checks pass: equivalence with the RTL, the bench and
+  gate-level runs on its netlists, coverage, mutants, crossings,
+  structure), flat timing across both levels in all three modes at both
+  corners (flat-2), and a shift of all 80 chains on the routed netlists
+  of both levels (scan-3).
 
-Open:
-- The bank's electrical check, its one open sign-off item (`SIGNOFF OPEN
-  tex_bank`: 26 passed, electrical open): the 27 loads of one buffered net
-  reach 355.5 ps against the 320 ps slew limit after an SLVT swap of its
-  driver (run bank-8; [signoff/pending](signoff/pending)); the net is
-  wire-bound and needs the buffer that the routing ECO round inserts. The bank's sign-off figures are recorded in
-  [runs/signoff.csv](runs/signoff.csv).
-- The top's global route still overflows: 3,574 after three iterations in
-  run top-8, in the horizontal channel next to the crossing, where the fill
-  bus, the miss wires, the banks' status words and 128 texel bits meet
-  (finding R17 in [doc/design_review.rst](doc/design_review.rst)). The
-  top's first pass through the clock tree (run top-9) stopped in global
-  routing, which did not converge (2,700 to 7,365 overflow), so the top has
-  no routed database, GDS or sign-off run, and the flat timing and the
-  top's shift simulation on routed netlists have not run.
-- The top's clock tree spreads 475 ps at the slow corner after its first
-  build, and its worst slack after the tree is -158.5 ps (a scan output
-  port, the fabric reset synchronizer and the miss request register; run
-  top-9), outside 5% of the period.
+Open (each top miss stands in [signoff/pending](signoff/pending)):
+- The top's global route does not converge: 2,897 overflow after 30
+  iterations of the placed design (top-16), in and beside the vertical
+  channel, where the texel pins' hops to their pair gates take the
+  horizontal tracks, and at the west end of the horizontal channel. The
+  fill bus no longer crosses the channels' crossing (finding R22).
+- Top-17 is a dirty pass (routes kept with 5,184 overflow, detailed
+  routing cut after two iterations): setup -363.7 ps, hold -77.1 ps,
+  3,575 pins over the slew limit (its scan enable was never buffered; the
+  SDC now leaves it free in the flow), port skew 150 ps against 50,
+  190 shorts, DRC and routing markers, and IR drop 2.46% / 4.44% against
+  2% on a top grid not yet designed for its share.
+- Flat timing on top-17 and bank-10: -452.9 ps setup, -77.1 ps hold (flat-2).
 - RTL freeze is not declared.
 
 | Target (specification) | Limit | Measured | Run |
@@ -58,26 +61,32 @@ Open:
 | Line and branch coverage, each level | at least 90% | 100% / 100% both levels, one waived line | cov-1 |
 | Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | cov-1 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | cov-1 |
-| Bank cells (synthesis, 16 texel slots) | about 24,000 | 29,938 | bank-8 sign-off |
-| Top cells (synthesis, banks as macros) | about 16,000 | 14,227 | top-3 |
-| Bank placed worst slack, slow corner | at least -50 ps | +32.4 ps (+24.2 after global route) | bank-8 |
-| Bank routed worst slack, all corners and modes | 0 | setup +24.1 ps, hold +11.7 ps | bank-8 sign-off |
-| Bank utilization | 52% | 52% placed, 54.6% routed | bank-4, bank-8 |
-| Bank hold buffers | under 10% of cell area | 4.59% | bank-8 |
-| Bank SLVT cells | at most 25% | 0.7% | bank-8 |
-| Bank reserved M6 third | free | 0 signal wires in the 21 bands | bank-8 |
-| Bank slew | at most 320 ps | 355.5 ps on 27 pins of one net, open | bank-8 sign-off |
-| Bank global route overflow | 0 | 0 | bank-8 |
-| Bank scan chains | at most 350 flops | 16 chains of 343 to 344, all shift | bank-5, scan-1 |
-| Top placed worst slack, slow corner | at least -50 ps | -111.5 ps on the bank's early abstract, open (-44.3 ps in top-3) | top-8 |
-| Top channel overflow after global route | 0 | 3,574 after three iterations (top-8); not converging after the tree (top-9), open | top-8, top-9 |
-| Top scan chains | at most 350 flops | 14 of 196 (clk), 2 of 49 (fclk) | top-3 |
+| Bank cells (synthesis, 16 texel slots) | about 24,000 | 29,938 | bank-10 sign-off |
+| Top cells (synthesis, banks as macros) | about 16,000 | 14,271 | top-17 sign-off |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | bank-10 sign-off |
+| Bank placed worst slack, slow corner | at least -50 ps | +32.4 ps | bank-8 |
+| Bank routed worst slack, all corners and modes | 0 | setup +22.9 ps, hold +8.4 ps | bank-10 sign-off |
+| Bank utilization | 52% | 52% placed, 54.9% routed | bank-4, bank-10 |
+| Bank hold buffers | under 10% of cell area | 4.90% | bank-10 |
+| Bank SLVT cells | at most 25% | 0.6% | bank-10 |
+| Bank reserved M6 third | free | 0 signal wires in the 21 bands | bank-10 |
+| Bank slew | at most 320 ps | no pin over | bank-10 sign-off |
+| Bank static IR drop | at most 1% | passes | bank-10 sign-off |
+| Bank DRC (sign-off deck) | 0 | 0 | bank-10 sign-off |
+| Bank global route overflow | 0 | 0 | bank-8, bank-10 |
+| Bank scan chains | at most 350 flops | 16 chains of 343 to 344, all shift (placed and routed) | scan-1, scan-2, scan-3 |
+| Top placed worst slack, slow corner | at least -50 ps | +4.8 ps (`func`, `mbist`) | top-16 |
+| Top global route overflow | 0 | 2,897 (placed, 30 iterations), open | top-16 |
+| Top routed worst slack | 0 | setup -363.7 ps, hold -77.1 ps, open | top-17 sign-off |
+| Top hold buffers | under 10% of cell area | 9.05% | top-17 |
+| Top clock port skew | at most 50 ps | 150 ps, open | top-17 sign-off |
+| Top static IR drop | at most 2% | 2.46% VDD, 4.44% VSS, open | top-17 sign-off |
+| Top DRC and LVS | 0 | dirty pass: 190 shorts, rule markers, open | top-17 sign-off |
+| Top scan chains | at most 350 flops | 14 of 196 (clk), 2 of 51 (fclk), all shift on routed netlists | top-17, scan-3 |
+| Flat timing, both levels, three modes | 0 | -452.9 ps setup, -77.1 ps hold, open | flat-2 |
 | Control outputs known after reset (four-state) | none unknown | none unknown | xcheck-1 |
-| Bank gate-level runs (synthesis and final netlists) | all pass | 24 of 24 | bank-8 sign-off |
-| Bank static IR drop | at most 1% | passes | bank-8 sign-off |
-| Bank DRC (sign-off deck) | 0 | 0 | bank-8 sign-off |
-| CI on a clean clone | passes | exit 0 in 24 minutes | ci-9 |
-| Everything else (top routing, IR, DRC, LVS, flat timing) | specification | not run or dirty pass | |
+| Gate-level runs on final netlists | all pass | 24 of 24 at each level | bank-10, top-17 sign-off |
+| CI on a clean clone | passes | exit 0 in 23 minutes | ci-10 |
 
 ## Using the repository
 
@@ -96,7 +105,11 @@ length check, and the bad-input case of each of the project's own checks.
 Other targets: `make -k signoff` builds both levels as far as the flow
 goes and runs the sign-off tool on both levels with every check, the flat
 timing across both levels, the scan shift of both levels and the other
-checks (the top's parts fail until the top is routed); `make model` runs
+checks (the top's global routing stops on its overflow; `make l1-final
+TEX_ROUTE_ALLOW_OVERFLOW=1` takes a first, dirty pass to GDS, as run top-17
+did with ten overflow iterations and `DETAILED_ROUTE_END_ITERATION=2`); the
+scan shift reads the placed databases unless `SCAN_L1_DB` and
+`SCAN_BANK_DB` name the final ones; `make model` runs
 the Murphi protocol models; `make bank-final`, `make l1-grt` and `make
 l1-final` run the physical flow stages, and `make check-targets` checks the
 layout targets that the sign-off tool does not measure. The flow's stages follow the checksums of their

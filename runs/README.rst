@@ -270,6 +270,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - scan-3: 80 chains shift on the routed netlists
+   * - ci-11
+     - both
+     - CI on a clean clone of ae61f34, 23 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bank placed with the fanout limit; bench, mutants, coverage, checks and bad-input cases
    * - ci-10
      - both
      - CI on a clean clone of 3967a0a, 23 minutes, exit 0

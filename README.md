@@ -86,7 +86,7 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 | Flat timing, both levels, three modes | 0 | -452.9 ps setup, -77.1 ps hold, open | flat-2 |
 | Control outputs known after reset (four-state) | none unknown | none unknown | xcheck-1 |
 | Gate-level runs on final netlists | all pass | 24 of 24 at each level | bank-10, top-17 sign-off |
-| CI on a clean clone | passes | exit 0 in 23 minutes | ci-10 |
+| CI on a clean clone | passes | exit 0 in 23 minutes | ci-11 |
 
 ## Using the repository
 

@@ -2,8 +2,8 @@ Interface of the texture L1
 ===========================
 
 The texture L1 (``tex_l1``) sits between a shader cluster's texture address
-unit and its filter. It accepts one quad per clock, returns the quad's 16
-RGBA8 texels in order, fetches missing 64-byte blocks from L2, and is
+unit and its filter. It accepts up to one quad per clock, returns the quad's
+16 RGBA8 texels in order (one quad per two clocks on hits), fetches missing 64-byte blocks from L2, and is
 configured over AHB-Lite on the fabric clock. This document gives everything
 that can be seen at the ports and registers of ``tex_l1`` and at the ports of
 the bank partition ``tex_bank``. Timing figures are in core clocks (``clk``)
@@ -187,8 +187,13 @@ be high in any cycle, once for each quad received. A credit pulse during
 reset is ignored.
 
 Without contention a quad accepted on edge *n* has ``texel_valid`` high after
-edge *n* + 8, and the filter captures it on edge *n* + 9, so the hit latency
-is 9 clocks. Back-to-back hits are returned at one quad per clock.
+edge *n* + 9, and the filter captures it on edge *n* + 10, so the hit latency
+is 10 clocks. Each bank reads a quad in two halves on consecutive clocks
+(texels 0 to 7, then 8 to 15), so back-to-back hits are returned at one quad
+per two clocks. ``quad_ready`` can stay high for longer bursts, because the
+banks' queues take up to 64 quads ahead of the data, and it falls once they
+and the input buffers are full. In a long run of hits it is then high on
+about every second clock.
 
 L2 interface (west edge)
 ------------------------
@@ -611,7 +616,8 @@ space. The top sends every quad to all four banks in order, as a request that
 names a block or as a null request. All banks keep their queues in step, so
 the top advances them together. Every output of the bank comes from a flop,
 except ``head_ready`` and ``next_ready``. Every input is driven by a flop of
-the top. The bank's reset ``rst_n`` is already synchronized by the top.
+the top. The bank's reset ``rst_n`` is already synchronized by the top, and
+it passes one more flop of the top beside the bank.
 
 .. list-table::
    :header-rows: 1
@@ -643,11 +649,11 @@ the top. The bank's reset ``rst_n`` is already synchronized by the top.
    * - ``req_slot_valid``
      - in
      - 16
-     - Slot *i* carries texel *i* of the quad.
+     - Texel *i* of the quad lies in this bank's block.
    * - ``req_slot_sel``
      - in
      - 64
-     - Slot *i*'s texel position *t* in the block, ``[4i +: 4]``.
+     - Texel *i*'s position *t* in the block, ``[4i +: 4]``.
    * - ``req_credit``
      - out
      - 1
@@ -684,7 +690,12 @@ the top. The bank's reset ``rst_n`` is already synchronized by the top.
    * - ``advance``
      - in
      - 1
-     - Read the oldest unread entry on this edge.
+     - Read one half of the oldest unread entry on this edge.
+   * - ``advance_half``
+     - in
+     - 1
+     - With ``advance``: 0 reads texels 0 to 7 of the entry's quad, 1 reads
+       texels 8 to 15 and moves on to the next entry.
    * - ``rewind``
      - in
      - 1
@@ -699,9 +710,10 @@ the top. The bank's reset ``rst_n`` is already synchronized by the top.
      - The oldest unreleased quad has been returned; release its entry.
    * - ``out_texel``
      - out
-     - 512
-     - Slot *i*'s texel in ``[32i +: 32]``, zero for an invalid slot,
-       loaded on the edge after the one that samples ``advance`` high.
+     - 256
+     - Texel *i* + 8 *h* of the quad in ``[32i +: 32]`` for the half *h*
+       read, zero where the texel is not in this bank, loaded on the edge
+       after the one that samples ``advance`` high.
    * - ``out_error``
      - out
      - 1
@@ -765,14 +777,23 @@ Bank timing
 A request loaded on edge E1 of the top reaches the bank's request register
 on E2, is looked up on E3 and written to the queue on E4. A hit whose line is
 filled makes ``head_ready`` (or ``next_ready``) high after E4. The top's
-``advance`` flop, set on E5, makes the bank sample its SRAMs on E6 and load
-``out_texel`` on E7. A fill beat with ``fill_beat`` = 1 seen on edge *t*
+``advance`` flop, set on E5 with ``advance_half`` low, makes the bank sample
+its SRAMs on E6 and load texels 0 to 7 into ``out_texel`` on E7. The top
+sets ``advance`` again with ``advance_half`` high on the next edge that
+allows an advance (E6 without contention), and the bank reads the same
+entry again for texels 8 to 15 and moves its head on. Between the two
+halves the head does not change, so ``head_ready`` stays high. The top
+never leaves a quad half read: it sends the second half even when
+admission has stopped or no filter credit is free, and waits only for a
+fill write or a rewind. A fill beat with ``fill_beat`` = 1 seen on edge *t*
 completes the fill register, and the bank writes the line on edge *t* + 1,
 so the top holds ``advance`` low in the cycle before that edge. The write
 clears the line's pending bit.
 
-A ``rewind`` is sampled two edges after the failing quad's ``out_error``
-was loaded, and a ``retire`` never arrives on the same edge. The top holds
+A ``rewind`` is sampled two edges after the failing half's ``out_error``
+was loaded, and a ``retire`` never arrives on the same edge. An error in
+either half fails the whole quad, and the replay starts again at its first
+half. ``retire`` comes once per quad, after its second half. The top holds
 ``advance`` low in the clock of the error and in the clock of ``rewind``.
 After a rewind the bank keeps ``head_ready`` low until its head register
 has been reloaded from the queue, and ``next_ready`` low until its next

@@ -24,8 +24,10 @@ bank looks its block up in one clock (hash, tag read of four ways, compare
 and victim choice) and writes an entry into its tag-to-data queue, so lookups
 run up to 64 quads ahead of the data. The data side reads each entry's line
 from two data SRAMs, picks the quad's texels with a crossbar and checks
-parity. The top advances the four banks together and merges their outputs,
-which leave at the south edge one quad per clock on hits.
+parity. The crossbar has 8 slots, so each entry is read twice, once for
+texels 0 to 7 and once for texels 8 to 15. The top advances the four banks
+together, merges their outputs and assembles the two halves, which leave at
+the south edge one quad per two clocks on hits.
 
 A miss allocates a line and marks it pending. The bank reports it with the
 line's tag, the top rebuilds the block key, reads the descriptor, forms the
@@ -72,43 +74,64 @@ Edges are counted from E0, the edge on which the quad is accepted.
      - queue write; head or next register too when nothing older waits
    * - E5
      - top
-     - ``advance``: every bank's head (or next, while an advance is in
-       flight) is ready, no fill write is due and a filter credit is free
+     - ``advance`` of the first half: every bank's head (or next, while a
+       second half is in flight) is ready, no fill write is due and a filter
+       credit is free
    * - E6
-     - bank
-     - data and parity SRAMs sample the head's line
+     - top, bank
+     - ``advance`` of the second half; data and parity SRAMs sample the
+       head's line for the first half
    * - E7
      - bank
-     - crossbar output and parity check (the bank's output register)
+     - SRAMs sample the line again for the second half; crossbar output and
+       parity check of the first half (the bank's output register)
    * - E8
+     - top, bank
+     - merged texels 0 to 7 into the low half of the texel register, south
+       edge; bank output of the second half
+   * - E9
      - top
-     - merged texel register, south edge
+     - merged texels 8 to 15 into the high half, and ``texel_valid``
 
-The filter captures the texels on E9, so the hit latency is 9 clocks against
-the limit of 11. The two spare clocks are a reserve for wire stages that the
-layout may call for. None is used so far. Every signal between the top and a
+The filter captures the texels on E10, so the hit latency is 10 clocks
+against the limit of 11. The spare clock is a reserve for a wire stage that
+the layout may call for. None is used so far. Every signal between the top and a
 bank leaves a flop on one side and ends in a flop within the next cycle. The
 only combinational bank outputs are ``head_ready`` and ``next_ready``, which
 run from the head and next registers through the lines' pending bits to the
 top's ``advance`` flop.
 
 The advance condition also requires that no bank shows an error at E7 and
-that no rewind is in flight, so the squash covers at most two younger quads.
+that no rewind is in flight. Three halves are in flight at most (E6 to E8
+in the table), so the squash covers at most one younger quad.
+
+The second half needs no filter credit and does not look at admission. Once
+the first half of a quad has advanced, the top advances the second on the
+next clock that has no fill write and no error or rewind, so no bank is
+ever left with a half-read entry when the cache stops for an invalidate,
+and ``idle`` stays low in between. A quad spends its filter credit with its
+first half and the texel register's low half is written only by a first
+half, so the high half and ``texel_valid`` of quad *q* are loaded on the
+same edge, and the low half of quad *q* + 1 at the earliest one edge later.
 
 Each bank starts with 4 request credits. A credit spent when the top loads
 its E1 register on edge *n* comes back as ``req_credit`` after the lookup on
 *n* + 2 and is counted on *n* + 3, so three credits are in use at one quad
-per clock and the fourth is margin. ``quad_ready`` is formed from the credit
+per clock and the fourth is margin. Lookups run at one quad per clock while
+the queues have room, so a burst of up to 64 quads is accepted at full rate
+even though the data side returns one quad per two clocks. ``quad_ready`` is formed from the credit
 flops through a few gates, so it does not add a clock to that loop.
 
 Back-to-back hits advance on every clock because each bank keeps its two
 oldest unread entries in the head and next registers, both of which can be
 loaded straight from the lookup result. While the top's ``advance`` flop is
-set, the head is being consumed, so the top looks at ``next_ready`` instead
-of ``head_ready`` for the following clock.
+set for a second half, the head is being consumed, so the top looks at
+``next_ready`` instead of ``head_ready`` for the following clock. After a
+first half the head stays, and the top looks at ``head_ready``.
 
 E6 to E7 is the bank's tightest stage: the derated SRAM read (218 ps plus 10%),
-the refetch bypass, the 16-to-1 crossbar and the parity check. The parity of
+the refetch bypass, the 16-to-1 crossbar and the parity check. The half's
+selects are chosen on the advance edge, ahead of the SRAM read. The parity of
 all 16 texels is computed in parallel with the crossbar and masked by the
 texels that the quad uses, so the check adds only an OR tree.
 
@@ -176,8 +199,8 @@ Queue and data side
 ~~~~~~~~~~~~~~~~~~~
 
 The queue has 64 entries of 128 bits in two 64x64 register files. An entry
-holds the line, a line-valid bit, the 16 slot valids and selects and the
-line's tag (112 bits, the rest zero). The tag rides with the entry so that
+holds the line, a line-valid bit, the valid bit and 4-bit select of each of
+the quad's 16 texels and the line's tag (112 bits, the rest zero). The tag rides with the entry so that
 an error report needs no 64-to-1 tag multiplexer. Every entry is written into the register files at E4, even
 when it also goes straight into the head or next register, so that a rewind
 can read it again. The bank keeps three pointers: write, read (the head) and
@@ -185,11 +208,15 @@ release (the oldest entry whose quad has not yet been returned). The register
 files are read two entries ahead of the head to refill the head and next
 registers.
 
-On ``advance`` the bank reads the head's line from both 64x256 data SRAMs
-(texel rows 0 and 1 in ``u_data0``, rows 2 and 3 in ``u_data1``) and the
-64x28 parity SRAM, and moves next into head. The crossbar gives each of the
-16 slots any of the block's 16 texels. Slot *i* carries output texel *i*, so
-the top merges the banks with an OR. The lines of entries that have been read
+On each ``advance`` the bank reads the head's line from both 64x256 data
+SRAMs (texel rows 0 and 1 in ``u_data0``, rows 2 and 3 in ``u_data1``) and
+the 64x28 parity SRAM. ``advance_half`` picks which half of the entry's
+selects drive the crossbar, and only the second half moves next into head.
+The crossbar gives each of the 8 slots any of the block's 16 texels. Slot *i*
+carries output texel *i* in the first half and *i* + 8 in the second, so the
+top merges the banks with an OR. The line is read twice, which costs one SRAM
+read per half but needs no 512-bit holding register, and only the texels of
+the half being read mask the parity check. The lines of entries that have been read
 but not released are kept in a small FIFO (at most four are in flight), so
 that ``retire`` can decrement the right reference count without a register
 file read.
@@ -232,23 +259,31 @@ the new descriptor.
 
 Fill beats are registered at the west edge and passed one clock later onto
 the 256-bit fill bus, which runs along the horizontal channel to the fill
-pins of the west banks and, for two thirds of its bits, through the north
-and south strips to those of the east banks (Floorplan, Top). A bank writes its line on the clock after the second
-beat, and the top blocks ``advance`` in that clock in every bank, so fills
-have priority over reads.
+pins of the west banks. A beat for an east bank is registered once more
+half way, and reaches the east banks' pins one clock after that, because a
+single cycle from the west strip to the far side of the east banks did not
+fit (setup -245 ps on that bus, run top-21). Fill latency is not on the hit
+path, so the extra clock costs only miss latency. A bank writes its line on
+the clock after its second beat arrives, and the top blocks ``advance`` in
+that clock in every bank, so fills have priority over reads. Both stages of
+the bus load only with a beat for their banks.
 
 Parity errors, replay and line delete
 -------------------------------------
 
 The parity SRAM holds one even parity bit for each texel, in bits 15:0; bits
 27:16 are written as zero and never read. A quad fails at E7 in a bank when a
-texel that it uses has a parity mismatch, or when its line is deleted or
-always-refetch and the bank's refetch register does not hold it.
+texel that either of its halves uses has a parity mismatch, or when its line
+is deleted or always-refetch and the bank's refetch register does not hold
+it. An error in the first half fails the quad as well as one in the second:
+the low half already in the texel register is dropped with it, and the
+replay reads both halves again.
 
 When any bank fails the quad in E7, the top:
 
 - withholds the quad's texels (``texel_valid`` stays low),
-- squashes the two younger quads at most that have advanced behind it,
+- squashes the younger quad that may have advanced behind it (at most one,
+  with its halves),
 - returns the filter credits of the failing quad and of the squashed ones, so
   that the replay can take new ones,
 - rewinds every bank to the oldest unreleased entry, which is the failing
@@ -305,7 +340,14 @@ Resets and the register crossing
 
 There are no asynchronous reset flops. Each reset pin passes a two-flop
 synchronizer in its own domain and a second one in the other domain, and all
-logic takes reset synchronously. ``test_mode`` bypasses the synchronizers so
+logic takes reset synchronously. The core reset reaches each bank through
+one more flop placed beside it, because a single cycle from the
+synchronizer in the west strip to the far bank did not fit (-161.5 ps to
+``u_bank1``, run top-21 at global route). The banks therefore enter and
+leave reset one clock after the top's own logic. That is harmless in both
+directions: the top sends nothing to a bank until a quad has been accepted,
+at least two clocks after its own release, and a bank in reset for one
+more clock sees only the top's reset values. ``test_mode`` bypasses the synchronizers so
 that a tester controls the resets during scan. Each synchronizer carries the
 pin twice, once inverted, and its output leaves reset only when both copies
 have, so a power-up state of all zeros or all ones holds the logic in reset
@@ -315,7 +357,8 @@ reset length covers.
 
 The minimum lengths in the interface document follow from the longest chain
 that a reset must clear. For ``rst_n``: up to three ``clk`` edges to pass
-its synchronizer and one edge of synchronous reset (4 ns), and in ``fclk``
+its synchronizer, one edge through the reset flop beside each bank and one
+edge of synchronous reset (5 ns), and in ``fclk``
 up to three edges of the second synchronizer, one edge to reset the fabric
 half of the crossing and two more for the two-cycle ERROR that ends a
 waiting AHB-Lite access (6 ``fclk`` cycles, 12 ns). The minimum of 16 ns (16
@@ -470,7 +513,8 @@ the worst of the four placements, are:
    * - Ports
      - Budget outside the bank
      - Reason
-   * - requests, ``advance``, ``rewind``, ``rewind_refetch``, ``retire``
+   * - requests, ``advance``, ``advance_half``, ``rewind``,
+       ``rewind_refetch``, ``retire``
      - 250 ps input
      - flop at the centre, short wire to the inner corner
    * - ``req_credit``

@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.030]
 fakeram7_64x256 = 3.0
 fakeram7_64x28 = 0.8
 fakeregfile_64x64 = 1.5
+
+# outline at 52% placement utilization of the frozen bank (16 slots, 29,938 cells);
+# a bank of fewer slots comes in under it
+[[goal]]
+figure = "die_area_um2"
+max = 16300

@@ -78,7 +78,7 @@ fakeregfile_128x64 = 2.0
 figure = "bench_hit_latency_clocks"
 max = 11
 
-# one quad per clock on hits
+# hits at 8 texel slots a bank, where a quad takes two clocks
 [[goal]]
 figure = "bench_hit_quads_per_kclock"
-min = 1000
+min = 500

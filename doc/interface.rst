@@ -616,8 +616,9 @@ space. The top sends every quad to all four banks in order, as a request that
 names a block or as a null request. All banks keep their queues in step, so
 the top advances them together. Every output of the bank comes from a flop,
 except ``head_ready`` and ``next_ready``. Every input is driven by a flop of
-the top. The bank's reset ``rst_n`` is already synchronized by the top, and
-it passes one more flop of the top beside the bank.
+the top. The bank's reset ``rst_n`` is already synchronized by the top. The
+bank registers it once more at the pin before it fans out, so the bank
+enters and leaves reset one clock after the top's own logic.
 
 .. list-table::
    :header-rows: 1

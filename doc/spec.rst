@@ -340,10 +340,10 @@ Resets and the register crossing
 
 There are no asynchronous reset flops. Each reset pin passes a two-flop
 synchronizer in its own domain and a second one in the other domain, and all
-logic takes reset synchronously. The core reset reaches each bank through
-one more flop placed beside it, because a single cycle from the
-synchronizer in the west strip to the far bank did not fit (-161.5 ps to
-``u_bank1``, run top-21 at global route). The banks therefore enter and
+logic takes reset synchronously. Each bank registers the core reset once
+more at its pin before the reset fans out inside it, because a single cycle
+from the synchronizer in the west strip through the bank's reset tree did
+not fit (-161.5 ps to ``u_bank1``, run top-21 at global route). The banks therefore enter and
 leave reset one clock after the top's own logic. That is harmless in both
 directions: the top sends nothing to a bank until a quad has been accepted,
 at least two clocks after its own release, and a bank in reset for one
@@ -357,8 +357,8 @@ reset length covers.
 
 The minimum lengths in the interface document follow from the longest chain
 that a reset must clear. For ``rst_n``: up to three ``clk`` edges to pass
-its synchronizer, one edge through the reset flop beside each bank and one
-edge of synchronous reset (5 ns), and in ``fclk``
+its synchronizer, one edge through the reset flop at each bank's pin and
+one edge of synchronous reset (5 ns), and in ``fclk``
 up to three edges of the second synchronizer, one edge to reset the fabric
 half of the crossing and two more for the two-cycle ERROR that ends a
 waiting AHB-Lite access (6 ``fclk`` cycles, 12 ns). The minimum of 16 ns (16

@@ -16,8 +16,8 @@ module tex_bank
   input  logic [3:0]                req_mip,
   input  logic [8:0]                req_bx,
   input  logic [8:0]                req_by,
-  input  logic [TEXEL_SLOTS-1:0]    req_slot_valid,
-  input  logic [4*TEXEL_SLOTS-1:0]  req_slot_sel,
+  input  logic [QUAD_TEXELS-1:0]    req_slot_valid,
+  input  logic [4*QUAD_TEXELS-1:0]  req_slot_sel,
   output logic                      req_credit,
 
   output logic                      miss_valid,
@@ -29,6 +29,7 @@ module tex_bank
   output logic                      head_ready,
   output logic                      next_ready,
   input  logic                      advance,
+  input  logic                      advance_half,
   input  logic                      rewind,
   input  logic                      rewind_refetch,
   input  logic                      retire,
@@ -59,6 +60,15 @@ module tex_bank
   output logic [BANK_CHAINS-1:0]    scan_out
 );
 
+  // Reset
+  // The top's reset is registered at the pin before it fans out, so that the
+  // top's path ends here and not deep in the reset tree.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Input buffer
   logic                     request_valid;
   logic                     request_block;
@@ -67,14 +77,14 @@ module tex_bank
   logic [SETS-1:0]          request_select;
   logic                     request_load;
   logic [TAG_BITS-1:0]      next_tag;
-  logic [TEXEL_SLOTS-1:0]   request_slot_valid;
-  logic [4*TEXEL_SLOTS-1:0] request_slot_sel;
+  logic [QUAD_TEXELS-1:0]   request_slot_valid;
+  logic [4*QUAD_TEXELS-1:0] request_slot_sel;
   logic                     input_empty;
   logic                     complete;
 
   tex_bank_input u_input (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .req_valid       (req_valid),
     .req_block       (req_block),
@@ -123,7 +133,7 @@ module tex_bank
 
   tex_bank_lookup u_lookup (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .request_valid  (request_valid),
     .request_block  (request_block),
@@ -169,13 +179,13 @@ module tex_bank
   logic                     head_valid;
   logic                     head_line_valid;
   logic [5:0]               head_line;
-  logic [TEXEL_SLOTS-1:0]   head_slot_valid;
-  logic [4*TEXEL_SLOTS-1:0] head_slot_sel;
+  logic [QUAD_TEXELS-1:0]   head_slot_valid;
+  logic [4*QUAD_TEXELS-1:0] head_slot_sel;
   logic [TAG_BITS-1:0]      head_tag;
 
   tex_bank_queue u_queue_control (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .complete         (complete),
     .entry_line_valid (request_block),
     .entry_line       (entry_line),
@@ -191,6 +201,7 @@ module tex_bank
     .file_raddr       (queue_raddr),
     .file_rdata       ({queue1_rdata[47:0], queue0_rdata}),
     .advance          (advance),
+    .advance_half     (advance_half),
     .rewind           (rewind),
     .retire           (retire),
     .pending          (pending),
@@ -217,7 +228,7 @@ module tex_bank
 
   tex_bank_fill u_fill (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .fill_valid      (fill_valid),
     .fill_beat       (fill_beat),
@@ -249,8 +260,9 @@ module tex_bank
 
   tex_bank_readout u_readout (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .advance         (advance),
+    .advance_half    (advance_half),
     .rewind          (rewind),
     .head_valid      (head_valid),
     .head_line_valid (head_line_valid),
@@ -291,7 +303,7 @@ module tex_bank
 
   tex_bank_bist u_bist (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .mbist_en        (mbist_en),
     .bist_active     (bist_active),
     .bist_we         (bist_we),
@@ -412,7 +424,7 @@ module tex_bank
   // Status
   tex_bank_status u_status (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .count_refetch  (count_refetch),
     .count_parity   (count_parity),
     .deleted        (deleted),
@@ -426,7 +438,7 @@ module tex_bank
 
   // Idle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       idle <= 1'b0;
     end else begin
       idle <= input_empty && !req_valid && queue_empty && !(|pending) && !refetch_awaited && !refetch_held;
@@ -436,6 +448,18 @@ module tex_bank
   // scan chains are stitched after placement
   assign scan_out = '0;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && read_enable));
+  // The checks start once a reset has reached this logic, because from a
+  // random power-up state it may run for a clock or two before the reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(write_enable && read_enable));
 
 endmodule

@@ -15,8 +15,8 @@ module tex_bank_input
   input  logic [3:0]               req_mip,
   input  logic [8:0]               req_bx,
   input  logic [8:0]               req_by,
-  input  logic [TEXEL_SLOTS-1:0]   req_slot_valid,
-  input  logic [4*TEXEL_SLOTS-1:0] req_slot_sel,
+  input  logic [QUAD_TEXELS-1:0]   req_slot_valid,
+  input  logic [4*QUAD_TEXELS-1:0] req_slot_sel,
   output logic                     req_credit,
 
   output logic                     head_valid,
@@ -26,8 +26,8 @@ module tex_bank_input
   output logic [SETS-1:0]          head_select,
   output logic                     head_load,
   output logic [TAG_BITS-1:0]      next_tag,
-  output logic [TEXEL_SLOTS-1:0]   head_slot_valid,
-  output logic [4*TEXEL_SLOTS-1:0] head_slot_sel,
+  output logic [QUAD_TEXELS-1:0]   head_slot_valid,
+  output logic [4*QUAD_TEXELS-1:0] head_slot_sel,
   input  logic                     pop,
 
   output logic                     empty
@@ -40,8 +40,8 @@ module tex_bank_input
     logic                     block;
     logic [TAG_BITS-1:0]      tag;
     logic [3:0]               set;
-    logic [TEXEL_SLOTS-1:0]   slot_valid;
-    logic [4*TEXEL_SLOTS-1:0] slot_sel;
+    logic [QUAD_TEXELS-1:0]   slot_valid;
+    logic [4*QUAD_TEXELS-1:0] slot_sel;
   } request_t;
 
   request_t incoming;
@@ -137,7 +137,19 @@ module tex_bank_input
 
   assign empty = !head_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(req_valid && head_valid && waiting_count == 2'(WAITING)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  // The checks start once a reset has reached this logic, because from a
+  // random power-up state it may run for a clock or two before the reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(req_valid && head_valid && waiting_count == 2'(WAITING)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && !head_valid));
 
 endmodule

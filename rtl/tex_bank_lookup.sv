@@ -314,10 +314,22 @@ module tex_bank_lookup
     miss_tag <= refetch_send ? error_tag : request_tag;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDITS);
-  assert property (@(posedge clk) disable iff (!rst_n) !(refetch_send && refetch_req));
-  assert property (@(posedge clk) disable iff (!rst_n) !(|(pending & unreferenced)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(|(line_alloc & line_retire)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(retire_due && count[retire_due_line] == 7'd0));
+  // The checks start once a reset has reached this logic, because from a
+  // random power-up state it may run for a clock or two before the reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credits <= CREDITS);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(refetch_send && refetch_req));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(|(pending & unreferenced)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(|(line_alloc & line_retire)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(retire_due && count[retire_due_line] == 7'd0));
 
 endmodule

@@ -3,7 +3,9 @@
 // written to the files one clock after its lookup. The head pair loads one
 // entry per clock, from a register file read issued a clock earlier or
 // straight from the lookup result, so back-to-back hits advance every clock.
-// A rewind returns the read pointer to the oldest unreleased entry.
+// With fewer slots than texels an entry is read in halves, and only the last
+// half moves the head on. A rewind returns the read pointer to the oldest
+// unreleased entry.
 module tex_bank_queue
   import tex_pkg::*;
 (
@@ -13,8 +15,8 @@ module tex_bank_queue
   input  logic                     complete,
   input  logic                     entry_line_valid,
   input  logic [5:0]               entry_line,
-  input  logic [TEXEL_SLOTS-1:0]   entry_slot_valid,
-  input  logic [4*TEXEL_SLOTS-1:0] entry_slot_sel,
+  input  logic [QUAD_TEXELS-1:0]   entry_slot_valid,
+  input  logic [4*QUAD_TEXELS-1:0] entry_slot_sel,
   input  logic [TAG_BITS-1:0]      entry_tag,
   output logic                     full,
   output logic                     empty,
@@ -27,6 +29,7 @@ module tex_bank_queue
   input  logic [111:0]             file_rdata,
 
   input  logic                     advance,
+  input  logic                     advance_half,
   input  logic                     rewind,
   input  logic                     retire,
   input  logic [LINES-1:0]         pending,
@@ -37,8 +40,8 @@ module tex_bank_queue
   output logic                     head_valid,
   output logic                     head_line_valid,
   output logic [5:0]               head_line,
-  output logic [TEXEL_SLOTS-1:0]   head_slot_valid,
-  output logic [4*TEXEL_SLOTS-1:0] head_slot_sel,
+  output logic [QUAD_TEXELS-1:0]   head_slot_valid,
+  output logic [4*QUAD_TEXELS-1:0] head_slot_sel,
   output logic [TAG_BITS-1:0]      head_tag,
 
   output logic                     retire_valid,
@@ -52,10 +55,10 @@ module tex_bank_queue
   // The tag rides along so that err_tag needs no read of the tag flops.
   typedef struct packed {
     logic [TAG_BITS-1:0]      tag;
-    logic [TEXEL_SLOTS-1:0]   slot_valid;
+    logic [QUAD_TEXELS-1:0]   slot_valid;
     logic [5:0]               line;
     logic                     line_valid;
-    logic [4*TEXEL_SLOTS-1:0] slot_sel;
+    logic [4*QUAD_TEXELS-1:0] slot_sel;
   } entry_t;
 
   entry_t result;
@@ -120,7 +123,7 @@ module tex_bank_queue
   logic next_kept;
   logic take;
 
-  assign shift = advance && head_valid;
+  assign shift = advance && head_valid && (HALVES == 1 || advance_half);
   assign head_kept = head_valid && !shift;
   assign head_from_next = shift && next_valid;
   assign head_filled = head_kept || head_from_next;
@@ -218,7 +221,19 @@ module tex_bank_queue
   assign head_slot_sel = head.slot_sel;
   assign head_tag = head.tag;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(advance && !head_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(retire && empty));
+  // The checks start once a reset has reached this logic, because from a
+  // random power-up state it may run for a clock or two before the reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(advance && !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(retire && empty));
 
 endmodule

@@ -1,6 +1,7 @@
 // Read side of the bank: the SRAM read of the head entry on the advance edge,
 // then the crossbar, the parity check and the output registers one clock
-// later. The refetch register replaces the SRAM data of its own line. We keep
+// later. With 8 slots each advance reads one half of the quad's texels,
+// chosen by advance_half. The refetch register replaces the SRAM data of its own line. We keep
 // the first error since the last rewind, line and tag, for the refetch that
 // the bank sends on its miss port after the rewind.
 module tex_bank_readout
@@ -10,12 +11,13 @@ module tex_bank_readout
   input  logic                      rst_n,
 
   input  logic                      advance,
+  input  logic                      advance_half,
   input  logic                      rewind,
   input  logic                      head_valid,
   input  logic                      head_line_valid,
   input  logic [5:0]                head_line,
-  input  logic [TEXEL_SLOTS-1:0]    head_slot_valid,
-  input  logic [4*TEXEL_SLOTS-1:0]  head_slot_sel,
+  input  logic [QUAD_TEXELS-1:0]    head_slot_valid,
+  input  logic [4*QUAD_TEXELS-1:0]  head_slot_sel,
   input  logic [TAG_BITS-1:0]       head_tag,
   output logic                      read_enable,
 
@@ -52,16 +54,25 @@ module tex_bank_readout
   assign forced = deleted[head_line] || ((head_line[1:0] == 2'd3) && always_refetch[head_line[5:2]]);
   assign check = read_live && head_line_valid && !bypass;
 
+  // Selects of the half being read
+  logic                     half;
+  logic [TEXEL_SLOTS-1:0]   half_valid;
+  logic [4*TEXEL_SLOTS-1:0] half_sel;
+
+  assign half = (HALVES > 1) && advance_half;
+  assign half_valid = head_slot_valid[TEXEL_SLOTS * half +: TEXEL_SLOTS];
+  assign half_sel = head_slot_sel[4 * TEXEL_SLOTS * half +: 4 * TEXEL_SLOTS];
+
   // Slot selects, decoded
   // Each valid slot gets a one-hot select of its texel, and an invalid slot
   // none, which makes its output zero. The texels used by some valid slot
-  // mask the parity check.
+  // of this half mask the parity check.
   logic [TEXEL_SLOTS-1:0][BLOCK_TEXELS-1:0] pick;
 
   always_comb begin
     used = '0;
     for (int i = 0; i < TEXEL_SLOTS; i++) begin
-      pick[i] = head_slot_valid[i] ? (BLOCK_TEXELS'(1) << head_slot_sel[4*i +: 4]) : '0;
+      pick[i] = half_valid[i] ? (BLOCK_TEXELS'(1) << half_sel[4*i +: 4]) : '0;
       used = used | pick[i];
     end
   end

@@ -1,4 +1,5 @@
 // L2 fill beats to the fill bus
+// Beats for the east banks are registered once more half way along the bus.
 module tex_fill (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,8 +21,15 @@ module tex_fill (
   output logic         fill_refetch,
   output logic [5:0]   fill_line,
   output logic [255:0] fill_data,
-  output logic         fill_block
+  output logic         east_beat,
+  output logic         east_refetch,
+  output logic [5:0]   east_line,
+  output logic [255:0] east_data,
+  output logic         fill_block,
+  output logic         busy
 );
+
+  localparam logic [3:0] EAST = 4'b1010;
 
   logic         beat_valid;
   logic [3:0]   beat_id;
@@ -47,14 +55,17 @@ module tex_fill (
   assign lookup_take = beat_valid && lookup_busy;
 
   // fill bus
-  // It loads only with a beat, so the bus wires to the four banks toggle only
-  // with fills.
+  // Each stage loads only with a beat for its banks, so the bus wires toggle
+  // only with fills.
+  logic [3:0] bus_valid;
+  logic [3:0] east_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_valid <= '0;
+      bus_valid <= '0;
       fill_beat <= 1'b0;
     end else begin
-      fill_valid <= lookup_take ? 4'b0001 << lookup_bank : 4'b0000;
+      bus_valid <= lookup_take ? 4'b0001 << lookup_bank : 4'b0000;
       if (lookup_take) begin
         fill_beat <= lookup_beat;
       end
@@ -69,8 +80,45 @@ module tex_fill (
     end
   end
 
-  assign fill_block = (|fill_valid) && fill_beat;
+  // east stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_valid <= '0;
+      east_beat <= 1'b0;
+    end else begin
+      east_valid <= bus_valid & EAST;
+      if (|(bus_valid & EAST)) begin
+        east_beat <= fill_beat;
+      end
+    end
+  end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(beat_valid && !lookup_busy));
+  always_ff @(posedge clk) begin
+    if (|(bus_valid & EAST)) begin
+      east_refetch <= fill_refetch;
+      east_line <= fill_line;
+      east_data <= fill_data;
+    end
+  end
+
+  // A bank writes its line on the clock after its second beat, and no bank
+  // may read in that clock.
+  assign fill_valid = (bus_valid & ~EAST) | east_valid;
+  assign fill_block = ((|(bus_valid & ~EAST)) && fill_beat) || ((|east_valid) && east_beat);
+  assign busy = (|bus_valid) || (|east_valid);
+
+  // The checks start once a reset has reached this logic, because from a
+  // random power-up state it may run for a clock or two before the reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(beat_valid && !lookup_busy));
 
 endmodule

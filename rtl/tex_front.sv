@@ -65,6 +65,18 @@ module tex_front (
   // Request credits
   logic [3:0][2:0] credit_count;
 
+  // The checks start once a reset has reached this logic, because from a
+  // random power-up state it may run for a clock or two before the reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_credit
     logic [2:0] count_next;
 
@@ -86,7 +98,7 @@ module tex_front (
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) credit_count[b] <= CREDITS);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credit_count[b] <= CREDITS);
   end
 
   // Steering

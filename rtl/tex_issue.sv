@@ -203,8 +203,20 @@ module tex_issue
   assign l2_req_addr = {request_block, 6'b000000};
   assign l2_req_id = request_id;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && skid_count == 2'd2));
-  assert property (@(posedge clk) disable iff (!rst_n) !(skid_any && !request_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue_count == 2'(SLOTS) && alloc));
+  // The checks start once a reset has reached this logic, because from a
+  // random power-up state it may run for a clock or two before the reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(result_valid && skid_count == 2'd2));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(skid_any && !request_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(issue_count == 2'(SLOTS) && alloc));
 
 endmodule

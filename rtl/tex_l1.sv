@@ -104,8 +104,8 @@ module tex_l1
   logic [BANKS-1:0][3:0]        bank_req_mip;
   logic [BANKS-1:0][8:0]        bank_req_bx;
   logic [BANKS-1:0][8:0]        bank_req_by;
-  logic [BANKS-1:0][15:0]       bank_req_slot_valid;
-  logic [BANKS-1:0][63:0]       bank_req_slot_sel;
+  logic [BANKS-1:0][QUAD_TEXELS-1:0]   bank_req_slot_valid;
+  logic [BANKS-1:0][4*QUAD_TEXELS-1:0] bank_req_slot_sel;
   logic [BANKS-1:0]             bank_req_credit;
   logic [BANKS-1:0]             bank_miss_valid;
   logic [BANKS-1:0]             bank_miss_refetch;
@@ -115,16 +115,21 @@ module tex_l1
   logic [BANKS-1:0]             head_ready;
   logic [BANKS-1:0]             next_ready;
   logic                         advance;
+  logic                         advance_half;
   logic                         rewind;
   logic [BANKS-1:0]             rewind_refetch;
   logic                         retire;
-  logic [BANKS-1:0][511:0]      bank_out_texel;
+  logic [BANKS-1:0][32*TEXEL_SLOTS-1:0] bank_out_texel;
   logic [BANKS-1:0]             bank_out_error;
   logic [BANKS-1:0]             fill_valid;
   logic                         fill_beat;
   logic                         fill_refetch;
   logic [5:0]                   fill_line;
   logic [255:0]                 fill_data;
+  logic                         east_beat;
+  logic                         east_refetch;
+  logic [5:0]                   east_line;
+  logic [255:0]                 east_data;
   logic                         fill_block;
   logic                         bank_inval;
   logic [BANKS-1:0]             bank_idle;
@@ -184,6 +189,7 @@ module tex_l1
     .head_ready     (head_ready),
     .next_ready     (next_ready),
     .advance        (advance),
+    .advance_half   (advance_half),
     .rewind         (rewind),
     .rewind_refetch (rewind_refetch),
     .retire         (retire),
@@ -220,6 +226,10 @@ module tex_l1
     .fill_refetch     (fill_refetch),
     .fill_line        (fill_line),
     .fill_data        (fill_data),
+    .east_beat        (east_beat),
+    .east_refetch     (east_refetch),
+    .east_line        (east_line),
+    .east_data        (east_data),
     .fill_block       (fill_block),
     .idle             (miss_idle),
     .level_error      (level_error)
@@ -319,6 +329,7 @@ module tex_l1
     .head_ready     (head_ready[0]),
     .next_ready     (next_ready[0]),
     .advance        (advance),
+    .advance_half   (advance_half),
     .rewind         (rewind),
     .rewind_refetch (rewind_refetch[0]),
     .retire         (retire),
@@ -361,16 +372,17 @@ module tex_l1
     .head_ready     (head_ready[1]),
     .next_ready     (next_ready[1]),
     .advance        (advance),
+    .advance_half   (advance_half),
     .rewind         (rewind),
     .rewind_refetch (rewind_refetch[1]),
     .retire         (retire),
     .out_texel      (bank_out_texel[1]),
     .out_error      (bank_out_error[1]),
     .fill_valid     (fill_valid[1]),
-    .fill_beat      (fill_beat),
-    .fill_refetch   (fill_refetch),
-    .fill_line      (fill_line),
-    .fill_data      (fill_data),
+    .fill_beat      (east_beat),
+    .fill_refetch   (east_refetch),
+    .fill_line      (east_line),
+    .fill_data      (east_data),
     .inval          (bank_inval),
     .idle           (bank_idle[1]),
     .stat_addr      (stat_addr),
@@ -403,6 +415,7 @@ module tex_l1
     .head_ready     (head_ready[2]),
     .next_ready     (next_ready[2]),
     .advance        (advance),
+    .advance_half   (advance_half),
     .rewind         (rewind),
     .rewind_refetch (rewind_refetch[2]),
     .retire         (retire),
@@ -445,16 +458,17 @@ module tex_l1
     .head_ready     (head_ready[3]),
     .next_ready     (next_ready[3]),
     .advance        (advance),
+    .advance_half   (advance_half),
     .rewind         (rewind),
     .rewind_refetch (rewind_refetch[3]),
     .retire         (retire),
     .out_texel      (bank_out_texel[3]),
     .out_error      (bank_out_error[3]),
     .fill_valid     (fill_valid[3]),
-    .fill_beat      (fill_beat),
-    .fill_refetch   (fill_refetch),
-    .fill_line      (fill_line),
-    .fill_data      (fill_data),
+    .fill_beat      (east_beat),
+    .fill_refetch   (east_refetch),
+    .fill_line      (east_line),
+    .fill_data      (east_data),
     .inval          (bank_inval),
     .idle           (bank_idle[3]),
     .stat_addr      (stat_addr),

@@ -98,7 +98,19 @@ module tex_mbist #(
     check_addr <= addr;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(we && re));
-  assert property (@(posedge clk) disable iff (!rst_n) !(active && done));
+  // The checks start once a reset has reached this logic, because from a
+  // random power-up state it may run for a clock or two before the reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(we && re));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(active && done));
 
 endmodule

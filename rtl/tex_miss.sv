@@ -34,6 +34,10 @@ module tex_miss
   output logic                           fill_refetch,
   output logic [5:0]                     fill_line,
   output logic [255:0]                   fill_data,
+  output logic                           east_beat,
+  output logic                           east_refetch,
+  output logic [5:0]                     east_line,
+  output logic [255:0]                   east_data,
   output logic                           fill_block,
 
   output logic                           idle,
@@ -167,6 +171,8 @@ module tex_miss
   );
 
   // fill path
+  logic fill_busy;
+
   tex_fill u_fill (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -185,12 +191,17 @@ module tex_miss
     .fill_refetch   (fill_refetch),
     .fill_line      (fill_line),
     .fill_data      (fill_data),
-    .fill_block     (fill_block)
+    .east_beat      (east_beat),
+    .east_refetch   (east_refetch),
+    .east_line      (east_line),
+    .east_data      (east_data),
+    .fill_block     (fill_block),
+    .busy           (fill_busy)
   );
 
   // Every entry in the issue path and every beat in the west edge register
   // holds a busy tracker, so only the queues, the trackers and the fill bus
   // need to be seen.
-  assign idle = !(|head_valid) && !(|slot_valid) && !busy_any && !(|fill_valid);
+  assign idle = !(|head_valid) && !(|slot_valid) && !busy_any && !fill_busy;
 
 endmodule

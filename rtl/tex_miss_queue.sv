@@ -90,9 +90,21 @@ module tex_miss_queue
   end
 
   // the bank's miss credits and single refetch keep both stores from overflowing
-  assert property (@(posedge clk) disable iff (!rst_n) !(miss_push && count == 3'(MISS_CREDITS)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(refetch_push && slot_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop_miss && !head_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop_refetch && !slot_valid));
+  // The checks start once a reset has reached this logic, because from a
+  // random power-up state it may run for a clock or two before the reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(miss_push && count == 3'(MISS_CREDITS)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(refetch_push && slot_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop_miss && !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop_refetch && !slot_valid));
 
 endmodule

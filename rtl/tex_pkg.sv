@@ -1,7 +1,9 @@
 // Texture L1 sizes and address hashing
 package tex_pkg;
 
-  localparam int TEXEL_SLOTS = 16;
+  localparam int QUAD_TEXELS = 16;
+  localparam int TEXEL_SLOTS = 8;
+  localparam int HALVES = QUAD_TEXELS / TEXEL_SLOTS;
   localparam int BANKS = 4;
   localparam int LINES = 64;
   localparam int SETS = 16;

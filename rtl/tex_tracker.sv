@@ -76,7 +76,19 @@ module tex_tracker
   assign lookup_refetch = refetch[lookup_id];
   assign lookup_beat = beat[lookup_id];
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(alloc && !free_any));
-  assert property (@(posedge clk) disable iff (!rst_n) !(lookup_take && !lookup_busy));
+  // The checks start once a reset has reached this logic, because from a
+  // random power-up state it may run for a clock or two before the reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(alloc && !free_any));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(lookup_take && !lookup_busy));
 
 endmodule

@@ -45,6 +45,18 @@ module tex_xing_fabric (
     end
   end
 
-  assert property (@(posedge fclk) disable iff (!rst_n) !(start && !answered));
+  // The checks start once a reset has reached this logic, because from a
+  // random power-up state it may run for a clock or two before the reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge fclk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge fclk) disable iff (!rst_n || !reset_seen) !(start && !answered));
 
 endmodule

@@ -497,7 +497,10 @@ Memory test
 
 ``mbist_en`` may rise only while ``rst_n`` is asserted, and may fall only
 while ``rst_n`` is asserted or after ``mbist_done`` has risen. A change at any
-other time leaves the cache undefined until the next ``rst_n``. A reset with
+other time leaves the cache undefined until the next ``rst_n``. While
+``rst_n`` is asserted, ``mbist_en`` must stay high for at least 8 ``clk``
+cycles, so that the banks, whose reset comes a few clocks after the pin's,
+see it together with their reset. A reset with
 ``mbist_en`` high clears the BIST delete bits. If ``mbist_en`` also falls
 before ``rst_n`` is released, no test runs and every line starts in service,
 which is the power-up sequence for a part that skips the test. When ``rst_n`` is released with
@@ -530,8 +533,8 @@ Parity errors and line delete
 
 Every texel in a bank carries an even parity bit. When a quad reads a texel
 whose parity does not match, or reads a line that is deleted or
-always-refetch, the quad's texels are withheld and the two quads behind it
-are squashed. Their filter credits are returned. The block of every bank
+always-refetch, the quad's texels are withheld and the quad behind it
+is squashed. The filter credits of both are returned. The block of every bank
 that failed is fetched again from L2, the failing quad is replayed with the
 refetched blocks, and the quads behind it follow in order. The filter sees
 only correct texels, in order, and never a withheld or squashed quad.
@@ -786,7 +789,8 @@ entry again for texels 8 to 15 and moves its head on. Between the two
 halves the head does not change, so ``head_ready`` stays high. The top
 never leaves a quad half read: it sends the second half even when
 admission has stopped or no filter credit is free, and waits only for a
-fill write or a rewind. A fill beat with ``fill_beat`` = 1 seen on edge *t*
+fill write. An error cancels a pending second half, and the replay starts
+again with the first half. A fill beat with ``fill_beat`` = 1 seen on edge *t*
 completes the fill register, and the bank writes the line on edge *t* + 1,
 so the top holds ``advance`` low in the cycle before that edge. The write
 clears the line's pending bit.

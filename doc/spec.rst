@@ -215,8 +215,10 @@ selects drive the crossbar, and only the second half moves next into head.
 The crossbar gives each of the 8 slots any of the block's 16 texels. Slot *i*
 carries output texel *i* in the first half and *i* + 8 in the second, so the
 top merges the banks with an OR. The line is read twice, which costs one SRAM
-read per half but needs no 512-bit holding register, and only the texels of
-the half being read mask the parity check. The lines of entries that have been read
+read per half but needs no 512-bit holding register. Each read checks the
+parity of every texel that the quad uses, in either half, so a stored error
+fails the quad in its first half, and a quad with errors in two banks fails
+in both together and is replayed once. The lines of entries that have been read
 but not released are kept in a small FIFO (at most four are in flight), so
 that ``retire`` can decrement the right reference count without a register
 file read.
@@ -577,38 +579,76 @@ current along the rail from 30 um away and dropped 31 mV. For the analysis each 
 Size
 ----
 
-.. list-table:: Cell estimates of the plan
+``TEXEL_SLOTS`` sets the crossbar's width, and the requirement accepts 8 to
+16. The build takes the setting whose synthesized total comes nearest the
+requirement's estimate of about 112,000 cells. Both settings were
+synthesized from the same RTL with the flow's synthesis (flat, as the flow
+runs it, with the banks as black boxes at the top):
+
+.. list-table:: Synthesized cells
+   :header-rows: 1
+
+   * - Setting
+     - Bank
+     - Top without banks
+     - Block (four banks)
+   * - 16 slots, one clock a quad
+     - 29,423
+     - 15,427
+     - 133,119
+   * - 8 slots, two clocks a quad (the build)
+     - 25,235
+     - 15,701
+     - 116,641
+
+At 8 slots the crossbar, its select stage and the bank's output register
+are half as wide, which saves 4,188 cells a bank. The top gains 274 for the
+half-wide merge into two halves of the output register. The block is 4%
+over the estimate, and no logic was added or removed to move the count.
+
+The measured count of each unit comes from a synthesis of the 8-slot build
+that keeps every module, so its totals are 8% (bank) and 11% (top) above
+the flat ones, where logic is shared across module boundaries.
+
+.. list-table:: Cells by unit, 8 slots, hierarchical synthesis
    :header-rows: 1
 
    * - Unit
+     - Modules
      - Cells
    * - Bank: crossbar and output
-     - 9,000
+     - ``u_readout``
+     - 7,060
    * - Bank: tags, lookup and reference counts
-     - 7,000
-   * - Bank: queue, data-side control, fill, refetch register and parity
-     - 5,500
+     - ``u_lookup``
+     - 10,623
+   * - Bank: queue, data-side control, fill and refetch registers
+     - ``u_queue_control``, ``u_fill``
+     - 5,272
    * - Bank: BIST and collars
-     - 1,500
-   * - Bank: other
-     - 1,000
+     - ``u_bist`` and the five SRAM wrappers
+     - 2,191
+   * - Bank: input buffer, status and clock gates
+     - ``u_input``, ``u_status``, the rest
+     - 2,042
    * - Top: input, steering, descriptor and addresses
-     - 4,500
-   * - Top: miss queue, trackers and fill assembly
-     - 4,500
+     - ``u_front``, ``u_addr``, ``u_desc``
+     - 5,346
+   * - Top: miss queues, trackers, issue and fill bus
+     - ``u_miss`` without ``u_addr``
+     - 8,136
    * - Top: merge, output, scheduler and replay
-     - 3,000
-   * - Top: AHB-Lite, crossing, registers and BIST
-     - 4,000
+     - ``u_back``, the rest
+     - 2,018
+   * - Top: AHB-Lite, crossing, registers, synchronizers and BIST
+     - ``u_regs``, ``u_status_select``, the reset synchronizers,
+       ``u_desc``'s engine and wrappers
+     - 1,962
 
-The synthesized bank has 29,614 cells (run bank-2) against the estimate of
-24,000, and the top without its banks 14,367 against 16,000, so the block
-totals about 133,000 cells against the requirement's estimate of about
-112,000. No logic was added or removed to move these counts.
-
-``TEXEL_SLOTS`` sets the crossbar's width (8 to 16 accepted). The build uses
-16 slots, with which a quad takes one clock. With 8 slots a quad would take
-two clocks and each entry would be read twice; that variant is not built.
+The plan had estimated 24,000 cells a bank and 16,000 at the top. The
+lookup is the unit that grew most against its plan (7,000): its 64 tag
+registers are clock-gated 25-bit registers with their compare and victim
+logic in one cycle.
 
 Protocol models
 ---------------

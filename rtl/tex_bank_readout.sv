@@ -65,15 +65,18 @@ module tex_bank_readout
 
   // Slot selects, decoded
   // Each valid slot gets a one-hot select of its texel, and an invalid slot
-  // none, which makes its output zero. The texels used by some valid slot
-  // of this half mask the parity check.
+  // none, which makes its output zero. Both halves check the parity of every
+  // texel that the quad uses, so that a quad failing in two banks, one in
+  // each half, fails in both at once and is replayed once.
   logic [TEXEL_SLOTS-1:0][BLOCK_TEXELS-1:0] pick;
 
   always_comb begin
-    used = '0;
     for (int i = 0; i < TEXEL_SLOTS; i++) begin
       pick[i] = half_valid[i] ? (BLOCK_TEXELS'(1) << half_sel[4*i +: 4]) : '0;
-      used = used | pick[i];
+    end
+    used = '0;
+    for (int i = 0; i < QUAD_TEXELS; i++) begin
+      used = used | (head_slot_valid[i] ? (BLOCK_TEXELS'(1) << head_slot_sel[4*i +: 4]) : '0);
     end
   end
 

@@ -75,7 +75,7 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 300 [get_ports req_credit]
 
   # Queue control, from the top's advance and replay flops at the centre
-  set control [get_ports {advance rewind rewind_refetch retire}]
+  set control [get_ports {advance advance_half rewind rewind_refetch retire}]
   set_input_delay {*}$outside -max 250 $control
 
   # Ready outputs leave the bank without a register and meet the top's
@@ -94,7 +94,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 350 [get_ports miss_credit]
 
   # Status, invalidate, reset, test and scan
-  set_input_delay {*}$outside -max 350 [get_ports {inval stat_addr* rst_n mbist_en}]
+  # The reset is registered at the pin, so the top's wire from its
+  # synchronizer in the west strip may take most of the cycle.
+  set_input_delay {*}$outside -max 350 [get_ports {inval stat_addr* mbist_en}]
+  set_input_delay {*}$outside -max 600 [get_ports rst_n]
   set_output_delay {*}$outside -max 450 [get_ports {idle stat_data* mbist_done mbist_fail}]
   set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in*}]
   set_output_delay {*}$outside -max 400 [get_ports scan_out*]

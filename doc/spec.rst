@@ -261,14 +261,16 @@ the new descriptor.
 
 Fill beats are registered at the west edge and passed one clock later onto
 the 256-bit fill bus, which runs along the horizontal channel to the fill
-pins of the west banks. A beat for an east bank is registered once more
-half way, and reaches the east banks' pins one clock after that, because a
-single cycle from the west strip to the far side of the east banks did not
-fit (setup -245 ps on that bus, run top-21). Fill latency is not on the hit
+pins of the west banks. For the east banks the bus is registered once
+more where it lands beside their fill pins, at the east end of the
+horizontal channel, because a single cycle from the west strip to the
+east banks' fill registers did not fit (setup -245 ps on that bus, run
+top-21). The east banks therefore see each beat one clock later. Fill latency is not on the hit
 path, so the extra clock costs only miss latency. A bank writes its line on
 the clock after its second beat arrives, and the top blocks ``advance`` in
-that clock in every bank, so fills have priority over reads. Both stages of
-the bus load only with a beat for their banks.
+that clock in every bank, so fills have priority over reads. The bus loads
+only with a beat, and the east stage copies it on every clock, so its wires
+toggle only when the bus does.
 
 Parity errors, replay and line delete
 -------------------------------------
@@ -532,9 +534,12 @@ the worst of the four placements, are:
      - 450 ps output
      - texels: merge through a strip and a column over the banks to the
        south strip; the rest to the centre or the west strip
-   * - ``miss_credit``, ``inval``, ``stat_addr``, ``rst_n``, ``mbist_en``
+   * - ``miss_credit``, ``inval``, ``stat_addr``, ``mbist_en``
      - 350 ps input
      - flops in the west strip
+   * - ``rst_n``
+     - 600 ps input
+     - synchronizer in the west strip, registered at the bank's pin
    * - scan
      - 400 ps
      - top-level scan ports

@@ -55,8 +55,10 @@ module tex_fill (
   assign lookup_take = beat_valid && lookup_busy;
 
   // fill bus
-  // Each stage loads only with a beat for its banks, so the bus wires toggle
-  // only with fills.
+  // It loads only with a beat, so the bus wires toggle only with fills. The
+  // east stage copies it on every clock and so toggles only when it does.
+  // Its flops stand where the bus lands at the east banks' pins, and a load
+  // enable would have to reach all of them there.
   logic [3:0] bus_valid;
   logic [3:0] east_valid;
 
@@ -84,21 +86,16 @@ module tex_fill (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       east_valid <= '0;
-      east_beat <= 1'b0;
     end else begin
       east_valid <= bus_valid & EAST;
-      if (|(bus_valid & EAST)) begin
-        east_beat <= fill_beat;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|(bus_valid & EAST)) begin
-      east_refetch <= fill_refetch;
-      east_line <= fill_line;
-      east_data <= fill_data;
-    end
+    east_beat <= fill_beat;
+    east_refetch <= fill_refetch;
+    east_line <= fill_line;
+    east_data <= fill_data;
   end
 
   // A bank writes its line on the clock after its second beat, and no bank

@@ -43,7 +43,7 @@ reason = "scan flops are swapped in after floorplan and chains stitched after pl
 # Port budgets of the bank, derived from the top floorplan for the worst of
 # the four placements (doc/spec.rst, Boundary timing)
 [[timing.port]]
-name = ["req_valid", "req_block", "req_texture*", "req_mip*", "req_bx*", "req_by*", "req_slot_valid*", "req_slot_sel*", "advance", "rewind", "rewind_refetch", "retire"]
+name = ["req_valid", "req_block", "req_texture*", "req_mip*", "req_bx*", "req_by*", "req_slot_valid*", "req_slot_sel*", "advance", "advance_half", "rewind", "rewind_refetch", "retire"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.25]
 
@@ -68,9 +68,14 @@ modes = ["func", "mbist"]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
-name = ["miss_credit", "inval", "stat_addr*", "rst_n", "mbist_en"]
+name = ["miss_credit", "inval", "stat_addr*", "mbist_en"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]

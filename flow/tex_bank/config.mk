@@ -35,10 +35,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # The height is 21 periods of the M6 plan (0.064 * 1890 + 0.032 um), so the
 # reserved tracks map onto themselves in the mirrored placements, and the
-# core holds 446 rows. The width gives 52% utilization for the 8,410 um2 of
-# placed cells and SRAMs of run bank-2.
-export DIE_AREA = 0 0 134.406 120.992
-export CORE_AREA = 0.054 0.27 134.352 120.69
+# core holds 446 rows. The width gives 52% utilization for the 7,796 um2 of
+# placed cells and SRAMs expected at 8 slots (doc/spec.rst, Floorplan).
+export DIE_AREA = 0 0 124.578 120.992
+export CORE_AREA = 0.054 0.27 124.524 120.69
 export FOOTPRINT_TCL = $(TEX_BANK)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TEX_LIB)/scan_swap.tcl
 export LAYER_PARASITICS_FILE = $(TEX_BANK)/setup.tcl

@@ -82,17 +82,18 @@ proc bus {name} {
 }
 
 # Texels and errors, over the northern 74 um of the east edge, on every
-# third M4 track. In the top the pair gates stand beside the pins in the
-# vertical channel: the bits of the edge's northern
-# half leave through the top's outer strips and those of its southern half
-# through the horizontal channel, so that each end of a channel arm
-# carries half of the texels.
+# sixth M4 track, so that a 0.57 um routing cell of the top that the bank
+# half covers holds two of them. In the top the pair gates stand beside the
+# pins in the vertical channel: the bits of the edge's northern half leave
+# through the top's outer strips and those of its southern half through the
+# horizontal channel, so that each end of a channel arm carries half of the
+# texels.
 set texels [concat [bus out_texel] out_error]
-set start [expr {$core_uy - 1.0 - [llength $texels] * 0.144}]
-place_row $texels M4 east $start 0.144
+set start [expr {$core_uy - 1.0 - [llength $texels] * 0.288}]
+place_row $texels M4 east $start 0.288
 
 # Clock, queue control and request, in the south-east corner
-set request [concat clk rst_n advance rewind rewind_refetch retire head_ready next_ready \
+set request [concat clk rst_n advance advance_half rewind rewind_refetch retire head_ready next_ready \
   req_credit miss_credit req_valid req_block [bus req_texture] [bus req_mip] \
   [bus req_bx] [bus req_by] [bus req_slot_valid] [bus req_slot_sel]]
 place_row $request M4 east 1.0 0.192

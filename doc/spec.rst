@@ -385,10 +385,13 @@ Bank
 The bank's macros take 3,668 um2 (two 64x256 at 1,556 um2, the 64x28 at 88 and
 two 64x64 at 234). The plan estimated its cells at about 3,100 um2, which at
 52% utilization gives a core of (3,668 + 3,100) / 0.52 = 13,000 um2, about 114
-um square. The synthesized bank is larger: 29,614 cells, and 8,410 um2 of
-placed cells and macros in run bank-2, so the core is 8,410 / 0.52 = 16,170
-um2, laid out as 134.3 x 120.4 um (aspect 1.11, within the limit of 1.3). Its
-height is 21 periods of 90 M6 tracks, so the reserved M6 bands (tracks 30 to
+um square. The synthesized bank is larger. At 8 slots it has 25,235
+cells, 3,546 um2 of them outside the macros. The 16-slot bank grew by 16%
+from synthesis to placement (4,094 to 4,766 um2, run bank-10), which gives
+7,796 um2 of placed cells and macros at 8 slots, so the core is 7,796 /
+0.52 = 14,990 um2, laid out as 124.5 x 120.4 um (die 124.578 x 120.992 um,
+aspect 1.03, within the limit of 1.3). The placed bank came to 7,830 um2,
+52.2% of the core (run bank-11). Its height is 21 periods of 90 M6 tracks, so the reserved M6 bands (tracks 30 to
 60 of each period, a third) map onto themselves when the bank is mirrored. In R0 the two data SRAMs stand one
 above the other along the west edge with their pin edges facing east and
 their read-data pins meeting at mid-height. The crossbar lies against those

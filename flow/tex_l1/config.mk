@@ -35,6 +35,9 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # obstruction, which the floorplan replaces (make writes it before
 # synthesis with flow/lib/top_abstract.py).
 export ADDITIONAL_LEFS = $(PLATFORM_LEF)/fakeregfile_128x64.lef $(WORK_HOME)/tex_bank_top.lef
+# The bank's own abstract, whose M6 obstruction goes back into the database
+# after global routing (grt_post.tcl)
+export TEX_BANK_LEF = $(BANK_VIEWS)/tex_bank.lef
 export ADDITIONAL_LIBS = $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BANK_VIEWS)/tex_bank_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
 # The banks' layout, once the bank is routed; a top built on an early

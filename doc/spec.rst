@@ -681,5 +681,9 @@ deadlocks as finding R5 describes. The pipeline model sends a refetch from
 the back end on the rewind edge. The design now sends it from the bank's miss
 port one clock later, with priority over the lookup's misses; the model has
 not been changed to follow that path. The models leave out the descriptor,
-invalidate, counters, the BIST run, resets and the crossbar, and use smaller
-buffers than the hardware (model/README.rst).
+invalidate, counters, the BIST run, resets and the crossbar's texel
+positions, and use smaller buffers than the hardware (model/README.rst).
+The pipeline model reads each entry in two halves, with the credit, squash
+and idle rules of `Hit pipeline`_, and checks that the two halves that reach
+the filter come from one entry and that no entry is left half read when
+the cache goes idle.

@@ -15,6 +15,7 @@ const
   IN_FLIGHT: 4;          -- lines of advanced, unreleased entries
   PARITY_ERRORS: 2;
   NULL_REQUESTS: true;   -- quads may leave a bank out
+  RUN_STOPS: false;      -- run may fall between any two clocks
   START_SET: 1;          -- 0 healthy banks, 1 every BIST outcome, 2 bank 0 always refetches
   FORWARD: true;         -- register file read of the row written on the same edge
 
@@ -59,8 +60,12 @@ type
     tag: block_t;
   end;
 
+  half_t: 0..1;
+
   sample_t: record
     valid: boolean;
+    half: half_t;
+    index: pointer_t;    -- the entry read, used only by checks
     null: boolean;
     line: way_t;
     data: block_t;
@@ -70,6 +75,8 @@ type
 
   output_t: record
     valid: boolean;
+    half: half_t;
+    index: pointer_t;
     data: block_t;
     fault: boolean;
     forced: boolean;
@@ -89,11 +96,17 @@ type
     data: block_t;
   end;
 
-  half_t: record
+  fill_half_t: record
     valid: boolean;
     line: way_t;
     refetch: boolean;
     data: block_t;
+  end;
+
+  low_half_t: record
+    valid: boolean;
+    index: pointer_t;
+    data: quad_t;
   end;
 
   bank_state_t: record
@@ -122,6 +135,7 @@ type
     queue_read: indexed_entry_t;
     in_flight_count: 0..IN_FLIGHT;
     in_flight: array [0..IN_FLIGHT-1] of entry_t;
+    half_read: boolean;  -- first half sampled, second not yet, used only by checks
 
     -- data side
     sram: array [way_t] of block_t;
@@ -130,8 +144,8 @@ type
     capture: capture_t;
 
     -- fill and refetch
-    fill_low: half_t;
-    fill_high: half_t;
+    fill_low: fill_half_t;
+    fill_high: fill_half_t;
     write_due: boolean;
     refetch: refetch_t;
     awaited: boolean;
@@ -168,10 +182,15 @@ type
     -- front
     request_credits: array [bank_t] of 0..REQ_CREDITS;
 
-    -- scheduler
+    -- scheduler, each stage with the half it holds
     advance: boolean;
+    advance_half: half_t;
+    half_open: boolean;  -- first half advanced, second not yet
     sampled: boolean;
+    sampled_half: half_t;
     returned: boolean;
+    returned_half: half_t;
+    texel_low: low_half_t;
     texel_valid: boolean;
     release: boolean;
     rewind: boolean;
@@ -313,6 +332,12 @@ begin
     end;
   end;
   return !s.bank[b].lines[e.line].deleted & !s.bank[b].always_refetch[e.line];
+end;
+
+-- only the second half moves the head on
+function head_moves(var s: state_t): boolean;
+begin
+  return s.advance & s.advance_half = 1;
 end;
 
 function fill_block(var s: state_t): boolean;
@@ -479,8 +504,10 @@ begin
     end;
   end;
 
-  -- SRAM read of the head on an advance edge
+  -- SRAM read of one half of the head on an advance edge
   n.bank[b].sample.valid := false;
+  undefine n.bank[b].sample.half;
+  undefine n.bank[b].sample.index;
   undefine n.bank[b].sample.null;
   undefine n.bank[b].sample.line;
   undefine n.bank[b].sample.data;
@@ -491,10 +518,19 @@ begin
     assert !ob.write_due "advance on the fill write edge";
     assert head_ready(o, b) "advance of an entry that is not ready";
     e := ob.head.entry;
-    assert n.bank[b].in_flight_count < IN_FLIGHT "in-flight list overflow";
-    n.bank[b].in_flight[n.bank[b].in_flight_count] := e;
-    n.bank[b].in_flight_count := n.bank[b].in_flight_count + 1;
+    if o.advance_half = 1 then
+      assert ob.half_read "second half without its first";
+      assert n.bank[b].in_flight_count < IN_FLIGHT "in-flight list overflow";
+      n.bank[b].in_flight[n.bank[b].in_flight_count] := e;
+      n.bank[b].in_flight_count := n.bank[b].in_flight_count + 1;
+      n.bank[b].half_read := false;
+    else
+      assert !ob.half_read "first half of an entry already half read";
+      n.bank[b].half_read := true;
+    end;
     n.bank[b].sample.valid := true;
+    n.bank[b].sample.half := o.advance_half;
+    n.bank[b].sample.index := ob.read_pointer;
     n.bank[b].sample.null := e.null;
     n.bank[b].sample.line := e.line;
     n.bank[b].sample.parity := false;
@@ -518,8 +554,9 @@ begin
     clear_slot(n.bank[b].next);
     n.bank[b].in_flight_count := 0;
     undefine n.bank[b].in_flight;
+    n.bank[b].half_read := false;
   else
-    n.bank[b].read_pointer := step(ob.read_pointer, o.advance ? 1 : 0);
+    n.bank[b].read_pointer := step(ob.read_pointer, head_moves(o) ? 1 : 0);
     n.bank[b].head := candidate(o, b, n.bank[b].read_pointer);
     if n.bank[b].head.valid then
       n.bank[b].next := candidate(o, b, step(n.bank[b].read_pointer, 1));
@@ -555,6 +592,8 @@ begin
 
   -- crossbar, parity and the output register
   n.bank[b].output.valid := false;
+  undefine n.bank[b].output.half;
+  undefine n.bank[b].output.index;
   n.bank[b].output.data := 0;
   n.bank[b].output.fault := false;
   undefine n.bank[b].output.forced;
@@ -562,6 +601,8 @@ begin
   undefine n.bank[b].output.tag;
   if ob.sample.valid then
     n.bank[b].output.valid := true;
+    n.bank[b].output.half := ob.sample.half;
+    n.bank[b].output.index := ob.sample.index;
     n.bank[b].output.data := ob.sample.data;
     if ob.sample.parity | ob.sample.forced then
       n.bank[b].output.fault := true;
@@ -667,26 +708,58 @@ end;
 
 -- Scheduler, filter credits and the texel output
 
-procedure back_edge(var o: state_t; var n: state_t);
+procedure back_edge(var o: state_t; var n: state_t; run: boolean);
 var
   failed: boolean;
+  second: boolean;
   ready: boolean;
   advance: boolean;
-  gain: 0..3;
+  high: boolean;
+  gain: 0..2;
 begin
   failed := bank_error(o);
-  if o.advance then
-    ready := forall b: bank_t do next_ready(o, b) end;
+
+  -- advance decision; a second half waits only for a fill write or a rewind
+  second := o.half_open;
+  if second then
+    advance := !fill_block(o) & !o.rewind & !failed;
   else
-    ready := forall b: bank_t do head_ready(o, b) end;
+    if head_moves(o) then
+      ready := forall b: bank_t do next_ready(o, b) end;
+    else
+      ready := forall b: bank_t do head_ready(o, b) end;
+    end;
+    advance := run & o.filter_credits > 0 & !fill_block(o) & !o.rewind & !failed & ready;
   end;
-  advance := o.filter_credits > 0 & !fill_block(o) & !o.rewind & !failed & ready;
 
   n.advance := advance;
+  if advance then
+    n.advance_half := (second ? 1 : 0);
+  else
+    undefine n.advance_half;
+  end;
+  if advance then
+    n.half_open := !second;
+  else
+    n.half_open := second & !failed;
+  end;
+
+  -- halves in flight
   n.sampled := o.advance & !failed;
   n.returned := o.sampled & !failed;
-  n.texel_valid := o.returned & !failed;
-  n.release := o.returned & !failed;
+  if n.sampled then
+    n.sampled_half := o.advance_half;
+  else
+    undefine n.sampled_half;
+  end;
+  if n.returned then
+    n.returned_half := o.sampled_half;
+  else
+    undefine n.returned_half;
+  end;
+  high := o.returned & !failed & o.returned_half = 1;
+  n.texel_valid := high;
+  n.release := high;
   n.rewind := failed;
   for b: bank_t do
     n.rewind_refetch[b] := failed & o.bank[b].output.fault;
@@ -702,19 +775,46 @@ begin
     end;
   end;
 
+  -- the bank outputs hold the half that the top expects, from one entry
+  if o.returned then
+    for b: bank_t do
+      assert o.bank[b].output.valid & o.bank[b].output.half = o.returned_half
+        "bank output is not the half the top expects";
+      assert o.bank[b].output.index = o.bank[0].output.index "banks read different entries";
+    end;
+  end;
+
   -- every bank can fail the oldest quad once, then it reads the refetch register
   if failed then
     assert o.rewinds < BANKS "replay does not end";
     n.rewinds := o.rewinds + 1;
   end;
 
-  -- the quad on its way to the filter
-  if n.texel_valid then
+  -- low half of the texel register, loaded only by a first half and dropped
+  -- with a failing quad
+  if failed | high then
+    n.texel_low.valid := false;
+    undefine n.texel_low.index;
+    undefine n.texel_low.data;
+  elsif o.returned & o.returned_half = 0 then
+    assert !o.texel_low.valid "low half overwritten before its high half";
+    n.texel_low.valid := true;
+    n.texel_low.index := o.bank[0].output.index;
+    for b: bank_t do
+      n.texel_low.data[b] := o.bank[b].output.data;
+    end;
+  end;
+
+  -- the quad on its way to the filter, with its high half and texel_valid
+  if high then
     n.rewinds := 0;
     assert o.issued_count > 0 "quad returned that was never sent";
+    assert o.texel_low.valid "high half without its low half";
     for b: bank_t do
-      assert o.bank[b].output.valid "quad returned without bank data";
-      assert o.bank[b].output.data = o.issued[0][b] "quad returned with wrong data or out of order";
+      assert o.bank[b].output.index = o.texel_low.index "low and high halves of two quads";
+      assert o.bank[b].output.index = o.bank[b].release_pointer "quad returned is not the oldest unreleased";
+      assert o.texel_low.data[b] = o.issued[0][b] & o.bank[b].output.data = o.issued[0][b]
+        "quad returned with wrong data or out of order";
     end;
     for i := 0 to QUADS-2 do
       if i + 1 < o.issued_count then
@@ -727,13 +827,16 @@ begin
     n.at_filter := o.at_filter + 1;
   end;
 
-  -- a squash gives back the credits of the failing quad and of the two
-  -- behind it, so no error loses a credit
+  -- a first half takes the credit. A squash gives back the failing quad's
+  -- credit and that of the younger quad when its first half is in flight.
   gain := 0;
   if failed then
-    gain := 1 + (o.sampled ? 1 : 0) + (o.advance ? 1 : 0);
+    gain := 1;
+    if (o.advance & o.advance_half = 0) | (o.sampled & o.sampled_half = 0) then
+      gain := 2;
+    end;
   end;
-  n.filter_credits := o.filter_credits + (o.credit_returned ? 1 : 0) + gain - (advance ? 1 : 0);
+  n.filter_credits := o.filter_credits + (o.credit_returned ? 1 : 0) + gain - (advance & !second ? 1 : 0);
 
   -- the filter consumes a quad in the clock after it arrives
   n.credit_returned := o.at_filter > 0;
@@ -886,6 +989,7 @@ begin
     st.bank[b].next.valid := false;
     st.bank[b].queue_read.valid := false;
     st.bank[b].in_flight_count := 0;
+    st.bank[b].half_read := false;
     st.bank[b].sample.valid := false;
     st.bank[b].output.valid := false;
     st.bank[b].output.data := 0;
@@ -908,8 +1012,10 @@ begin
     st.refetch_slot[b].valid := false;
   end;
   st.advance := false;
+  st.half_open := false;
   st.sampled := false;
   st.returned := false;
+  st.texel_low.valid := false;
   st.texel_valid := false;
   st.release := false;
   st.rewind := false;
@@ -947,8 +1053,8 @@ ruleset bist0: 0..2; bist1: 0..2 do
 end;
 
 -- One clock edge. The environment chooses whether a quad arrives, whether
--- the SRAM read on this edge fails parity in each bank, and whether L2
--- starts a fill.
+-- the SRAM read on this edge fails parity in each bank, whether L2 starts a
+-- fill, and whether run is high.
 
 function front_can_send(var s: state_t): boolean;
 begin
@@ -960,9 +1066,11 @@ begin
   return !s.second_beat & s.trackers[t].busy & !s.trackers[t].returning;
 end;
 
-ruleset q0: 0..BANK0_BLOCKS; q1: 0..BANK1_BLOCKS; fail0: boolean; fail1: boolean; l2: 0..TRACKERS do
+ruleset q0: 0..BANK0_BLOCKS; q1: 0..BANK1_BLOCKS; fail0: boolean; fail1: boolean; l2: 0..TRACKERS;
+        run: boolean do
   rule "clock"
     ((q0 = 0 & q1 = 0) | (front_can_send(st) & (NULL_REQUESTS | (q0 != 0 & q1 != 0)))) &
+    (run | RUN_STOPS) &
     (!fail0 | reads_sram(st, 0)) & (!fail1 | reads_sram(st, 1)) &
     (fail0 ? 1 : 0) + (fail1 ? 1 : 0) <= st.parity_budget &
     (l2 = 0 | l2_can_start(st, l2 - 1))
@@ -978,7 +1086,7 @@ ruleset q0: 0..BANK0_BLOCKS; q1: 0..BANK1_BLOCKS; fail0: boolean; fail1: boolean
 
     bank_edge(o, n, 0, fail0);
     bank_edge(o, n, 1, fail1);
-    back_edge(o, n);
+    back_edge(o, n, run);
     miss_edge(o, n, l2);
 
     -- front, every bank takes the quad on the same edge
@@ -1219,6 +1327,34 @@ invariant "miss credits are conserved"
       (st.miss_credit[b] ? 1 : 0) = MISS_CREDITS
   end;
 
+-- a quad holds its credit from its first half until the filter has it
+function quads_in_flight(var s: state_t): 0..4;
+var
+  n: 0..4;
+begin
+  n := (s.half_open ? 1 : 0);
+  if s.advance then
+    if s.advance_half = 1 then n := n + 1; end;
+  end;
+  if s.sampled then
+    if s.sampled_half = 1 then n := n + 1; end;
+  end;
+  if s.returned then
+    if s.returned_half = 1 then n := n + 1; end;
+  end;
+  return n;
+end;
+
 invariant "filter credits are conserved"
-  st.filter_credits + (st.advance ? 1 : 0) + (st.sampled ? 1 : 0) + (st.returned ? 1 : 0) +
-    st.at_filter + (st.credit_returned ? 1 : 0) = FILTER_CREDITS;
+  st.filter_credits + quads_in_flight(st) + st.at_filter + (st.credit_returned ? 1 : 0) = FILTER_CREDITS;
+
+-- Halves
+
+invariant "an idle cache has no half-read entry"
+  (!st.advance & !st.sampled & !st.returned & !st.rewind & !st.release) ->
+    (!st.half_open & forall b: bank_t do !st.bank[b].half_read end);
+
+invariant "a half-read entry is the head of every bank"
+  forall b: bank_t do
+    st.bank[b].half_read -> (st.bank[b].head.valid & st.bank[0].half_read)
+  end;

@@ -597,3 +597,69 @@ flow's final report (``make l1-final``, same command):
 top-21's final layout (flow/lib/picture.py on its final DEF, M7 shown):
 the texel and fill columns over the banks take M7 among the supply straps
 without the detours of top-17. Its sign-off run is in runs/signoff.rst.
+
+ir-21: static drop of the top, cause and grid change
+----------------------------------------------------
+
+top-21's sign-off read 2.46% on VDD and 2.57% on VSS against 2%, at a
+bank's centre node. The analysis was repeated in OpenROAD on top-21's
+final database with sign-off's resistances and loads, and gave the same
+figures (17.21 mV at ``u_bank2`` on VDD, 17.96 mV at ``u_bank3`` on VSS).
+Each bank's power (39.29 mW, bank-10's own run, 56.1 mA) is hung on one
+node, linked to the middle of each of its M6 pins, and for every
+full-width pin that middle is the bank's centre column. On top-21's grid
+the nearest V6 arrays stand 3.2 to 7.6 um of 0.288 um pin away from it.
+The loss over a bank, VDD of ``u_bank2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - mV
+     - Share
+   * - M6 pin, from V6 to the pin's middle
+     - 10.64
+     - 63%
+   * - M7
+     - 2.44
+     - 15%
+   * - M8
+     - 2.24
+     - 13%
+   * - V6
+     - 1.16
+     - 7%
+   * - V7 and V8
+     - 0.35
+     - 2%
+
+About 240 V6 arrays of six cuts a net land on each bank, and 65% of its
+current passes the 40 on the two M7 columns beside the centre, so more
+cuts would not help. The grid (flow/tex_l1/pdn.tcl) now has an M7 pair
+centred on each bank column, M8 at 10.8 um instead of 21.6 um, and M5
+pairs of their own over the descriptor register files, whose 10.7 mA each
+rose through a single M5 strap. Rebuilt on top-21's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - top-21
+     - 2.46%
+     - 2.57%
+   * - M7 centre pair only
+     - 2.40%
+     - 2.37%
+   * - M8 at 10.8 um only
+     - 1.94%
+     - 2.01%
+   * - all three changes
+     - 1.49%
+     - 1.59%
+
+These figures are OpenROAD's on scratch databases that keep top-21's
+signal routes, which now cross the new straps; sign-off's own figure waits
+for a top run on the new grid. Current density was not judged, and DRC was
+not run on the new grid.

@@ -13,7 +13,7 @@ all: ci
 # placement with its scan chains shifted, early constraint checks, the
 # four-state reset check, and the bad-input cases of the project's checks
 ci: bench check-mbist coverage flow-ci early check-floorplan-bad check-mbist-bad coverage-bad \
-  scan-shift-bank scan-stitch-bad xcheck xcheck-bad
+  scan-shift-bank scan-stitch-bad xcheck xcheck-bad bist-map-bad scan-map-bad
 
 bench: bench-bank bench-top
 
@@ -50,6 +50,7 @@ lint:
 -include flow/scan.mk
 -include tb/coverage.mk
 -include flow/flat.mk
+-include flow/handoff.mk
 -include tb/xcheck/xcheck.mk
 
 # The checks on the flow's databases and netlists wait for the stages that

@@ -364,4 +364,10 @@ set channel [open $summary a]
 puts $channel $line
 close $channel
 puts "flat timing: $line"
+
+# Port figures for the hand-off check of the top's timing model, after
+# the reports, since they change the port constraints
+if {[info exists ::env(HANDOFF_PORTS)] && $::env(HANDOFF_PORTS) ne ""} {
+  source [file join [file dirname [info script]] .. flow lib handoff_ports.tcl]
+}
 exit 0

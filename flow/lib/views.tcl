@@ -13,6 +13,11 @@ source $::env(LAYER_PARASITICS_FILE)
 set corner [lindex $::env(CORNERS) 0]
 set name $::env(DESIGN_NAME)
 set ::env(TEX_SDC_MODE) flow
+if {[info exists ::env(TEX_VIEWS_DIR)] && $::env(TEX_VIEWS_DIR) ne ""} {
+  set out $::env(TEX_VIEWS_DIR)
+} else {
+  set out $::env(RESULTS_DIR)
+}
 
 # A routed block is extracted in this corner's session, and the clock
 # propagates through its tree. The parasitics are read again after the
@@ -21,7 +26,7 @@ set segments $::env(RESULTS_DIR)/$stage.segments
 if {$stage eq "6_final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/${name}_$corner.spef
+  set spef $out/${name}_$corner.spef
   write_spef $spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
@@ -38,11 +43,17 @@ if {$stage eq "6_final"} {
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner -cell_name $name \
-  $::env(RESULTS_DIR)/${name}_$corner.lib
+  $out/${name}_$corner.lib
 
 # Every layer the block uses is closed in the abstract. The top routes
 # over the bank on M7 alone, and the reserved M6 tracks stay closed at
 # the top as well.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $out/$name.lef
+}
+
+# Port figures of the block itself, against which the hand-off checks the
+# view just written. They change the port constraints, so they come last.
+if {[info exists ::env(HANDOFF_PORTS)] && $::env(HANDOFF_PORTS) ne ""} {
+  source $::env(TEX_ROOT)/flow/lib/handoff_ports.tcl
 }

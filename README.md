@@ -137,7 +137,10 @@ scan shift reads the placed databases unless `SCAN_L1_DB` and
 `SCAN_BANK_DB` name the final ones; `make model` runs
 the Murphi protocol models; `make bank-final`, `make l1-grt` and `make
 l1-final` run the physical flow stages, and `make check-targets` checks the
-layout targets that the sign-off tool does not measure. The flow's stages follow the checksums of their
+layout targets that the sign-off tool does not measure. `make handoff`
+writes the block's views for the cluster from the final databases of both
+levels, checks their timing models and rewrites runs/bist_map.csv and
+runs/scan_map.csv (doc/integration.rst, doc/budgets.rst). The flow's stages follow the checksums of their
 inputs, and `build/` may be a link to a scratch disk.
 
 ## Tools

@@ -260,3 +260,93 @@ the design or its documents:
        (specification, Floorplan, Top); the rest stay in the channel.
      - global routing of the top (runs/top.rst, top-11 onwards); the
        fill-bus budget in the top's timing runs
+
+Two-clock quad
+--------------
+
+The data side was changed to 8 texel slots, so that each quad is read in
+two halves (Specification, Size). The changed pipeline was reviewed
+against the requirements and the changed specification in the same way,
+by working concrete cases by edge; each case below was a failing one
+against the text or RTL of that time. The pipeline model checks the new
+rules as well (model/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - The parity check of a half was masked by that half's texels only. A
+       stored error in texel 12 then shows with the second half, and the
+       text that holds ``advance`` on "an error at E7" lets a first half
+       advance on the rewind's edge: two younger quads squashed and three
+       credits due.
+     - medium
+     - Both reads check every texel that the quad uses, so a stored error
+       fails the quad in its first half; ``advance`` waits on an error of
+       either half.
+     - ``parity`` (errors in the first half, the second half and both)
+   * - R24
+     - A quad with a stored error in bank 0 (first half) and bank 2 (second
+       half): bank 2's error arrives in the rewind clock and is dropped, so
+       only bank 0 is refetched and the quad is replayed twice (seen in the
+       bench on the first RTL, ``parity`` seed 3, clock 10431).
+     - low
+     - As R23: both banks fail together with the first half.
+     - ``parity`` (two banks, one in each half)
+   * - R25
+     - Text of the 16-slot pipeline: "the two quads behind it are squashed",
+       a build of 16 slots, 1,000 quads per 1,000 clocks; a bench written
+       from it fails a correct design.
+     - medium
+     - Interface, specification and review rows brought to one squashed
+       quad, 10 clocks and 500 quads per 1,000 clocks.
+     - ``workload`` (latency exactly 10, exactly 500 hits in 1,000 clocks)
+   * - R26
+     - A second half that "waits" for a rewind: the quad ahead fails while
+       a second half is pending, and a top that still sends it after the
+       rewind reads texels 8 to 15 of the replayed entry and pairs them
+       with a stale low half.
+     - low
+     - An error cancels a pending second half, and the replay starts with
+       a first half (interface, Bank timing).
+     - ``parity`` and the pipeline model (a second half always follows its
+       own first half)
+   * - R27
+     - The reset reached each bank through a flop beside it and again
+       through the bank's own register at its pin, two clocks after the
+       top, which left no margin for a quad accepted on the first clock.
+     - medium
+     - One register only, at the bank's pin; the banks leave reset one
+       clock after the top and see a request at the earliest two clocks
+       later.
+     - ``reset`` and ``random_start``
+   * - R28
+     - A pulse of ``mbist_en`` in the first clocks of ``rst_n`` ends before
+       the banks take their reset, so their BIST delete bits keep their
+       power-up values.
+     - medium
+     - ``mbist_en`` must stay high for 8 ``clk`` cycles within ``rst_n``
+       (interface, Memory test).
+     - ``mbist`` (reset in mid-traffic, test starting clean)
+   * - R29
+     - The squash's credit return of one read per quad (the failing quad
+       plus every advance in flight) counts the failing quad's own second
+       half as a quad, so every error would create a credit.
+     - medium
+     - A quad's credit is taken and returned with its first half only.
+     - the pipeline model (credits), ``parity`` (credit stop at 8 after
+       each error)
+   * - R30
+     - Each of the 256 merged texel bits now loads two output flops,
+       ``texel_data[i]`` and ``texel_data[i + 256]``, which the 512-bit
+       column plan placed in different columns.
+     - low
+     - Both pins and flops of a bit stand under its column (Floorplan,
+       Top).
+     - the top's floorplan check of the merged bits

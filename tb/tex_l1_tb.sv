@@ -161,6 +161,7 @@ module tex_l1_tb;
   int outstanding_blocks [logic [39:0]];
   int fetched_epoch [logic [39:0]];
   int request_count [logic [39:0]];
+  longint request_cycle [logic [39:0]];
   int inflight [logic [39:0]];
   logic [39:0] inflight_address [16];
   bit fill_second [16];
@@ -175,6 +176,15 @@ module tex_l1_tb;
   bit in_hit_stream = 1'b0;
   bit expect_illegal = 1'b0;
   bit expect_level_error = 1'b0;
+
+  // Hits: a quad is read in two halves, so one returns every second clock at best
+  localparam int HIT_LATENCY = 10;
+  localparam int HIT_QUADS_PER_KCLOCK = 500;
+  bit log_cycles = 1'b0;
+  longint accept_log [$];
+  longint return_log [$];
+  longint last_return = 0;
+  bit texel_valid_before = 1'b0;
 
   // Filter
   longint credit_due [$];
@@ -198,16 +208,6 @@ module tex_l1_tb;
   int core_low_fclk = 0;
   int core_high_fclk = 0;
   bit fabric_judged = 1'b0;
-
-  // The design's assertions describe states that a reset has reached. From
-  // a random power-up state they stay off until both resets have been low
-  // for 8 core clocks, long enough to pass the synchronizers and act.
-  initial begin
-    $assertoff;
-    repeat (8) @(posedge clk);
-    wait (!rst_n && !frst_n);
-    $asserton;
-  end
 
   initial begin
     for (int n = 0; n < 128; n++) begin
@@ -323,6 +323,9 @@ module tex_l1_tb;
     entry.accept_cycle = cycle;
     entry.epoch = epoch;
     entry.seq = accepted;
+    if (log_cycles) begin
+      accept_log.push_back(cycle);
+    end
     if (trace) begin
       $display("%0d: accept quad %0d texture %0d mip %0d blocks %b %h", cycle, accepted, quad.texture,
                quad.mip, entry.want.bank_used, entry.want.address);
@@ -366,10 +369,14 @@ module tex_l1_tb;
     if (trace) begin
       $display("%0d: return quad %0d", cycle, entry.seq);
     end
-    if (latency < 9) begin
+    if (latency < HIT_LATENCY) begin
       fail($sformatf("quad %0d returned after %0d clocks", entry.seq, latency));
     end
     last_latency = latency;
+    if (log_cycles) begin
+      return_log.push_back(cycle);
+    end
+    last_return = cycle;
     for (int b = 0; b < 4; b++) begin
       if (entry.want.bank_used[b]) begin
         logic [39:0] address;
@@ -416,7 +423,8 @@ module tex_l1_tb;
 
     // Port rules in reset and memory test
     if (core_judged) begin
-      if ((!rst_n && rst_low_edges >= 5) || (rst_n && rst_high_edges <= 2)) begin
+      // test_mode takes the core reset straight from the pin, without the synchronizer's delay.
+      if ((!rst_n && rst_low_edges >= 5) || (rst_n && rst_high_edges <= 2 && !test_mode)) begin
         if (quad_ready !== 1'b0 || texel_valid !== 1'b0 || l2_req_valid !== 1'b0
             || mbist_done !== 1'b0) begin
           fail($sformatf("outputs active in reset: quad_ready %b texel_valid %b l2_req_valid %b mbist_done %b",
@@ -464,17 +472,23 @@ module tex_l1_tb;
       credit_due.delete();
       received = 0;
       credits_sampled = 0;
+      texel_valid_before = 1'b0;
       for (int i = 0; i < 16; i++) begin
         fill_second[i] = 1'b0;
       end
       last_progress = cycle;
       texel_credit <= reset_credit_noise ? 1'(next_random()) : 1'b0;
     end else begin
+      // Quads come out two clocks apart at the closest, so texel_valid never stays high.
       if (core_judged && texel_valid === 1'b1) begin
+        if (texel_valid_before) begin
+          fail("texel_valid high on two clocks in a row");
+        end
         capture();
       end else if (core_judged && texel_valid !== 1'b0) begin
         fail("texel_valid unknown");
       end
+      texel_valid_before = texel_valid === 1'b1;
       if (texel_credit && rst_high_edges >= 2) begin
         credits_sampled++;
       end
@@ -514,6 +528,7 @@ module tex_l1_tb;
         end else begin
           request_count[address] = 1;
         end
+        request_cycle[address] = cycle;
         inflight_address[l2_req_id] = address;
         requests_seen++;
         if (watch_armed && address == watch_address) begin
@@ -935,6 +950,10 @@ module tex_l1_tb;
     return shape_pair(desc_of(texture), texture, mip, bx, by);
   endfunction
 
+  function automatic quad_t quad_pair_across(int texture, int mip, int bx, int by);
+    return shape_pair_across(desc_of(texture), texture, mip, bx, by);
+  endfunction
+
   function automatic quad_t quad_illegal(int texture, int mip, int bx, int by, int odd, bit vertical);
     return shape_illegal(random_state, texture, mip, bx, by, odd, vertical);
   endfunction
@@ -1205,6 +1224,23 @@ module tex_l1_tb;
     return quad_near(region_texture, 0, region_x + pick(0, 6), region_y + pick(0, 6), chance(60));
   endfunction
 
+  // Footprints 0 and 2 straddle a block corner, so every bank has texels in both halves.
+  function automatic quad_t region_spanning_quad();
+    quad_t quad;
+    int bx;
+    int by;
+    bx = region_x + pick(0, 6);
+    by = region_y + pick(0, 6);
+    quad = quad_near(region_texture, 0, bx, by, 1'b1);
+    for (int f = 0; f < 4; f += 2) begin
+      for (int k = 0; k < 2; k++) begin
+        quad.u[24 * f + 12 * k +: 12] = 12'(4 * bx + 3 + k);
+        quad.v[24 * f + 12 * k +: 12] = 12'(4 * by + 3 + k);
+      end
+    end
+    return quad;
+  endfunction
+
   task automatic warm_region(int texture, int x, int y);
     region_texture = texture;
     region_x = x;
@@ -1228,12 +1264,16 @@ module tex_l1_tb;
     latency = last_latency;
   endtask
 
-  // Counts the quads returned in exactly 1,000 clocks of a stream of hits
-  task automatic measure_rate(output int count);
+  // Counts the quads returned in exactly 1,000 clocks of a stream of hits. The
+  // window starts 100 quads into the stream and ends long before it runs dry.
+  // A gap is a return that does not follow the one before by exactly two clocks,
+  // so with no gap the count cannot depend on where the window starts.
+  task automatic measure_rate(output int count, output int gaps);
     int earlier;
     int saved_min;
     int saved_max;
     int saved_gap;
+    longint previous;
     saved_min = credit_min;
     saved_max = credit_max;
     saved_gap = gap_percent;
@@ -1242,16 +1282,33 @@ module tex_l1_tb;
     credit_max = 0;
     gap_percent = 0;
     in_hit_stream = 1'b1;
+    earlier = returned;
     for (int n = 0; n < 1200; n++) begin
       send(region_quad());
     end
-    while (returned == 0 || scoreboard.size() == 0 || send_queue.size() > 1100) begin
+    while (returned - earlier < 100) begin
       clocks(1);
     end
-    clocks(40);
-    earlier = returned;
+    previous = last_return;
+    return_log.delete();
+    log_cycles = 1'b1;
     clocks(1000);
-    count = returned - earlier;
+    log_cycles = 1'b0;
+    if (scoreboard.size() == 0) begin
+      fail("rate: the stream of hits ran dry inside the window");
+    end
+    count = return_log.size();
+    gaps = 0;
+    foreach (return_log[n]) begin
+      if (return_log[n] - previous != 2) begin
+        gaps++;
+        if (trace) begin
+          $display("%0d: return %0d clocks after the one before", return_log[n],
+                   return_log[n] - previous);
+        end
+      end
+      previous = return_log[n];
+    end
     drain("rate");
     in_hit_stream = 1'b0;
     credit_min = saved_min;
@@ -1275,13 +1332,119 @@ module tex_l1_tb;
     in_hit_stream = 1'b0;
   endtask
 
+  task automatic check_rate(int count, int gaps, string what);
+    if (count != HIT_QUADS_PER_KCLOCK || gaps != 0) begin
+      fail($sformatf("%s: %0d quads returned in 1,000 clocks of hits, %0d not two clocks after the one before",
+                     what, count, gaps));
+    end
+  endtask
+
   task automatic check_full_rate(int texture, int x, int y, string what);
     int count;
+    int gaps;
     warm_region(texture, x, y);
-    measure_rate(count);
-    if (count != 1000) begin
-      fail($sformatf("%s: %0d quads returned in 1,000 clocks of hits", what, count));
+    measure_rate(count, gaps);
+    check_rate(count, gaps, what);
+  endtask
+
+  // quad_ready in a long run of hits. From empty queues the first 64 quads are
+  // taken on consecutive clocks. quad_ready then falls once the queues are
+  // full, and the stream settles at the data side's one quad per two clocks.
+  task automatic check_pacing(string what);
+    int burst;
+    longint span;
+    drain({what, " set-up"});
+    credit_min = 0;
+    credit_max = 0;
+    gap_percent = 0;
+    in_hit_stream = 1'b1;
+    accept_log.delete();
+    log_cycles = 1'b1;
+    for (int n = 0; n < 600; n++) begin
+      send(region_quad());
     end
+    while (send_queue.size() > 0 || driving) begin
+      clocks(1);
+    end
+    log_cycles = 1'b0;
+    burst = 1;
+    while (burst < accept_log.size() && accept_log[burst] == accept_log[burst - 1] + 1) begin
+      burst++;
+    end
+    if (burst < 64) begin
+      fail($sformatf("%s: quad_ready fell after a burst of %0d quads", what, burst));
+    end
+    if (burst + 300 >= accept_log.size()) begin
+      fail($sformatf("%s: quad_ready stayed high for %0d quads of hits", what, burst));
+    end
+    span = accept_log[burst + 300] - accept_log[burst + 100];
+    if (span < 396 || span > 404) begin
+      fail($sformatf("%s: 200 quads accepted in %0d clocks after the burst", what, span));
+    end
+    drain(what);
+    in_hit_stream = 1'b0;
+    $display("%s: a burst of %0d quads at one per clock, then 200 quads in %0d clocks", what,
+             burst, span);
+  endtask
+
+  // While the filter holds its credits exactly 8 quads reach it, and each
+  // credit given back lets exactly one more through. A quad spends its credit
+  // with its first half, so the last one must not wait for a credit to finish.
+  task automatic check_credit_stop(string what);
+    longint start;
+    drain({what, " set-up"});
+    while (credit_due.size() > 0) begin
+      clocks(1);
+    end
+    clocks(3);
+    if (received != credits_sampled) begin
+      fail($sformatf("%s: %0d quads at the filter before the credits were held", what,
+                     received - credits_sampled));
+    end
+    hold_credits = 1'b1;
+    for (int n = 0; n < 14; n++) begin
+      send(region_quad());
+    end
+    start = cycle;
+    while (received - credits_sampled < 8 && cycle - start < 4000) begin
+      clocks(1);
+    end
+    clocks(100);
+    if (received - credits_sampled != 8 || scoreboard.size() != 6) begin
+      fail($sformatf("%s: %0d quads reached the filter with its credits held, %0d waiting", what,
+                     received - credits_sampled, scoreboard.size()));
+    end
+
+    // One credit at a time
+    for (int n = 0; n < 3; n++) begin
+      hold_credits = 1'b0;
+      clocks(1);
+      hold_credits = 1'b1;
+      clocks(60);
+      if (received - credits_sampled != 8 || scoreboard.size() != 5 - n) begin
+        fail($sformatf("%s: %0d quads at the filter and %0d waiting after %0d credits", what,
+                       received - credits_sampled, scoreboard.size(), n + 1));
+      end
+    end
+    hold_credits = 1'b0;
+    drain(what);
+  endtask
+
+  // Misses among a stream of hits. Their fills are written while the data side
+  // is still working through older hits, so some land between two halves.
+  task automatic fills_in_hit_stream(int count, string what);
+    drain({what, " set-up"});
+    credit_min = 0;
+    credit_max = 1;
+    gap_percent = 0;
+    for (int n = 0; n < count; n++) begin
+      if (n % 16 == 5) begin
+        send(quad_near(TEX_LARGE, 0, pick(0, 255), pick(0, 255), 1'b1));
+      end else begin
+        send(region_quad());
+      end
+    end
+    drain(what);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1589,6 +1752,7 @@ module tex_l1_tb;
   task automatic run_workload();
     int latency;
     int count;
+    int gaps;
     power_up();
     define_textures();
     check_status(5'b01000, 5'b11111, "start");
@@ -1597,14 +1761,17 @@ module tex_l1_tb;
     warm_region(TEX_MAIN, 16, 24);
     measure_latency(latency);
     $display("FIGURE hit_latency_clocks %0d", latency);
-    if (latency != 9) begin
+    if (latency != HIT_LATENCY) begin
       fail($sformatf("isolated hit took %0d clocks", latency));
     end
-    measure_rate(count);
+    measure_rate(count, gaps);
     $display("FIGURE hit_quads_per_kclock %0d", count);
-    if (count != 1000) begin
-      fail($sformatf("%0d quads returned in 1,000 clocks of hits", count));
-    end
+    check_rate(count, gaps, "back-to-back hits");
+
+    // Admission, filter credits and fills against two-clock quads
+    check_pacing("quad_ready in a run of hits");
+    check_credit_stop("filter credits held");
+    fills_in_hit_stream(400, "fills in a stream of hits");
 
     // Sustained walk with hits and misses
     u_l2.latency_min = 20;
@@ -1818,7 +1985,8 @@ module tex_l1_tb;
       check_reg(REG_BANK_SETS + 12'(4 * b), 32'h0, 32'hFFFF_FFFF, "BANK_SETS after deletions");
     end
 
-    // An error in the middle of a stream of hits
+    // An error in the middle of a stream of hits. Every bank has texels in
+    // both halves of every quad, so the flip fails whichever half reads it.
     warm_region(TEX_MAIN, 32, 8);
     for (int round = 0; round < 4; round++) begin
       int index;
@@ -1827,7 +1995,7 @@ module tex_l1_tb;
       credit_min = 0;
       credit_max = round;
       for (int n = 0; n < 200; n++) begin
-        send(region_quad());
+        send(region_spanning_quad());
       end
       while (send_queue.size() > 100) begin
         clocks(1);
@@ -1842,6 +2010,15 @@ module tex_l1_tb;
       bank_refetch[bank]++;
       expect_counts("error in a hit stream");
     end
+    check_credit_stop("credits after errors in a hit stream");
+
+    // Errors in the first half, the second half and both, each with two hits right behind
+    for (int half = 0; half < 3; half++) begin
+      half_error(half);
+    end
+    for (int round = 0; round < 2; round++) begin
+      refetch_both_halves((seed + 2 * round + 1) % 4);
+    end
 
     // Two banks fail one quad, and ordinary fills reach both banks before the second refetch
     for (int round = 0; round < 2; round++) begin
@@ -1851,7 +2028,7 @@ module tex_l1_tb;
       logic [39:0] held;
       bx = 2 * pick(0, 20);
       by = pick(40, 60);
-      quad = quad_pair(TEX_MAIN, 0, bx, by);
+      quad = quad_pair_across(TEX_MAIN, 0, bx, by);
       send(quad);
       drain("pair warm-up");
       first = int'(bank_of(7'(TEX_MAIN), 4'd0, 10'(bx), 10'(by)));
@@ -1978,6 +2155,121 @@ module tex_l1_tb;
     clocks(10);
     check_after_core_reset("after the line walk");
     $display("parity: %0d quads, %0d L2 requests, %0d clocks", returned, requests_seen, cycle);
+  endtask
+
+  // Texels 0 to 7 of the quad lie in one block and 8 to 15 in the next, and the
+  // parity SRAM reads zero in the bank of half 0, of half 1, or (half = 2) in
+  // both banks. Two hits in the other banks follow, the first of them to be
+  // squashed. When both banks fail, both refetches must go out at the first
+  // rewind. The first is held at L2, so a bank that is told only after a
+  // second replay shows as a late request.
+  task automatic half_error(int half);
+    quad_t quad;
+    quad_t younger [2];
+    logic [39:0] address [2];
+    logic [63:0] lines [2];
+    int bank [2];
+    int earlier [2];
+    int count;
+    int bx;
+    int by;
+    bit found;
+    string what;
+    what = (half < 2) ? $sformatf("error in half %0d", half) : "errors in both halves";
+    count = (half < 2) ? 1 : 2;
+    do begin
+      bx = 2 * pick(0, 30);
+      by = pick(0, 63);
+      quad = quad_pair(TEX_MAIN, 0, bx, by);
+      found = 1'b1;
+      for (int k = 0; k < count; k++) begin
+        bank[k] = int'(bank_of(7'(TEX_MAIN), 4'd0, 10'(bx + k + half % 2), 10'(by)));
+        if (odd_halves(desc_of(TEX_MAIN), quad, bank[k]) == 2'b00) begin
+          found = 1'b0;
+        end
+      end
+    end while (!found);
+
+    // The pair's blocks lie in two banks that differ in bit 0, the younger quads in the other two.
+    for (int k = 0; k < 2; k++) begin
+      younger[k] = block_quad_in(TEX_MAIN, int'(bank_of(7'(TEX_MAIN), 4'd0, 10'(bx), 10'(by))) ^ (2 + k),
+                                 pick(0, 15), pick(0, 3));
+    end
+    send(quad);
+    send(younger[0]);
+    send(younger[1]);
+    drain({what, " set-up"});
+    for (int k = 0; k < count; k++) begin
+      address[k] = quad_address(quad, bank[k]);
+      earlier[k] = requests_of(address[k]);
+      read_deleted(bank[k], lines[k]);
+      void'(add_fault(bank[k], "parity", -1, -1, tex_fault_pkg::FAULT_DEAD));
+    end
+    if (count == 2) begin
+      u_l2.hold(address[0], 200);
+    end
+    send(quad);
+    send(younger[0]);
+    send(younger[1]);
+    drain(what);
+    tex_fault_pkg::clear_faults();
+    for (int k = 0; k < count; k++) begin
+      if (requests_of(address[k]) != earlier[k] + 1) begin
+        fail($sformatf("%s: block %h of bank %0d fetched %0d times", what, address[k], bank[k],
+                       requests_of(address[k]) - earlier[k]));
+      end
+      bank_parity[bank[k]]++;
+      bank_refetch[bank[k]]++;
+      check_deleted(bank[k], lines[k], what);
+    end
+    if (count == 2 && request_cycle[address[1]] - request_cycle[address[0]] > 40) begin
+      fail($sformatf("%s: refetch of bank %0d sent %0d clocks after that of bank %0d", what, bank[1],
+                     request_cycle[address[1]] - request_cycle[address[0]], bank[0]));
+    end
+    expect_counts(what);
+    check_credit_stop({"credits after ", what});
+  endtask
+
+  // A quad whose texels in one bank contradict a parity SRAM of zeros in both
+  // halves. The replay takes both halves from the refetch register, so the
+  // bank counts one error. The register is given up once the quad has been
+  // returned, so the next quad on the line fails again and deletes it.
+  task automatic refetch_both_halves(int bank);
+    quad_t quad;
+    logic [39:0] address;
+    logic [63:0] deleted_before;
+    logic [63:0] lines;
+    int earlier;
+    do begin
+      quad = block_quad_in(TEX_MAIN, bank, pick(0, 15), pick(0, 7));
+    end while (odd_halves(desc_of(TEX_MAIN), quad, bank) != 2'b11);
+    address = quad_address(quad, bank);
+    send(quad);
+    drain("refetch register set-up");
+    read_deleted(bank, deleted_before);
+    earlier = requests_of(address);
+    void'(add_fault(bank, "parity", -1, -1, tex_fault_pkg::FAULT_DEAD));
+    send(quad);
+    drain("replay from the refetch register");
+    bank_parity[bank]++;
+    bank_refetch[bank]++;
+    expect_counts("replay from the refetch register");
+    read_deleted(bank, lines);
+    if (lines != deleted_before || requests_of(address) != earlier + 1) begin
+      fail($sformatf("replay from the refetch register: bank %0d fetched %0d times, deleted lines %h",
+                     bank, requests_of(address) - earlier, lines));
+    end
+    send(quad);
+    drain("read after the replay");
+    tex_fault_pkg::clear_faults();
+    bank_parity[bank]++;
+    bank_refetch[bank]++;
+    expect_counts("read after the replay");
+    read_deleted(bank, lines);
+    if ($countones(lines) != $countones(deleted_before) + 1 || requests_of(address) != earlier + 2) begin
+      fail($sformatf("read after the replay: bank %0d fetched %0d times, deleted lines %h", bank,
+                     requests_of(address) - earlier, lines));
+    end
   endtask
 
   // Every line of a bank errs twice. Each set takes a fresh block in each of
@@ -2578,8 +2870,22 @@ module tex_l1_tb;
       end
     end
 
-    // A clean memory test clears every deletion
+    // A clean memory test clears every deletion. Its reset falls in a stream of
+    // hits, with quads between their halves, and the test must start clean.
     tex_fault_pkg::clear_faults();
+    warm_region(TEX_MAIN, 8 * pick(0, 6), 8 * pick(0, 6));
+    begin
+      int target;
+      target = returned + pick(20, 60);
+      for (int n = 0; n < 200; n++) begin
+        send(region_quad());
+      end
+      while (returned < target) begin
+        clocks(1);
+      end
+      clocks(pick(0, 1));
+    end
+    send_queue.delete();
     memory_test(1'b0, 1'b0);
     define_textures();
     strict_requests = 1'b1;
@@ -2755,6 +3061,27 @@ module tex_l1_tb;
       drain("after invalidate");
     end
 
+    // Invalidates written while the data side works through a queue of hits. The
+    // write reaches the core on a fixed phase of fclk, and the stream starts on
+    // either phase, so over the rounds it finds a quad between its two halves.
+    for (int round = 0; round < 8; round++) begin
+      warm_region(TEX_MAIN, 8 * pick(0, 6), 8 * pick(0, 6));
+      @(posedge fclk);
+      clocks(round % 4);
+      for (int n = 0; n < 100; n++) begin
+        send(region_quad());
+      end
+      clocks(pick(50, 80));
+      if (scoreboard.size() < 20) begin
+        fail("invalidate between halves: the queue of hits ran dry before the write");
+      end
+      invalidate();
+      for (int n = 0; n < 40; n++) begin
+        send(region_quad());
+      end
+      drain("invalidate between halves");
+    end
+
     // Invalidates among ordinary traffic
     credit_max = 5;
     u_l2.ready_percent = 80;
@@ -2821,6 +3148,10 @@ module tex_l1_tb;
   task automatic run_reset();
     power_up();
     define_textures();
+
+    // Descriptors are not reset, descriptor 0 included
+    define_texture(0, 40'h0B_0000_0000, 3, 3, 4);
+    texture_list.push_back(0);
     define_texture(TEX_SPARE, 40'h22_0000_0000, 3, 3, 4);
     u_l2.latency_min = 20;
     u_l2.latency_max = 120;
@@ -2929,6 +3260,31 @@ module tex_l1_tb;
       use_spare("spare texture after both resets");
       random_traffic(100, 0);
       drain("after both resets");
+    end
+
+    // rst_n alone under test_mode. Both internal resets follow their pins, so
+    // the fabric sees the core in reset at once and refuses the access.
+    begin
+      logic [31:0] data;
+      int outcome;
+      rst_n = 1'b0;
+      core_reset_expectations();
+      bist_results = 1'b0;
+      send_queue.delete();
+      test_mode = 1'b1;
+      clocks(12);
+      bus(1'b0, REG_ID, 32'h0, 3'b010, 0, data, outcome);
+      if (outcome != BUS_ERROR) begin
+        fail($sformatf("read under test_mode with rst_n asserted ended with outcome %0d", outcome));
+      end
+      #(min_core_reset());
+      rst_n = 1'b1;
+      clocks(8);
+      test_mode = 1'b0;
+      clocks(10);
+      access_after_release("after rst_n under test_mode");
+      check_after_core_reset("after rst_n under test_mode");
+      use_spare("spare texture after rst_n under test_mode");
     end
     $display("reset: %0d quads, %0d L2 requests, %0d clocks", returned, requests_seen, cycle);
   endtask

@@ -354,6 +354,44 @@ package tex_ref_pkg;
     return quad;
   endfunction
 
+  // The same two blocks, but footprints 0 and 2 straddle their boundary, so
+  // that both blocks have texels in both halves of the quad (0 to 7, 8 to 15)
+  function automatic quad_t shape_pair_across(descriptor_t desc, int texture, int mip, int bx,
+                                              int by);
+    /*verilator no_inline_task*/
+    quad_t quad;
+    int width;
+    width = 4 * level_blocks_x(desc, mip);
+    quad = shape_pair(desc, texture, mip, bx, by);
+    for (int f = 0; f < 4; f += 2) begin
+      for (int c = 0; c < 2; c++) begin
+        quad.u[24 * f + 12 * c +: 12] = wrap(4 * bx + 3 + c, width);
+      end
+    end
+    return quad;
+  endfunction
+
+  // Bit h is set when half h of the quad (texels 8h to 8h + 7) reads a texel
+  // of the bank whose parity bit is one, which a parity row of zeros contradicts
+  function automatic logic [1:0] odd_halves(descriptor_t desc, quad_t quad, int bank);
+    /*verilator no_inline_task*/
+    quad_result_t result;
+    logic [1:0] halves;
+    result = expect_quad(desc, quad.texture, quad.mip, quad.u, quad.v);
+    halves = '0;
+    for (int i = 0; i < 16; i++) begin
+      logic [11:0] u;
+      logic [11:0] v;
+      u = texel_u(quad.u, i);
+      v = texel_v(quad.v, i);
+      if (result.legal[i] && int'(bank_of(quad.texture, quad.mip, u[11:2], v[11:2])) == bank
+          && ^result.texels[32 * i +: 32]) begin
+        halves[i / 8] = 1'b1;
+      end
+    end
+    return halves;
+  endfunction
+
   // A block quad with one footprint moved two blocks away, into the same bank
   function automatic quad_t shape_illegal(inout longint unsigned state, input int texture, input int mip,
                                           int bx, int by, int odd, bit vertical);

@@ -153,8 +153,9 @@ Second review
      - No admission rule. Each bank holds 4 miss credits and stalls only its
        own missing lookups when it has none; the top has 4 miss entries per
        bank plus one refetch slot per bank.
-     - ``workload`` (hit rate 1,000 quads per 1,000 clocks) and ``miss``
-       (full trackers and miss queues)
+     - ``workload`` (hit rate 1,000 quads per 1,000 clocks at 16 slots,
+       500 at 8, where the data side sets the rate) and ``miss`` (full
+       trackers and miss queues)
    * - R14
      - BIST deletes a row with two stuck bits of one texel. A later ``rst_n``
        with ``mbist_en`` low cleared the delete bits, the line was allocated
@@ -248,7 +249,8 @@ the design or its documents:
      - low
      - ``quad_ready`` is formed from the credit flops through a few gates;
        three credits are in use at full rate.
-     - ``workload`` (1,000 quads per 1,000 clocks)
+     - ``workload`` (1,000 quads per 1,000 clocks at 16 slots; at 8 slots
+       the first 64 quads of a hit stream accepted on consecutive clocks)
    * - R22
      - The fill bus runs the whole horizontal channel to reach the east
        banks' fill pins at its east end, and meets the texels, misses,

@@ -1,7 +1,7 @@
 # Saguenay-TC texture L1
 
 A 16 KB read-only texture cache for one GPU shader cluster: four banks of 64
-lines with XOR-hashed Morton sets, one quad (16 RGBA8 texels) per clock on
+lines with XOR-hashed Morton sets, one quad (16 RGBA8 texels) per two clocks on
 hits, 16 misses in flight to L2, parity with refetch and line delete, memory
 BIST and scan. It is built in ASAP7 at 1.0 GHz as two levels: the bank
 partition `tex_bank`, hardened once and placed four times, and the top

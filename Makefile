@@ -11,9 +11,20 @@ all: ci
 
 # the landing checks: bench and coverage on both levels, the bank through
 # placement with its scan chains shifted, early constraint checks, the
-# four-state reset check, and the bad-input cases of the project's checks
-ci: bench check-mbist coverage flow-ci early check-floorplan-bad check-mbist-bad coverage-bad \
-  scan-shift-bank scan-stitch-bad xcheck xcheck-bad bist-map-bad scan-map-bad
+# four-state reset check, and the bad-input cases of the project's checks.
+# The simulations and the flow run side by side; the flow's stages run one
+# at a time among themselves.
+.PHONY: ci-verify ci-flow
+ci:
+	$(MAKE) ci-verify & verify=$$!; \
+	$(MAKE) ci-flow; flow=$$?; \
+	wait $$verify; verify=$$?; \
+	echo "ci: simulations exit $$verify, flow exit $$flow"; \
+	test $$verify -eq 0 && test $$flow -eq 0
+
+ci-verify: bench check-mbist coverage check-mbist-bad coverage-bad bist-map-bad scan-map-bad
+
+ci-flow: flow-ci early check-floorplan-bad scan-shift-bank scan-stitch-bad xcheck xcheck-bad
 
 bench: bench-bank bench-top
 

@@ -467,18 +467,23 @@ Records of the runs that decided something: `bank-1 to bank-10 <bank.rst>`_,
 RTL freeze
 ----------
 
-The RTL is frozen at commit ec3d033, the last change to rtl/. It passes the
-bench on both levels (ci-13), with 100% line and branch coverage and every
-mutant bar met (cov-1), and the review table calls for no further change.
-The misses that the top's runs still show are the layout's: the reset of
-the core clock reaches the north-east bank 161.5 ps late from a
-synchronizer placed in the west strip, the fill bus to the east banks was
-246.9 ps short before repair at global route, and the south strip's texel
-registers need hold that the fixed merge cells leave no room for
-(top-21). Each has a layout remedy to try first (the synchronizer and the
-fill bus's land buffers nearer the banks, repair after global routing,
-the banks' lead); a later RTL change, such as a register stage on one of
-these paths, needs the report that calls for it.
+The RTL was frozen at commit ec3d033 and opened again for four changes,
+each with the report or review that called for it: 8 texel slots, a quad
+read in two halves, chosen by size (Specification, Size: 116,641 cells
+against 133,119 at 16 slots); a register stage for the east banks' fill
+bus (setup -245.1 ps, top-21); the core reset registered at each bank's
+pin (-161.5 ps to ``u_bank1``, top-21 at global route); and the RTL's
+assertions started only once a reset has reached their logic, so that the
+bench no longer switches them off after a random power-up. The review of
+the changed pipeline is rows R23 to R30 of the review table.
+
+The RTL is frozen again at commit acc1846 (its last change to rtl/ is
+a625c5f). At that commit the bench passes on both levels, twelve runs each,
+with a hit latency of 10 clocks and exactly 500 hits in 1,000 clocks; both
+mutant bars are met (tex_l1 and tex_bank: 30 of 30 over all modules, 19 of
+20 in control logic); and coverage is 100% of lines and branches at both
+levels with no waiver (``make coverage``). The two survivors are listed in
+runs/checks.rst.
 
 .. image:: img/tex_bank_place.png
    :width: 45%

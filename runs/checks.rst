@@ -36,6 +36,31 @@ awaited refetch cannot be seen from the top, since the top reads
 write word on every ``fclk`` edge shows only when a reset cuts a write, and
 a descriptor's value cannot be read back, so the bench does not see it.
 
+cov-2: the same ``make coverage`` on the 8-slot RTL (commit acc1846):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - tex_bank
+     - 321 of 321
+     - 161 of 161
+   * - tex_l1
+     - 533 of 533
+     - 256 of 256
+
+No line is waived any more. The default arm of the bank's status word
+select, waived in cov-1, is now reached in the ``random_start`` run: the
+bank registers its reset at the pin, so after a random power-up its status
+block runs one clock longer on the top's random ``stat_addr``. The mutants
+on the same commit (``make bench``) met both bars at both levels, 30 of 30
+over all modules and 19 of 20 in control logic, with the same two control
+survivors as above; the bench's new steps (two-clock quads) also catch the
+``test_mode`` reset bypass of the fabric stuck at one, which an earlier draw
+left alive.
+
 scan-1: ``make scan-shift`` shifted a seeded pattern through every chain in
 Icarus with the kit's cell models, for the longest chain plus 96 clocks, and
 compared each ``scan_out`` with the chain's length and inversion from the

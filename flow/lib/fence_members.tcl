@@ -4,7 +4,8 @@
 # unit (named in the group's property tex_units), and any that the placer
 # put inside or across a fence's edge, join the fence's group, since the
 # detailed placer can legalize no free cell inside an exclusive region and
-# may find no free row near one left over a macro beside it.
+# may find no free row near one left over a macro beside it. Cells marked
+# tex_unfenced stand outside by design (the top's fill bus east stage).
 proc tex_fence_members {} {
   set block [ord::get_db_block]
   foreach group [$block getGroups] {
@@ -23,7 +24,8 @@ proc tex_fence_members {} {
         continue
       }
       set unit [lindex [split [$inst getName] /] 0]
-      if {[lsearch -exact $units $unit] >= 0} {
+      if {[lsearch -exact $units $unit] >= 0 &&
+          [odb::dbBoolProperty_find $inst tex_unfenced] eq "NULL"} {
         $group addInst $inst
         incr joined
         continue

@@ -4,7 +4,8 @@
 # DFFLQN becomes the SDFH or SDFL of the same drive and flavour. Both have
 # only QN, like the flops they replace. SE goes to scan_en. Until the chains
 # are stitched, SI takes the flop's own D, so the flop behaves the same
-# whatever scan_en is and no input floats.
+# whatever scan_en is and no input floats. A flop that the floorplan has
+# placed keeps its origin and status (the top's fill bus east stage).
 
 proc tex_scan_swap {} {
   set db [ord::get_db]
@@ -32,6 +33,9 @@ proc tex_scan_swap {} {
 
     set name [$inst getName]
     set orient [$inst getOrient]
+    set placed [$inst isPlaced]
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
     set nets {}
     foreach pin {CLK D QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -40,6 +44,10 @@ proc tex_scan_swap {} {
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block $scan_master $name]
     $flop setOrient $orient
+    if {$placed} {
+      $flop setLocation {*}$location
+      $flop setPlacementStatus $status
+    }
     foreach pin {CLK D QN} {
       [$flop findITerm $pin] connect [dict get $nets $pin]
     }

@@ -1,4 +1,5 @@
-# tex_bank threshold-voltage ECO on the routed bank, for the last slew misses
+# tex_bank threshold-voltage ECO on the routed bank, for the last slew and
+# setup misses
 #
 # A driver whose net's routed slew is over the limit at any corner takes
 # its SLVT twin, which has the same footprint and pins, so no wire moves.
@@ -52,4 +53,46 @@ dict for {name _} $drivers {
   $inst swapMaster $twin
   puts "eco_vt: $name $master -> ${stem}SL"
 }
+# Setup
+# A path that misses setup at the slow corner by a few ps is mended the
+# same way: the regular-threshold logic cells on it take their LVT twins,
+# which keep footprint and pins. A round that would break hold at the fast
+# corner is taken back and stops the stage.
+set setup_target 5.0
+for {set round 0} {$round < 20} {incr round} {
+  set end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -corner slow] 0]
+  if {$end eq "" || [sta::time_sta_ui [$end slack]] >= $setup_target} {
+    break
+  }
+  set swapped {}
+  foreach pin [[$end path] pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || ![$pin is_driver]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name $cell]]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [string match "clk*" [$inst getName]] ||
+        ![regexp {^(.*_ASAP7_75t_)R$} [$master getName] -> stem]} {
+      continue
+    }
+    set twin [$db findMaster ${stem}L]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+      lappend swapped [list $inst $master]
+    }
+  }
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {![llength $swapped] || $hold < 0.0} {
+    foreach entry $swapped {
+      lassign $entry inst master
+      [lindex $entry 0] swapMaster $master
+    }
+    error [format "eco_vt: setup %.1f ps at [get_full_name [$end pin]] not mended (%d cells to swap, hold %.1f ps)" \
+      [sta::time_sta_ui [$end slack]] [llength $swapped] $hold]
+  }
+  puts [format "eco_vt: setup %.1f ps at %s, %d cells to LVT" [sta::time_sta_ui [$end slack]] \
+    [get_full_name [$end pin]] [llength $swapped]]
+}
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -49,12 +49,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_LIB)/fakeregfile_128x64.
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BANK_VIEWS)/tex_bank_fast.lib
 
 # Floorplan
-# West strip 40 um, banks 134.406 x 120.992 um, vertical channel 11.9 um,
+# West strip 40 um, banks 124.578 x 120.992 um, vertical channel 11.9 um,
 # horizontal channel 11.488 um (so that both bank rows keep one 5.76 um M6
 # pattern), south strip 12 um and north strip 12.1 um. The strips carry the
 # merged texels from the channel's ends to their columns over the banks.
-export DIE_AREA = 0 0 320.868 278.1
-export CORE_AREA = 0.054 0.27 320.814 277.83
+export DIE_AREA = 0 0 301.212 278.1
+export CORE_AREA = 0.054 0.27 301.158 277.83
 export FOOTPRINT_TCL = $(TEX_L1)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TEX_L1)/post_floorplan.tcl
 export LAYER_PARASITICS_FILE = $(TEX_L1)/setup.tcl
@@ -122,6 +122,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TEX_SDC_FILE = $(SDC_FILE)
 export TEX_MACRO_CLOCK_LEAD = 50
 export TEX_MACRO_CLOCK_CORNER = fast
-# The bank's mean clock insertion at its registers, fast corner, run bank-8.
-TEX_BANK_CLOCK_LATENCY ?= 206
+# The bank's mean clock insertion at its registers, fast corner, run bank-11.
+TEX_BANK_CLOCK_LATENCY ?= 204
 export TEX_MACRO_CLOCK_LEADS = tex_bank $(TEX_BANK_CLOCK_LATENCY)

@@ -2,9 +2,10 @@
 # rest through the strips; sourced by floorplan.tcl
 #
 # The fill bus (fill_beat, fill_refetch, fill_line and fill_data, 264 bits)
-# goes to all four banks. The banks' fill pins lie on the edge that faces
-# the horizontal channel, 36 to 62 um from the bank's outer edge, so for
-# banks 1 and 3 they lie at the channel's east end, and a bus along the
+# goes to all four banks, to the east ones through a register stage of the
+# top (rtl/tex_fill.sv, east_*). The banks' fill pins lie on the edge that
+# faces the horizontal channel, 36 to 62 um from the bank's outer edge, so
+# for banks 1 and 3 they lie at the channel's east end, and a bus along the
 # channel crosses all of it, crossing included, where the texels, misses,
 # status words and requests already meet (runs top-8 and top-9). A third
 # of the bits (index 0 modulo 3) still runs along the channel; of the
@@ -16,12 +17,18 @@
 #   its strip;
 # - the turn buffer stands in the strip at that column and drives the wire
 #   along the strip;
-# - the drop buffer stands in the strip over the east banks' outer 78 um
+# - the drop buffer stands in the strip over the east banks' outer 68 um
 #   and drives one M7 column over bank 1 (north) or bank 3 (south) down to
-#   the land buffer, at the same column in the horizontal channel, which
-#   drives the bit's pins on banks 1 and 3; these face each other across
-#   the channel, near its east end. Without the land buffer the router
-#   may run the column at the pins, 0.096 um apart (run top-13).
+#   the D pin of the bit's east stage flop, at the same column in the
+#   horizontal channel, which drives the bit's pins on banks 1 and 3; these
+#   face each other across the channel, near its east end. Ending the
+#   column on a cell keeps the router from running it at the pins, 0.096 um
+#   apart (run top-13).
+#
+# The east stage flops belong to the miss path, whose cells are fenced into
+# the west strip (post_floorplan.tcl). Every bit's flop and the inverter on
+# its QN are left out of the fence, or the placer would put the channel
+# bits' flops in the west strip, a die's width from the east banks.
 #
 # The columns were laid out when the router gave a gcell over a bank three
 # M7 tracks (run top-11; the bank's M6 obstruction cut M7 there, top-18)
@@ -31,17 +38,18 @@
 # all: the north feeds over bank 0 among the west texel columns, the south
 # feeds over bank 2 between its scan columns and the inner texel columns
 # and then among the west texel columns, the drops over the east banks'
-# outer 78 um.
+# outer 68 um.
 #
-# A column is up to 135 um of M7 and a strip wire up to 270 um of M4 and
+# A column is up to 135 um of M7 and a strip wire up to 260 um of M4 and
 # M6, driven by a BUFx6f and a BUFx12f within the slew limit at the slow
-# corner. The cells are fixed, and the wires after the feed buffer and
-# the turn, drop and land buffers are held. The wire from the fill register to
-# the west banks and the feed buffer stays free for repair, so the feed
-# buffer is not held (repair cannot buffer a net in front of a held load,
-# RSZ-3006); its row neighbours stand at least 1.29 um apart, so that it
-# may grow to a BUFx16f. The four buffers and their wires add about 270 ps to a bit's path
-# to the east banks, inside the bank's 450 ps fill-bus budget.
+# corner. The cells are fixed, and the wires after the feed, turn and drop
+# buffers and after the flop's inverter are held. The wire from the fill
+# register to the west banks and the feed buffer stays free for repair, so
+# the feed buffer is not held (repair cannot buffer a net in front of a
+# held load, RSZ-3006); its row neighbours stand at least 1.29 um apart, so
+# that it may grow to a BUFx16f. The path from the fill register through
+# the three buffers has a whole clock to the east stage flop, and the
+# flop's output reaches the bank pins over a few microns.
 
 proc bank_bus {bank name} {
   set bits {}
@@ -58,9 +66,40 @@ if {[llength $fill_bits] != 264} {
   error "fill bus: [llength $fill_bits] shared bits, 264 expected"
 }
 
-# Rows: feed and land buffers in the horizontal channel, seven and six
-# rows at the edge of the bank they feed from or land on; turn and drop
-# buffers in the strips, six rows clear of the texel columns' rows
+# East stage of a bit: each flop whose D is on the west banks' net and
+# whose output reaches the east banks' net, directly or through one
+# inverter (the flops have only QN), as {flop inverter}
+proc east_stage {west east} {
+  set found {}
+  foreach iterm [$west getITerms] {
+    set flop [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$flop getMaster] isSequential] ||
+        [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    foreach pin [$flop getITerms] {
+      set net [$pin getNet]
+      if {![$pin isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      if {$net eq $east} {
+        lappend found [list $flop NULL]
+      }
+      foreach load [$net getITerms] {
+        set inverter [$load getInst]
+        if {[$load isInputSignal] && [regexp {^INV} [[$inverter getMaster] getName]] &&
+            [[$inverter findITerm Y] getNet] eq $east} {
+          lappend found [list $flop $inverter]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Rows: feed buffers and east stage flops in the horizontal channel, seven
+# and nine rows at the edge of the bank they feed from or land on; turn
+# and drop buffers in the strips, six rows clear of the texel columns' rows
 proc fill_rows {count first step low high} {
   set rows {}
   for {set r 0} {$r < $count} {incr r} {
@@ -74,8 +113,8 @@ proc fill_rows {count first step low high} {
 set fill_row_sets [dict create \
   north_feed [fill_rows 7 [expr {$north_y - 1.6}] -0.27 $channel_low $north_y] \
   south_feed [fill_rows 7 [expr {$channel_low + 1.5}] 0.27 $channel_low $north_y] \
-  north_land [fill_rows 6 [expr {$north_y - 1.6}] -0.27 $channel_low $north_y] \
-  south_land [fill_rows 6 [expr {$channel_low + 1.5}] 0.27 $channel_low $north_y] \
+  north_stage [fill_rows 9 [expr {$north_y - 1.6}] -0.27 $channel_low $north_y] \
+  south_stage [fill_rows 9 [expr {$channel_low + 1.5}] 0.27 $channel_low $north_y] \
   north_strip [fill_rows 6 [expr {$bank_top + 3.0}] 0.27 $bank_top $core_uy] \
   south_strip [fill_rows 6 [expr {$south_y - 3.3}] -0.27 $core_ly $south_y]]
 
@@ -158,31 +197,59 @@ proc fill_columns {bank low high count core_lx} {
 # banks' scan columns (pins from inner_west - 64 um); south feeds over
 # bank 2 between its scan columns and the inner texel columns, then among
 # the west texel columns; drops over the east banks beyond their scan
-# columns (to east_x + 56 um).
+# columns (to east_x + 56 um), up to 1.3 um from the core's east edge, which
+# leaves room for a flop and its inverter east of the column and for the
+# row's end cap.
 set scan_west [expr {$inner_west - 64.5}]
 set fill_column_sets [dict create \
   north_feed [fill_columns 0 [expr {$west_x + 0.5}] $scan_west 66 $core_lx] \
   south_feed [concat [fill_columns 2 [expr {$inner_west - 53.0}] [expr {$inner_west - 18.0}] 88 $core_lx] \
     [fill_columns 2 [expr {$west_x + 0.5}] $scan_west 22 $core_lx]] \
-  north_drop [fill_columns 1 [expr {$east_x + 56.0}] [expr {$core_ux - 0.5}] 66 $core_lx] \
-  south_drop [fill_columns 3 [expr {$east_x + 56.0}] [expr {$core_ux - 0.5}] 110 $core_lx]]
+  north_drop [fill_columns 1 [expr {$east_x + 56.0}] [expr {$core_ux - 1.3}] 66 $core_lx] \
+  south_drop [fill_columns 3 [expr {$east_x + 56.0}] [expr {$core_ux - 1.3}] 110 $core_lx]]
 
 set buffer [$db findMaster BUFx6f_ASAP7_75t_L]
 set strong [$db findMaster BUFx12f_ASAP7_75t_L]
 set fill_cells 0
+set inverters 0
 set index 0
 set counts {channel 0 north 0 south 0}
+set ::tex_east_stage {}
 foreach name $fill_bits {
-  set net [[$bank0 findITerm $name] getNet]
-  foreach bank [list $bank1 $bank2 $bank3] {
-    if {$net eq "NULL" || [[$bank findITerm $name] getNet] ne $net} {
-      error "fill bus: $name does not reach all four banks on one net"
-    }
+  set west [[$bank0 findITerm $name] getNet]
+  set east [[$bank1 findITerm $name] getNet]
+  if {$west eq "NULL" || [[$bank2 findITerm $name] getNet] ne $west ||
+      $east eq "NULL" || [[$bank3 findITerm $name] getNet] ne $east} {
+    error "fill bus: $name does not reach the west banks on one net and the east banks on another"
+  }
+  set stage [east_stage $west $east]
+  if {[llength $stage] != 1} {
+    error "fill bus: $name has [llength $stage] east stage flops, one expected"
+  }
+  lassign [lindex $stage 0] flop inverter
+  lappend ::tex_east_stage [$flop getName]
+  if {$inverter ne "NULL"} {
+    lappend ::tex_east_stage [$inverter getName]
   }
   set bit $index
   incr index
+
+  # A bit along the channel keeps its wire to the placer, but its east
+  # stage stands beside the east pins: left to the placer, most of these
+  # flops went to the west banks' pins, and the path to the east pins
+  # missed by 843 ps at global route.
   if {$bit % 3 == 0} {
+    set c [dict get $counts channel]
     dict incr counts channel
+    set box [[$bank1 findITerm $name] getBBox]
+    set pin_x [tex_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set row [strip_row [expr {$channel_low + 4.6 + ($c % 9) * 0.27}] $channel_low $north_y]
+    set twin [$db findMaster [regsub {^DFF([HL])QN} [[$flop getMaster] getName] {SDF\1}]]
+    set x_flop [expr {$pin_x - 0.36}]
+    fix_cell $flop $x_flop $row
+    if {$inverter ne "NULL"} {
+      fix_cell $inverter [expr {$x_flop + [tex_um [$twin getWidth]]}] $row
+    }
     continue
   }
   set ordinal [expr {$bit - $bit / 3 - 1}]
@@ -190,15 +257,28 @@ foreach name $fill_bits {
   set m [dict get $counts $side]
   dict incr counts $side
 
+  # The flop stands at the east banks and the net to their pins is held,
+  # so its output may reach nothing else.
+  set outputs [list $east]
+  if {$inverter ne "NULL"} {
+    lappend outputs [[$inverter findITerm A] getNet]
+  }
+  foreach net $outputs {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ni [list $bank1 $bank3 $inverter]} {
+        error "fill bus: the east stage of $name also drives [[$iterm getInst] getName]"
+      }
+    }
+  }
+
   set feed_cell [odb::dbInst_create $block $buffer fill_feed_$bit]
   set turn_cell [odb::dbInst_create $block $strong fill_turn_$bit]
   set drop_cell [odb::dbInst_create $block $buffer fill_drop_$bit]
-  set land_cell [odb::dbInst_create $block $buffer fill_land_$bit]
   incr fill_cells 4
   # Nets are named apart from their drivers, since a netlist gives cells
   # and wires one name space.
   # feed: driven by the bus, drives the column over the west bank
-  [$feed_cell findITerm A] connect $net
+  [$feed_cell findITerm A] connect $west
   set feed [odb::dbNet_create $block fill_rise_$bit]
   [$feed_cell findITerm Y] connect $feed
   [$turn_cell findITerm A] connect $feed
@@ -206,22 +286,15 @@ foreach name $fill_bits {
   set turn [odb::dbNet_create $block fill_strip_$bit]
   [$turn_cell findITerm Y] connect $turn
   [$drop_cell findITerm A] connect $turn
-  # drop: drives the column over the east bank to the land buffer
+  # drop: drives the column over the east bank to the east stage flop
   set drop [odb::dbNet_create $block fill_fall_$bit]
   [$drop_cell findITerm Y] connect $drop
-  [$land_cell findITerm A] connect $drop
-  # land: drives both east pins
-  set land [odb::dbNet_create $block fill_east_$bit]
-  [$land_cell findITerm Y] connect $land
-  foreach bank [list $bank1 $bank3] {
-    set iterm [$bank findITerm $name]
-    $iterm disconnect
-    $iterm connect $land
-  }
+  [$flop findITerm D] disconnect
+  [$flop findITerm D] connect $drop
 
-  # Cells in order of their column, feeds one row in seven and the others
-  # one in six, so that neighbours in a row stand at least 1.29 um (feeds)
-  # or 1.14 um apart.
+  # Cells in order of their column, feeds one row in seven, turn and drop
+  # buffers one in six and flops one in nine, so that neighbours in a row
+  # stand at least 1.29 um (feeds), 1.14 um or 1.71 um apart.
   set feeds [dict get $fill_column_sets ${side}_feed]
   set drops [dict get $fill_column_sets ${side}_drop]
   set x_feed [expr {[lindex $feeds $m] - $fill_pin_offset}]
@@ -229,16 +302,37 @@ foreach name $fill_bits {
   set feed_order [lsearch -exact [lsort -real $feeds] [lindex $feeds $m]]
   set drop_order [lsearch -exact [lsort -real $drops] [lindex $drops $m]]
   foreach {cell x kind order} [list $feed_cell $x_feed feed $feed_order $turn_cell $x_feed strip $feed_order \
-      $drop_cell $x_drop strip $drop_order $land_cell $x_drop land $drop_order] {
+      $drop_cell $x_drop strip $drop_order] {
     set rows [dict get $fill_row_sets ${side}_$kind]
     fix_cell $cell $x [lindex $rows [expr {$order % [llength $rows]}]]
   }
-  foreach wire [list $feed $turn $drop $land] {
+
+  # The scan swap turns the flop into its SDFH twin in place, 0.27 um
+  # wider, so the twin's D pin is set under the column, with the inverter
+  # against its east side.
+  set twin [$db findMaster [regsub {^DFF([HL])QN} [[$flop getMaster] getName] {SDF\1}]]
+  if {$twin eq "NULL"} {
+    set twin [$flop getMaster]
+  }
+  set box [[$twin findMTerm D] getBBox]
+  set d_offset [tex_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set row [lindex [dict get $fill_row_sets ${side}_stage] [expr {$drop_order % 9}]]
+  set x_flop [expr {[lindex $drops $m] - $d_offset}]
+  fix_cell $flop $x_flop $row
+  if {$inverter ne "NULL"} {
+    fix_cell $inverter [expr {$x_flop + [tex_um [$twin getWidth]]}] $row
+    incr inverters
+  }
+
+  # The drop net is held once the scan flops are in (texel_columns.tcl),
+  # since the swap connects the new flop's pins to it.
+  foreach wire [list $feed $turn $east] {
     $wire setDoNotTouch 1
   }
 }
 if {$fill_cells != 704 || [dict get $counts north] != 66 || [dict get $counts south] != 110} {
-  error "fill bus: $fill_cells buffers for $counts bits"
+  error "fill bus: $fill_cells cells for $counts bits"
 }
 puts "fill bus: [dict get $counts channel] bits along the horizontal channel,\
-  [dict get $counts north] through the north strip, [dict get $counts south] through the south strip"
+  [dict get $counts north] through the north strip, [dict get $counts south] through the south strip,\
+  $fill_cells buffers and east stage flops and $inverters inverters fixed"

@@ -48,15 +48,17 @@ place $bank2 $west_x $south_y MX
 place $bank3 $east_x $south_y R180
 
 # Texel merge, through the strips and the horizontal channel, over the banks
-# Synthesis ORs the four banks' texels in one OR4 a bit. Each OR4 becomes
-# an OR2 of the north pair and an OR2 of the south pair, fixed in the
-# vertical channel beside their pins, and a final OR2. The banks' texel
-# pins cover the northern 74 um of the bank's east edge in R0, so a bit's
-# pins lie either near the channel's outer ends (bits 128 to 511, the
-# outer set) or near the horizontal channel (bits 0 to 127, the inner
-# set): the outer end of a channel arm carries 384 merged wires and the
-# horizontal channel 64 on each side of the crossing, which is what its
-# fill bus and miss wires leave free.
+# Synthesis ORs the four banks' texels in one OR4 a bit, whose result
+# loads both output flops of the bit: texel_data[i + 256] directly and
+# texel_data[i] through its load enable. Each OR4 becomes an OR2 of the
+# north pair and an OR2 of the south pair, fixed in the vertical channel
+# beside their pins, and a final OR2. The banks' texel pins cover the
+# northern 74 um of the bank's east edge in R0, so a bit's pins lie either
+# near the channel's outer ends (bits 64 to 255, the outer set) or near
+# the horizontal channel (bits 0 to 63, the inner set): the outer end of a
+# channel arm carries 192 merged wires and the horizontal channel 32 on
+# each side of the crossing, which is what its fill bus and miss wires
+# leave free.
 #
 # Outer set: the north pair's result rises into the north strip and runs
 # along it to the bit's column, where a fixed buffer drives one straight
@@ -65,16 +67,16 @@ place $bank3 $east_x $south_y R180
 # to it. Inner set: both pairs' results meet in the final OR2, fixed in
 # the crossing of the channels, whose result runs along the horizontal
 # channel to the bit's column, where a fixed buffer drives M7 over the
-# south bank row to the south strip. The output register and each
-# texel_data pin stand under their bit's column.
+# south bank row to the south strip. The bit's two texel_data pins stand
+# under its column, and the placer puts its output flops between.
 #
-# Half of each set goes west and half east. The inner set's columns stand 0.25 um apart
-# next to the vertical channel, so that their wires along the horizontal
-# channel are short. The outer set's stand beyond them: 0.33 um apart in
-# the west, beyond the address unit's and the west banks' scan wires over
-# bank 0, and 0.45 um apart in the east. A bit that is not one such OR4
-# stops the flow.
-set texel_inner_bits 128
+# Half of each set goes west and half east. The inner set's columns stand
+# 0.5 um apart next to the vertical channel, so that their wires along the
+# horizontal channel are short. The outer set's stand beyond them: 0.62 um
+# apart in the west, beyond the address unit's and the west banks' scan
+# wires, so that the last one stays just inside bank 0's west edge, and
+# 0.9 um apart in the east. A bit that is not one such OR4 stops the flow.
+set texel_inner_bits 64
 set inner_west [expr {$west_x + $bank_width}]
 proc texel_net {bank bit} {
   set iterm [$bank findITerm "out_texel\[$bit\]"]
@@ -137,10 +139,79 @@ foreach rows [list $column_rows $merge_rows $channel_rows] {
   }
 }
 
-set bit 0
+# The port that a flop drives, through inverters and buffers
+proc flop_port {flop} {
+  set nets {}
+  foreach iterm [$flop getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# The ports that a merged bit reaches: through a flop it loads directly,
+# and through a gate whose result is the D of one flop (a load enable)
+proc merged_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend found direct [flop_port $inst]
+      continue
+    }
+    set flops {}
+    set others 0
+    foreach pin [$inst getITerms] {
+      if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$pin getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {[[[$load getInst] getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
+          lappend flops [$load getInst]
+        } else {
+          incr others
+        }
+      }
+    }
+    if {[llength $flops] == 1 && !$others} {
+      lappend found enable [flop_port [lindex $flops 0]]
+    } else {
+      lappend found other [$inst getName]
+    }
+  }
+  return $found
+}
+
 set db [ord::get_db]
+set texel_bits 0
+while {[$bank0 findITerm "out_texel\[$texel_bits\]"] ne "NULL"} {
+  incr texel_bits
+}
+if {$texel_bits != 256} {
+  error "floorplan: $texel_bits texel bits, 256 expected"
+}
 set columns {}
-while {[$bank0 findITerm "out_texel\[$bit\]"] ne "NULL"} {
+for {set bit 0} {$bit < $texel_bits} {incr bit} {
   set nets [lmap bank [list $bank0 $bank1 $bank2 $bank3] {texel_net $bank $bit}]
   set gates {}
   foreach iterm [[lindex $nets 0] getITerms] {
@@ -157,6 +228,11 @@ while {[$bank0 findITerm "out_texel\[$bit\]"] ne "NULL"} {
     error "floorplan: texel bit $bit OR4 has inputs other than the four banks"
   }
   set output [[$gate findITerm Y] getNet]
+  set expected [list direct "texel_data\[[expr {$bit + $texel_bits}]\]" enable "texel_data\[$bit\]"]
+  set loads [merged_loads $output]
+  if {[lsort -stride 2 $loads] ne [lsort -stride 2 $expected]} {
+    error "floorplan: texel bit $bit OR4 loads {$loads}, {$expected} expected"
+  }
   odb::dbInst_destroy $gate
 
   set north [odb::dbNet_create $block texel_north_$bit]
@@ -185,10 +261,10 @@ while {[$bank0 findITerm "out_texel\[$bit\]"] ne "NULL"} {
     [$buffer findITerm Y] connect $output
     fix_cell $merge [expr {$inner_west + 0.8 + ($k % 8) * 1.3}] \
       [strip_row [expr {$channel_low + 1.3 + ($k / 8) * 0.27}] $channel_low $north_y]
-    if {$k < 64} {
-      set x [expr {$inner_west - 1.4 - $k * 0.25}]
+    if {$k < 32} {
+      set x [expr {$inner_west - 1.4 - $k * 0.5}]
     } else {
-      set x [expr {$east_x + 1.1 + ($k - 64) * 0.25}]
+      set x [expr {$east_x + 1.1 + ($k - 32) * 0.5}]
     }
     fix_cell $buffer $x [lindex $channel_rows [expr {$k % 3}]]
     set wires [list $north $south $merged]
@@ -200,10 +276,10 @@ while {[$bank0 findITerm "out_texel\[$bit\]"] ne "NULL"} {
     [$buffer findITerm Y] connect $column
     [$merge findITerm A] connect $column
     [$merge findITerm Y] connect $output
-    if {$k < 192} {
-      set x [expr {$inner_west - 65.0 - $k * 0.33}]
+    if {$k < 96} {
+      set x [expr {$inner_west - 65.0 - $k * 0.62}]
     } else {
-      set x [expr {$east_x + 18.0 + ($k - 192) * 0.45}]
+      set x [expr {$east_x + 18.0 + ($k - 96) * 0.9}]
     }
     fix_cell $buffer $x [lindex $column_rows [expr {$k % 2}]]
     fix_cell $merge $x [lindex $merge_rows [expr {$k % 2}]]
@@ -212,8 +288,8 @@ while {[$bank0 findITerm "out_texel\[$bit\]"] ne "NULL"} {
   # Repair sees a column with the platform's average wire and would buffer
   # it over the banks, where no cell can stand; on M7 one BUFx6f drives it
   # within the slew limit. The wires along the strips and the horizontal
-  # channel, up to 130 um, are driven by OR2x4 gates. All stay as drawn;
-  # an inner column, which is the output register's input, is held once the
+  # channel, up to 125 um, are driven by OR2x4 gates. All stay as drawn;
+  # an inner column, which is the output flops' input, is held once the
   # scan flops are in (texel_columns.tcl).
   # The gates are held once the power grid has connected them
   # (texel_hold.tcl), since global_connect passes over held cells.
@@ -223,16 +299,12 @@ while {[$bank0 findITerm "out_texel\[$bit\]"] ne "NULL"} {
     $net setDoNotTouch 1
   }
   lappend columns $x
-  incr bit
-}
-if {$bit != 512} {
-  error "floorplan: $bit texel bits, 512 expected"
 }
 set ::tex_texel_columns $columns
 
 # Each arm of the vertical channel, but for the 44 um next to the
 # crossing that hold the banks' request pins, holds the pair gates and the
-# merged texels that leave its ends, 384 at the outer end against about
+# merged texels that leave its ends, 192 at the outer end against about
 # 590 vertical tracks, so no other cell is placed there.
 set reach 44.0
 foreach {low high} [list [expr {$north_y + $reach}] $bank_top $south_y [expr {$channel_low - $reach}]] {
@@ -242,7 +314,7 @@ foreach {low high} [list [expr {$north_y + $reach}] $bank_top $south_y [expr {$c
     [tex_dbu $east_x] [tex_dbu $high]]
   $blockage setSoft
 }
-puts "floorplan: $bit texel bits merged through columns over the banks"
+puts "floorplan: $texel_bits texel bits merged through columns over the banks, each loading two output flops"
 
 # Descriptor register files, in the west strip beside the horizontal
 # channel, pins facing east to the miss path
@@ -305,15 +377,27 @@ set quad [concat quad_valid quad_ready [bus quad_texture] [bus quad_mip] [bus qu
 # Spread over 49 um, within the router's M7 supply over the bank.
 place_row $quad M5 north [expr {$west_x + $bank_width - 4.0 - [llength $quad] * 0.24}] 0.24
 
-# Filter, south edge: each texel_data bit under its column, valid and
+# Filter, south edge: both texel_data bits of a column under it, valid and
 # credit at the vertical channel
 place_row {texel_valid texel_credit} M5 south [centred {texel_valid texel_credit} $channel_x 0.192] 0.192
 set texel_data [bus texel_data]
-if {[llength $texel_data] != [llength $::tex_texel_columns]} {
-  error "floorplan: [llength $texel_data] texel_data pins for [llength $::tex_texel_columns] columns"
+set texel_bits [llength $::tex_texel_columns]
+if {[llength $texel_data] != 2 * $texel_bits} {
+  error "floorplan: [llength $texel_data] texel_data pins for $texel_bits columns"
 }
-foreach name $texel_data x $::tex_texel_columns {
-  place_row [list $name] M5 south [expr {$x + 0.16}] 0
+# The low half's pin stands on the M5 track nearest 0.16 um into the
+# column's cells and the high half's two tracks east, so that a free track
+# stays between them.
+set m5_x [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_origin [tex_um [lindex $m5_x 0]]
+set m5_pitch [tex_um [expr {[lindex $m5_x 1] - [lindex $m5_x 0]}]]
+set bit 0
+foreach x $::tex_texel_columns {
+  set track [expr {round(($x + 0.16 - $m5_origin) / $m5_pitch)}]
+  place_row [list "texel_data\[$bit\]"] M5 south [expr {$m5_origin + $track * $m5_pitch}] 0
+  place_row [list "texel_data\[[expr {$bit + $texel_bits}]\]"] M5 south \
+    [expr {$m5_origin + ($track + 2) * $m5_pitch}] 0
+  incr bit
 }
 
 # L2, west edge, centred on the horizontal channel

@@ -24,6 +24,20 @@ foreach inst [$block getInsts] {
 }
 set centre_y [expr {($bank_ly + $bank_uy) / 2}]
 
+# The fill bus's east stage belongs to the miss path but stands at the
+# east banks (fill_bus.tcl). Its flops and their inverters are marked, so
+# that neither this fence nor the members added later take them.
+if {![info exists ::tex_east_stage] || [llength $::tex_east_stage] < 264} {
+  error "fence: the fill bus's east stage is not known"
+}
+foreach name $::tex_east_stage {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "fence: no east stage cell $name"
+  }
+  odb::dbBoolProperty_create $inst tex_unfenced 1
+}
+
 proc fence {name units lx ly ux uy} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -34,7 +48,8 @@ proc fence {name units lx ly ux uy} {
   set fenced 0
   foreach inst [$block getInsts] {
     set unit [lindex [split [$inst getName] /] 0]
-    if {[lsearch -exact $units $unit] >= 0 && ![[$inst getMaster] isBlock]} {
+    if {[lsearch -exact $units $unit] >= 0 && ![[$inst getMaster] isBlock] &&
+        [odb::dbBoolProperty_find $inst tex_unfenced] eq "NULL"} {
       $group addInst $inst
       incr fenced
     }

@@ -1,11 +1,12 @@
-# Texel columns and fill-bus buffers fixed, sourced after the tap cells are
+# Texel columns and fill-bus cells fixed, sourced after the tap cells are
 # inserted
 #
 # The floorplan placed each texel bit's pair gates beside their pins, its
 # final OR2 and its column buffer (floorplan.tcl, Texel merge), and the
-# fill bus's feed, turn, drop and land buffers (fill_bus.tcl). A tap cell can stand
-# on such a site: the cell then moves to the nearest free sites of its row,
-# within 1 um, and every one is fixed so that placement leaves it there.
+# fill bus's feed, turn and drop buffers and the east stage flops with
+# their inverters (fill_bus.tcl). A tap or end cap can stand on such a
+# site: the cell then moves to the nearest free sites of its row, within
+# 1 um, and every one is fixed so that placement leaves it there.
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
@@ -13,12 +14,19 @@ set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 # Occupied spans of each row, by the row's bottom edge
 set spans [dict create]
 set columns {}
+set texel_cells 0
 set fill_cells 0
+set inverters 0
 foreach inst [$block getInsts] {
   set texel [regexp {^texel_(column_buffer|merge|pair_north|pair_south)_\d+$} [$inst getName]]
-  set fill [regexp {^fill_(feed|turn|drop|land)_\d+$} [$inst getName]]
-  incr fill_cells $fill
-  if {$texel || $fill} {
+  set fill [regexp {^fill_(feed|turn|drop)_\d+$} [$inst getName]]
+  # East stage cells that the floorplan placed; those of the channel's bits
+  # are left to the placer.
+  set stage [expr {[odb::dbBoolProperty_find $inst tex_unfenced] ne "NULL" && [$inst isPlaced]}]
+  incr texel_cells $texel
+  incr fill_cells [expr {$fill || ($stage && [[$inst getMaster] isSequential])}]
+  incr inverters [expr {$stage && ![[$inst getMaster] isSequential]}]
+  if {$texel || $fill || $stage} {
     if {[$inst getPlacementStatus] ne "PLACED"} {
       error "texel columns: [$inst getName] is [$inst getPlacementStatus], not placed by the floorplan"
     }
@@ -31,11 +39,32 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
-if {[llength $columns] != 2048 + 704 || $fill_cells != 704} {
-  error "texel columns: [llength $columns] texel gates and fill buffers, $fill_cells of them fill buffers; 2048 and 704 expected"
+if {$texel_cells != 1024 || $fill_cells != 792 || $inverters ni {0 264}} {
+  error "texel columns: $texel_cells texel cells, $fill_cells fill buffers and flops and $inverters inverters;\
+    1024, 792 and 264 expected"
 }
 
-proc free_at {spans y x width} {
+# Row segments by their bottom edge, which the rows' cuts around the
+# macros leave
+set segments [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc free_at {spans segments y x width} {
+  if {![dict exists $segments $y]} {
+    return 0
+  }
+  set inside 0
+  foreach segment [dict get $segments $y] {
+    if {$x >= [lindex $segment 0] && $x + $width <= [lindex $segment 1]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
   if {![dict exists $spans $y]} {
     return 1
   }
@@ -47,8 +76,15 @@ proc free_at {spans y x width} {
   return 1
 }
 
+# Flops go first: a flop needs up to 0.73 um to clear a tap, and its
+# inverter then finds room on either side of it.
+proc flops_first {a b} {
+  set order [expr {[[$b getMaster] isSequential] - [[$a getMaster] isSequential]}]
+  return [expr {$order ? $order : [string compare [$a getName] [$b getName]]}]
+}
+
 set moved 0
-foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $columns] {
+foreach inst [lsort -command flops_first $columns] {
   set box [$inst getBBox]
   set y [$box yMin]
   set x [$box xMin]
@@ -56,7 +92,7 @@ foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getNa
   set found ""
   for {set step 0} {$step * $site_width <= $reach} {incr step} {
     foreach candidate [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
-      if {[free_at $spans $y $candidate $width]} {
+      if {[free_at $spans $segments $y $candidate $width]} {
         set found $candidate
         break
       }
@@ -75,11 +111,12 @@ foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getNa
   dict lappend spans $y [list $found [expr {$found + $width}]]
   $inst setPlacementStatus FIRM
 }
-# An inner bit's column is the net into its output register, which the
-# scan swap replaces, so it is held as drawn only now.
+# An inner bit's column is the net into its output flops and a fill
+# column ends on its east stage flop. The scan swap replaced those flops,
+# so these nets are held as drawn only now.
 set held 0
 foreach inst $columns {
-  if {[regexp {^texel_column_buffer_\d+$} [$inst getName]]} {
+  if {[regexp {^(texel_column_buffer|fill_drop)_\d+$} [$inst getName]]} {
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} {
       error "texel columns: [$inst getName] drives nothing"
@@ -90,7 +127,8 @@ foreach inst $columns {
     }
   }
 }
-if {$held != 128} {
-  error "texel columns: $held inner columns held, 128 expected"
+if {$held != 64 + 176} {
+  error "texel columns: $held inner texel and fill columns held, 240 expected"
 }
-puts "texel columns: 2048 texel cells and 704 fill buffers fixed, $moved moved off tap cells"
+puts "texel columns: $texel_cells texel cells, $fill_cells fill buffers and flops and $inverters inverters fixed,\
+  $moved moved off tap cells"

@@ -2,15 +2,18 @@
 # placement
 #
 # The texel merge's gates and buffers (floorplan.tcl, Texel merge) and the
-# fill bus's turn, drop and land buffers (fill_bus.tcl) are fixed in place; here
+# fill bus's turn and drop buffers (fill_bus.tcl) are fixed in place; here
 # they are also kept from resizing, which would make them overlap their
 # neighbours, now that the power grid has connected their supply pins. The
 # fill bus's feed buffers are fixed but not held, since the net in front
-# of them stays free for repair.
+# of them stays free for repair. The east stage flops and their inverters
+# are fixed but not held either: scan_en, the clock and the scan chain
+# reach them, and repair cannot buffer a net in front of a held load
+# (RSZ-3006 on scan_en).
 set held 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^texel_(column_buffer|merge|pair_north|pair_south)_\d+$} [$inst getName]] &&
-      ![regexp {^fill_(turn|drop|land)_\d+$} [$inst getName]]} {
+      ![regexp {^fill_(turn|drop)_\d+$} [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -24,7 +27,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $inst setDoNotTouch 1
   incr held
 }
-if {$held != 2048 + 528} {
-  error "texel hold: $held texel gates and fill buffers, 2576 expected"
+if {$held != 1024 + 352} {
+  error "texel hold: $held texel gates and fill buffers, 1376 expected"
 }
 puts "texel hold: $held texel gates and fill buffers held"

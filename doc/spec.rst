@@ -420,40 +420,44 @@ the horizontal channel there.
 
 The merged texels do not run along the vertical channel. A channel arm of
 11.9 um offers 763 tracks on M3, M5 and M7, about 590 after the supply
-straps and the router's reserve, and the 512 texel wires of a merge inside
-the channel left the arm's other nets too little room (runs top-2 and
-top-3). The banks' texel pins therefore cover the northern 74 um of the
-bank's east edge in R0, on every third M4 track, and each bit is merged in
-three OR2 gates: one for the north pair and one for the south pair, fixed
-in the vertical channel beside their pins, and a final one. A bit then
-leaves the channel at one end, according to where its pins lie:
+straps and the router's reserve, and the 512 texel wires of a 16-slot merge
+inside the channel left the arm's other nets too little room (runs top-2
+and top-3). The banks' 256 texel pins therefore cover the northern 74 um of
+the bank's east edge in R0, on every sixth M4 track, so that a 0.57 um
+routing cell that the bank half covers holds two of them (top-21's last
+overflow sat in cells that held four). Each bit is merged in three OR2
+gates: one for the north pair and one for the south pair, fixed in the
+vertical channel beside their pins, and a final one. A bit then leaves the
+channel at one end, according to where its pins lie:
 
-- the outer set (bits 128 to 511), whose pins lie near the channel's outer
+- the outer set (bits 64 to 255), whose pins lie near the channel's outer
   ends: the north pair's result rises into the north strip and runs along
   it to the bit's column, where a buffer drives one straight M7 wire over
   both bank rows and the horizontal channel to the final OR2 in the south
   strip, at the same column; the south pair's result runs along the south
   strip to it;
-- the inner set (bits 0 to 127), whose pins lie near the crossing: both
+- the inner set (bits 0 to 63), whose pins lie near the crossing: both
   pairs' results meet in the final OR2 in the crossing, whose result runs
   along the horizontal channel to the bit's column, where a buffer drives
   M7 over the south bank row.
 
-The outer end of each arm thus carries 384 merged wires and the
-horizontal channel 64 on each side of the crossing, beside the fill bus
-and the miss wires. Half of each set's columns lie over the west banks and
-half over the east banks: the inner set's 0.25 um apart next to the
-vertical channel, the outer set's beyond them, 0.33 um apart in the west
-(clear of the quad's and the west banks' scan wires over bank 0) and 0.45
-um apart in the east. The output register and each ``texel_data`` pin
-stand under their bit's column. A column is up to 275 um of M7 (12.5 ohm
-and 0.15 fF a micron), which a BUFx6f drives within the slew limit; no
-cell can stand over the banks, so the flow keeps the columns and the wires
-along the strips as drawn and does not buffer them. The soft placement
-blockage over each arm, but for the 44 um next to the crossing, keeps other
-logic out of the channel's ends. The path from the bank's output register
-to the top's merged texel register stays within the bank's 450 ps output
-budget.
+The outer end of each arm thus carries 192 merged wires and the horizontal
+channel 32 on each side of the crossing, beside the fill bus and the miss
+wires. Half of each set's columns lie over the west banks and half over
+the east banks: the inner set's 0.5 um apart next to the vertical channel,
+the outer set's beyond them, 0.62 um apart in the west (clear of the
+quad's and the west banks' scan wires over bank 0) and 0.9 um apart in the
+east. Each merged bit loads two output flops, ``texel_data[i]`` through the
+low half's load enable and ``texel_data[i + 256]``, and both pins stand
+under the bit's column, two M5 tracks apart; the placer puts the flops
+beside them (3.5 um from their pins on average in the first placement). A
+column is up to 275 um of M7 (12.5 ohm and 0.15 fF a micron), which a
+BUFx6f drives within the slew limit; no cell can stand over the banks, so
+the flow keeps the columns and the wires along the strips as drawn and
+does not buffer them. The soft placement blockage over each arm, but for
+the 44 um next to the crossing, keeps other logic out of the channel's
+ends. The path from the bank's output register to the top's texel
+register stays within the bank's 450 ps output budget.
 
 The global router takes the top routing layer over a hardened block
 whose obstructions reach the layer below as closed, and so gave M7 no
@@ -474,27 +478,35 @@ an obstruction of the top's own. M7 then keeps its tracks over the banks
 
 The fill bus (264 bits with its line and beat) reaches the west banks'
 fill pins from the west strip along the horizontal channel. The east
-banks' fill pins face each other near the channel's east end, and a bus
-running on to them crossed the whole channel and its crossing, where the
-horizontal channel overflowed in runs top-8 and top-9. A third of the bits
-still do; the others are buffered four times, by cells fixed in place, and
-reach the east banks through a strip (flow/tex_l1/fill_bus.tcl):
+banks' fill pins face each other near the channel's east end, where the
+bus is registered again (Misses and fills), and the stage's 264 flops
+stand there, fixed beside the pins, each driving both east banks' pins of
+its bit through its output inverter (ASAP7's flops give only QN). Left to
+the placer, the flops of the bits that run along the channel went to the
+west banks' pins, and their paths to the east pins missed by 843 ps at
+global route. A bus running on to the east end crossed the whole channel
+and its crossing, where the horizontal channel overflowed in runs top-8
+and top-9, so a third of the bits still do and the others are buffered
+three times, by cells fixed in place, and reach the east stage through a
+strip (flow/tex_l1/fill_bus.tcl):
 
 - a feed buffer in the horizontal channel at the edge of bank 0 (66 bits)
   or bank 2 (110 bits) drives an M7 column over that bank into the north
   or south strip;
 - a turn buffer there drives the wire along the strip;
 - a drop buffer in the strip over the east banks' outer 78 um drives an M7
-  column over bank 1 or bank 3 down to a land buffer in the channel, which
-  drives both east pins.
+  column over bank 1 or bank 3 down to the bit's east stage flop in the
+  channel.
 
 The fill columns stand in the gaps between the texel columns or where no
 other column is, at most three columns to a 0.57 um gcell with the texel
 columns, and at least 0.6 um from a supply strap. They were laid out when
 the router still gave M7 over a bank three tracks a gcell (run top-11),
 and leave the rest of M7 to other wires. The strip wires are up to 270 um
-long on M4 and M6, driven by a BUFx12f; the path to the east banks gains
-four buffers, about 270 ps estimated, within the 450 ps fill-bus budget.
+long on M4 and M6, driven by a BUFx12f. The path from the west fill
+register to the east stage has a whole cycle, and the path from the stage
+to the east banks is a few microns, within the bank's 450 ps fill-bus
+budget.
 
 The four banks' status words meet in one 32-bit multiplexer at the centre,
 so only the selected word and the exhausted flag cross the horizontal channel
@@ -532,7 +544,8 @@ the worst of the four placements, are:
      - AND of four banks and a few gates into the advance flop
    * - fill bus
      - 450 ps input
-     - flop in the west strip, wire along the horizontal channel
+     - west banks: flop in the west strip, wire along the horizontal
+       channel; east banks: the east stage beside the pins
    * - texels, errors, misses, status, memory-test results
      - 450 ps output
      - texels: merge through a strip and a column over the banks to the

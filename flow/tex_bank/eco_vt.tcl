@@ -64,15 +64,20 @@ for {set round 0} {$round < 20} {incr round} {
   if {$end eq "" || [sta::time_sta_ui [$end slack]] >= $setup_target} {
     break
   }
+  set slack [sta::time_sta_ui [$end slack]]
+  set endpoint [get_full_name [$end pin]]
   set swapped {}
   foreach pin [[$end path] pins] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq "" || ![$pin is_driver]} {
+    if {![$pin is_driver] || [$pin is_top_level_port]} {
       continue
     }
-    set inst [$block findInst [get_full_name $cell]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL"} {
+      continue
+    }
     set master [$inst getMaster]
-    if {[$master isSequential] || [string match "clk*" [$inst getName]] ||
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[$master isSequential] || ($net ne "NULL" && [$net getSigType] eq "CLOCK") ||
         ![regexp {^(.*_ASAP7_75t_)R$} [$master getName] -> stem]} {
       continue
     }
@@ -80,19 +85,19 @@ for {set round 0} {$round < 20} {incr round} {
     if {$twin ne "NULL"} {
       $inst swapMaster $twin
       lappend swapped [list $inst $master]
+      puts "eco_vt: [$inst getName] [$master getName] -> ${stem}L"
     }
   }
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   if {![llength $swapped] || $hold < 0.0} {
     foreach entry $swapped {
       lassign $entry inst master
-      [lindex $entry 0] swapMaster $master
+      $inst swapMaster $master
     }
-    error [format "eco_vt: setup %.1f ps at [get_full_name [$end pin]] not mended (%d cells to swap, hold %.1f ps)" \
-      [sta::time_sta_ui [$end slack]] [llength $swapped] $hold]
+    error [format "eco_vt: setup %.1f ps at %s not mended (%d cells to swap, hold %.1f ps)" \
+      $slack $endpoint [llength $swapped] $hold]
   }
-  puts [format "eco_vt: setup %.1f ps at %s, %d cells to LVT" [sta::time_sta_ui [$end slack]] \
-    [get_full_name [$end pin]] [llength $swapped]]
+  puts [format "eco_vt: setup %.1f ps at %s, %d cells to LVT" $slack $endpoint [llength $swapped]]
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,19 +1,19 @@
 name,figure,value
-tex_bank,bench_hit_latency_clocks,9
-tex_bank,bench_hit_quads_per_kclock,1000
+tex_bank,bench_hit_latency_clocks,10
+tex_bank,bench_hit_quads_per_kclock,500
 tex_bank,bench_mbist_clocks,1286
-tex_bank,cell_area_um2,5160.24
-tex_bank,core_area_um2,16172.2
-tex_bank,die_area_um2,16262.1
+tex_bank,cell_area_um2,4549.43
+tex_bank,core_area_um2,14988.7
+tex_bank,die_area_um2,15072.9
 tex_bank,excepted_endpoints,0
 tex_bank,exceptions,5
-tex_bank,hold_slack_ns,0.008394
+tex_bank,hold_slack_ns,0.014871
 tex_bank,period_ns,1
-tex_bank,power_mw,39.2859
-tex_bank,setup_slack_ns,0.02287
-tex_bank,synth_cells,29938
-tex_bank,timed_endpoints,37152
-tex_bank,wire_length_um,309500
+tex_bank,power_mw,37.4435
+tex_bank,setup_slack_ns,0.02332
+tex_bank,synth_cells,25444
+tex_bank,timed_endpoints,34086
+tex_bank,wire_length_um,247361
 tex_l1,bench_hit_latency_clocks,9
 tex_l1,bench_hit_quads_per_kclock,1000
 tex_l1,bench_mbist_clocks,1286

@@ -100,6 +100,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TEX_L1)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TEX_L1)/grt_post.tcl
 export TEX_ROUTE_SETUP_FLOOR = -20
 export TEX_ROUTE_HOLD_FLOOR = -5
+# The kit has no antenna rules and no diode cell. The flow's antenna repair
+# after a congested global route left no routes behind, and the next
+# parasitics estimate stopped the stage (EST-0005, run top-22).
+export SKIP_ANTENNA_REPAIR = 1
 
 # Clock tree
 # RVT BUFx12 as in the bank. The banks and the descriptor register files

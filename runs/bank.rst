@@ -269,3 +269,76 @@ No net is over the slew limit, so the threshold-voltage round changed
 nothing (``eco_vt: no slew violators``); the whole build, synthesis to
 views, took 80 minutes. Setup is 1.5 ps below bank-8's and hold at the
 fast corner 0.8 ps below; the bank's cells grew by 909 and 46 um2.
+
+bank-11: 8 texel slots
+----------------------
+
+bank-11 built the 8-slot bank from synthesis to its views in the main
+build folder (commits a625c5f to 89fd495, eight threads), on the new
+outline of 124.578 x 120.992 um with the texel pins on every sixth M4
+track and ``rst_n`` registered at its pin. Synthesis gave 25,235 cells,
+and placement came to 7,830 um2 of cells and macros, 52.2% of the core,
+against the 52% planned. The flow's reports:
+
+.. code-block:: text
+
+   tex_bank 3_6: worst slack max 26.43 ps
+   tex_bank 5_1_grt: slow WNS 23.5 TNS 0.0 hold 21.3 ps
+   tex_bank 5_1_grt: fast WNS 243.9 TNS 0.0 hold 17.5 ps
+   tex_bank 6_final_func: slow WNS -7.4 TNS -7.4 hold 38.4 ps
+   tex_bank 6_final_func: fast WNS 247.6 TNS 0.0 hold 14.9 ps
+   tex_bank 6_final_func: router markers 0
+
+One path missed setup after routing: the memory-test engine's failing-row
+register through the address select into ``u_data0``'s ``addr_in[4]``,
+-7.4 ps at the slow corner. The threshold-voltage ECO on the routed
+database (flow/tex_bank/eco_vt.tcl) now also mends such a path: the
+regular-threshold logic cells on it take their LVT twins, which keep
+footprint and pins, and the round is taken back if hold at the fast
+corner would fail. A first version took the launch clock's delay buffers
+too, which moved the tree (mean insertion 383.7 to 371.1 ps, hold at the
+fast corner 14.9 to 9.5 ps); the stage now leaves clock nets alone and was
+run again from the filled database:
+
+.. code-block:: text
+
+   eco_vt: no slew violators
+   eco_vt: setup -7.4 ps at u_data0.u_macro/addr_in[4], 8 cells to LVT
+   tex_bank 6_final_func: slow WNS 23.3 TNS 0.0 hold 38.4 ps
+   tex_bank 6_final_func: fast WNS 247.6 TNS 0.0 hold 14.9 ps
+   tex_bank 6_final_func: slew, capacitance and fanout violators: 0
+   tex_bank 6_final_func: 30856 cells, 4543.8 um2; SLVT 271 (0.9% of cells)
+   tex_bank 6_final_func: hold buffers 3635, 265.0 um2 (5.83% of cell area); clock buffers 576
+   tex_bank 6_final_func: reserved M6 tracks: 21 bands, 0 wire points of 0 signal nets inside
+   tex_bank 6_final_func: router markers 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-10 (16 slots)
+     - bank-11 (8 slots)
+   * - Synthesized cells
+     - 29,938
+     - 25,235
+   * - Die
+     - 134.406 x 120.992 um
+     - 124.578 x 120.992 um
+   * - Placed utilization
+     - 52.2%
+     - 52.2%
+   * - Final cells, area
+     - 35,297, 5,154.6 um2
+     - 30,856, 4,543.8 um2
+   * - Setup, hold (slow, fast)
+     - +22.9, +11.4 ps
+     - +23.3, +14.9 ps
+   * - Hold buffers
+     - 4.90%
+     - 5.83%
+
+The change to flow/lib/scan_swap.tcl that the top's floorplan needed (a
+placed flop keeps its place through the swap) altered the bank's floorplan
+checksum after bank-11 had been placed. No bank flop is placed at the swap,
+so the bank's floorplan stamps were refreshed rather than the bank built
+again; a clean build runs every stage.

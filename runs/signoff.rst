@@ -251,3 +251,34 @@ signoff/tex_l1.toml --only macros`` on the same database:
    SIGNOFF PARTIAL tex_l1 (not signed off): 0 passed; open: macros
 
 The full run was not repeated with the new rows.
+
+Sign-off of bank-11
+-------------------
+
+``signoff run signoff/tex_bank.toml -j 8 --record`` on bank-11's routed
+and ECO'd database (commit 89fd495 and later; the flow's files for the
+bank unchanged since): ``SIGNOFF PASS tex_bank: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``. Among its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, slow corner, every mode
+     - +23.3 ps
+   * - Hold, fast corner
+     - +14.9 ps
+   * - Static IR drop
+     - 0.744% (5.2 mV), limit 1%
+   * - Port skew, clock skew
+     - 33.5 ps, 63.4 ps
+   * - Router markers, DRC
+     - 0, 0 (12,994 markers of rules that stock blocks break too are not judged)
+   * - Die area
+     - 15,073 um2, ceiling 16,300
+   * - Power on the bench workload
+     - 37.4 mW, 29.4 of it the SRAMs' (an estimate, typical-only SRAM views)
+
+The SRAM paths' slack rests on the kit's typical-only views and is an
+estimate.

@@ -459,6 +459,51 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - PARTIAL with sdc, constrained, exceptions passed
+   * - size-1
+     - both
+     - synthesis of the same RTL at 16 and at 8 texel slots (banks as black boxes at the top)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8 slots: bank 25,235, top 15,701, block 116,641 cells; 16 slots: 29,423, 15,427, 133,119
+   * - ir-21
+     - tex_l1
+     - static drop of top-21's database analysed in OpenROAD with sign-off's loads, and grids rebuilt on it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2.46% / 2.57% reproduced; M7 pair on each bank centre, M8 at 10.8 um and register-file straps give 1.49% / 1.59%
+   * - bank-11
+     - tex_bank
+     - 8 slots, 124.578 x 120.992 um; synthesis to GDS, LVT ECO of one path, views and sign-off
+     - +23.3 (sign-off +23.3)
+     - 0
+     - +38.4 (SS), +14.9 (FF); sign-off +14.9
+     - 0
+     - 0 (sign-off deck)
+     - SIGNOFF PASS tex_bank; 52.2% placed, 55.1% final; IR 0.744%; hold buffers 5.83%; SLVT 0.9%
+   * - top-22
+     - tex_l1
+     - 8-slot top on bank-11's views, new floorplan and grid; synthesis to the tree; global route stopped on EST-0005 after repair
+     - -58.4 (after the tree); -83.9 after repair at global route
+     - -1,541 (after the tree)
+     - +21.9 (SS), +18.7 (FF), after the tree
+     - 129 on 105 gcells (30 iterations, after the tree)
+     - not run
+     - 1,024 texel and 792 fill cells fixed; 124 balance buffers; 127 hold buffers at global route
+   * - ci-14
+     - both
+     - CI on a clean clone of 89fd495 (8 slots, simulations and flow side by side), 11.5 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench, mutants and coverage on both levels, the bank placed and checked, early checks of both levels
 
 Records of the runs that decided something: `bank-1 to bank-10 <bank.rst>`_,
 `top-1 to top-21 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run

@@ -663,3 +663,53 @@ These figures are OpenROAD's on scratch databases that keep top-21's
 signal routes, which now cross the new straps; sign-off's own figure waits
 for a top run on the new grid. Current density was not judged, and DRC was
 not run on the new grid.
+
+top-22: the 8-slot top
+----------------------
+
+top-22 builds the top for the 8-slot bank on bank-11's views, before the
+bank's LVT round (a copy of its views; the round changed eight cells
+inside the bank only): die 301.212 x 278.1 um, the 256 merged texel bits
+with both ``texel_data`` pins of a bit under its column, the east fill
+stage's 264 flops fixed beside the east banks' fill pins, the grid of
+ir-21, and the bank's M6 obstruction restored into the master after
+global routing (commit 89fd495 and later). Its floorplan and placement:
+
+.. code-block:: text
+
+   floorplan: 256 texel bits merged through columns over the banks, each loading two output flops
+   fill bus: 88 bits along the horizontal channel, 66 through the north strip, 110 through the south strip, 704 buffers and east stage flops and 176 inverters fixed
+   texel columns: 1024 texel cells, 792 fill buffers and flops and 264 inverters fixed, 37 moved off tap cells
+   worst slack max -1.68
+   clock balance: 330 register groups of clk, means 439.8 to 615.3 ps, target 591.5 ps
+   clock balance: 124 buffers, group means 571.8 to 611.6 ps, 0 still early
+   tex_l1 4_cts: slow WNS -58.4 TNS -1541.4 hold 21.9 ps
+   tex_l1 4_cts: fast WNS 108.2 TNS 0.0 hold 18.7 ps
+
+An earlier placement of the same floorplan with the channel bits' east
+stage flops left to the placer put most of them by the west banks' fill
+pins, 843 ps short of the east pins at global route (187 failing fill
+endpoints); fixed beside the east pins, none failed and the global route
+overflow fell from 25 to 8 gcells (placement, early bank views).
+
+The global route after the tree (30 iterations) left 129 overflow on 105
+gcells: at the west banks' outer edge (x 30 to 50 um, a column that the
+bank covers by 45%, capacity 0, one wire each from cells at the west
+strip's edge) and at the east banks' texel pins (x 170 to 180 um). Repair
+after it took setup from -89.2 to -83.9 ps, on ``u_miss/u_issue``'s L2
+request register from ``l2_req_ready`` (a 550 ps port budget and a
+capture clock 80 ps early), and ended its hold pass at 127 buffers, where
+top-21's had run without end. The stage then stopped:
+
+.. code-block:: text
+
+   Repair antennas...
+   [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+   estimate_parasitics -global_routing
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The kit has no antenna rules and no diode cell; the flow's antenna repair
+after a congested route leaves no routes behind, which is also what
+stopped top-21's stage with repair skipped. The top's flow now skips
+antenna repair (SKIP_ANTENNA_REPAIR), and the global route was run again
+with it.

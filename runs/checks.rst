@@ -147,3 +147,9 @@ registers, since the banks' lead is set at the fast corner and the
 balanced tree's slow-corner arrival differs from it; the paths have not
 been read yet. The routed scan shift (scan-3) and the targets check
 (targets-2) were not run again on top-21.
+
+scan-4: the shift of the routed 8-slot bank: ``make scan-shift-bank
+SCAN_BANK_DB=build/flow/tex_bank/results/asap7/tex_bank/base/6_final.odb``
+on bank-11's final database: ``scan shift: PASS, 16 chains shift as
+mapped``, chains of 319 and 320 flops, in 20 s. The top's shift waits for
+a routed 8-slot top.

@@ -94,9 +94,10 @@ measured figure yet.
    * - Port register skew at SS (limit 50 ps)
      - 48.1 ps
      - bank-10 sign-off
-   * - The same with 8 slots and the 600 ps reset budget
-     - awaits
-     - bank-11
+   * - Setup, hold and port register skew with 8 slots and the 600 ps
+       reset budget
+     - +23.3 ps, +14.9 ps, 33.5 ps
+     - bank-11 sign-off
 
 Top ports against the specification
 -----------------------------------

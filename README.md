@@ -15,101 +15,94 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The bank is **signed off** (`SIGNOFF PASS tex_bank`, run bank-10); the
-top is **not**. Its last full sign-off run reads top-21, a dirty pass to
-GDS with a balanced clock tree on routes that converge (`SIGNOFF FAIL
-tex_l1`, 21 checks pass; the failing `macros` check is listed in
-signoff/pending since). This section was last changed with the commit
-that records runs top-18 to top-21, the top-21 sign-off, flat-3 and
-ci-13; each figure names the run behind it, recorded in
+The build has 8 texel slots a bank, chosen by size (116,641 synthesized
+cells against 133,119 at 16 slots, run size-1), so a quad is read in two
+halves and hits return one quad per two clocks. The bank is **signed off**
+at that size (`SIGNOFF PASS tex_bank`, run bank-11); the top is **not**,
+and the design as a whole is not signed off. The top's first 8-slot run,
+top-22, reached global routing with repair (open items below). This
+section was last changed with the commit that records bank-11, top-22's
+global route and ci-14; each figure names the run behind it, recorded in
 [runs/README.rst](runs/README.rst). SRAM timing rests on the kit's
 typical-only SRAM views, so every SRAM timing figure is an estimate.
 
 Closed:
-- The RTL of both levels passes the testbench, with 100% line and branch
-  coverage at both levels (one waived line) and every mutant bar met.
-  **RTL freeze** is declared at commit ec3d033 (runs/README.rst, RTL
-  freeze); a later RTL change needs the report, review or test that calls
-  for it.
-- The bank, with at most 24 loads a net in the flow, is placed, routed
-  and written to GDS with its views, and passes every check of the
-  sign-off tool (run bank-10: setup +22.9 ps, hold +8.4 ps, no net over the
-  slew limit, DRC 0, IR drop within 1%, reserved M6 tracks free).
-- Both levels are placed within 5% of the period at the slow corner:
-  bank +32.4 ps (bank-8), top +4.8 ps in `func` and `mbist` (top-16).
-- The top's global route is no longer blocked: the router had cut M7
-  over the banks to 42% of its tracks because of the bank's M6
-  obstruction, and the top now closes M6 over the banks itself (top-18).
-  After the tree, 30 iterations leave 92 to 98 overflowing gcells, at the
-  west banks' texel pins and in the north strip (top-18, top-21), against
-  2,897 before (top-16).
-- The top's core clock is balanced after the tree: every register group
-  within 577.6 to 612.0 ps at the slow corner on placement parasitics
-  (130 buffers), the banks at their wanted lead, hold buffers 8.91%
-  (top-21, after the tree).
-- The top has GDS from two dirty passes (top-17, top-21) and a full
-  sign-off run of each in every mode (top-21: 21 checks pass, among them
-  equivalence with the RTL, the bench and gate-level runs on its
-  netlists, coverage, mutants, crossings and structure), flat timing
-  across both levels in all three modes at both corners (flat-2, flat-3),
-  and a shift of all 80 chains on the routed netlists of both levels
-  (scan-3, on top-17).
+- The RTL of both levels passes the testbench (hit latency 10 clocks,
+  exactly 500 hits in 1,000 clocks), with 100% line and branch coverage at
+  both levels and no waiver, and every mutant bar met (cov-2). **RTL
+  freeze** is declared again at commit acc1846 (runs/README.rst, RTL
+  freeze), after the 8-slot data side, the east banks' fill register
+  stage, the bank's registered reset and assertions that start after
+  reset. The changed pipeline was reviewed (review rows R23 to R30) and
+  model-checked in two halves (model/README.rst).
+- The 8-slot bank (124.578 x 120.992 um, 52.2% placed) is placed, routed,
+  written to GDS with its views, and passes every check of the sign-off
+  tool: setup +23.3 ps, hold +14.9 ps, no net over the slew limit, DRC 0,
+  IR drop 0.744% against 1%, reserved M6 tracks free, port skew 33.5 ps
+  (bank-11). Its 16 chains of 319 and 320 flops shift on the routed
+  netlist (scan-4).
+- The top's static drop was traced to the banks' M6 pin run to the
+  analysis's load node, and the grid changed (an M7 pair on each bank
+  centre, M8 at 10.8 um, straps over the register files): 1.49% VDD and
+  1.59% VSS on top-21's database in OpenROAD with sign-off's loads, from
+  2.46% and 2.57% (ir-21).
+- The top's flow now puts the bank's own abstract, M6 obstruction
+  included, back into the database after global routing, and skips the
+  antenna repair that stopped its global-route stage (EST-0005, top-22).
+- Hand-off: `make handoff` writes and checks the views of both levels;
+  the integration notes and budgets are in doc/integration.rst and
+  doc/budgets.rst. CI runs in 11.5 minutes (ci-14).
 
-Open (each top miss of the last sign-off run stands in
-[signoff/pending](signoff/pending)):
-- top-21 is a dirty pass: the routes of its first global route kept (98
-  overflowing gcells), no repair after them, detailed routing capped at
-  20 iterations (10,502 markers after the first, 58 after the last). Its
-  global-route stage with repair did not finish: hold repair ran without
-  an end on the south strip's texel registers, and with repair skipped
-  the stage stopped on EST-0005.
-- Sign-off of top-21: setup -245.1 ps on the fill bus to the east banks,
-  hold -39.9 ps on the south strip's texel registers; 614 pins over the
-  slew limit, nearly all the texel column buffers' inputs driven along
-  the strips by the pair gates; port skew 68.4 ps against 50; IR drop
-  2.46% VDD and 2.57% VSS against 2% at the banks' centre nodes, cause not
-  yet understood; 26 shorts and 49 V1 spacing markers; and `macros`,
-  since the top's flow reads the bank's abstract without its M6
-  obstruction.
-- At global route with repair (top-21, first attempt): -161.5 ps from the
-  core reset synchronizer in the west strip to the north-east bank's
-  `rst_n`.
-- Flat timing on top-21 and bank-10: -253.8 ps setup, -56.6 ps hold (flat-3).
+Open (each top miss stands in [signoff/pending](signoff/pending)):
+- top-22, global route with repair: 129 overflow on 105 gcells after 30
+  iterations, at the west banks' outer edge and at the east banks' texel
+  pins; setup -83.7 ps, all on the L2 request register behind
+  `l2_req_ready` (its clock 80 ps ahead of the mean from which port
+  budgets count), hold -9.6 ps at the fast corner; hold buffers 9.46%.
+- The bank's and top's timing views leave out on-chip derates and early
+  arcs (doc/integration.rst, Open), so flat timing is the reference at the
+  bank boundary; flat timing of the 8-slot design has not been run.
+- The top's port skew, clock slew, electrical, DRC and LVS figures of the
+  8-slot design wait for a routed top; top-21's (16 slots) are in
+  runs/signoff.rst.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Hit latency, quad in to texels captured | at most 11 clocks | 9 | bench-2 |
-| Hits, quads per 1,000 clocks | at least 1,000 | 1,000 | bench-2 |
-| MBIST, all SRAMs in parallel | within 2,000 clocks | 1,286 (`make check-mbist`) | bench-2 |
-| Line and branch coverage, each level | at least 90% | 100% / 100% both levels, one waived line | cov-1 |
-| Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | cov-1 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | cov-1 |
-| Bank cells (synthesis, 16 texel slots) | about 24,000 | 29,938 | bank-10 sign-off |
-| Top cells (synthesis, banks as macros) | about 16,000 | 14,271 | top-21 sign-off |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | bank-10 sign-off |
-| Bank placed worst slack, slow corner | at least -50 ps | +32.4 ps | bank-8 |
-| Bank routed worst slack, all corners and modes | 0 | setup +22.9 ps, hold +8.4 ps | bank-10 sign-off |
-| Bank utilization | 52% | 52% placed, 54.9% routed | bank-4, bank-10 |
-| Bank hold buffers | under 10% of cell area | 4.90% | bank-10 |
-| Bank SLVT cells | at most 25% | 0.6% | bank-10 |
-| Bank reserved M6 third | free | 0 signal wires in the 21 bands | bank-10 |
-| Bank slew | at most 320 ps | no pin over | bank-10 sign-off |
-| Bank static IR drop | at most 1% | passes | bank-10 sign-off |
-| Bank DRC (sign-off deck) | 0 | 0 | bank-10 sign-off |
-| Bank global route overflow | 0 | 0 | bank-8, bank-10 |
-| Bank scan chains | at most 350 flops | 16 chains of 343 to 344, all shift (placed and routed) | scan-1, scan-2, scan-3 |
-| Top placed worst slack, slow corner | at least -50 ps | +4.8 ps (`func`, `mbist`) | top-16 |
-| Top global route overflow | 0 | 92 after the tree (30 iterations), open | top-18 |
-| Top routed worst slack | 0 | setup -245.1 ps, hold -39.9 ps, open | top-21 sign-off |
-| Top hold buffers | under 10% of cell area | 8.91% | top-21 |
-| Top clock port skew | at most 50 ps | 68.4 ps, open | top-21 sign-off |
-| Top static IR drop | at most 2% | 2.46% VDD, 2.57% VSS, open | top-21 sign-off |
-| Top DRC and LVS | 0 | dirty pass: 26 shorts, 49 V1.S.3 markers, open | top-21 sign-off |
-| Top scan chains | at most 350 flops | 14 of 196 (clk), 2 of 51 (fclk), all shift on top-17's routed netlists (not yet run on top-21) | top-17, scan-3 |
-| Flat timing, both levels, three modes | 0 | -253.8 ps setup, -56.6 ps hold, open | flat-3 |
-| Control outputs known after reset (four-state) | none unknown | none unknown | xcheck-1 |
-| Gate-level runs on final netlists | all pass | 24 of 24 at each level | bank-10, top-21 sign-off |
-| CI on a clean clone | passes | exit 0 in 23 minutes | ci-13 |
+| Hit latency, quad in to texels captured | at most 11 clocks | 10 | cov-2 (bench) |
+| Hits, quads per 1,000 clocks (8 slots) | at least 500 | 500 | cov-2 (bench) |
+| MBIST, all SRAMs in parallel | within 2,000 clocks | 1,286 (`make check-mbist`) | cov-2 (bench) |
+| Line and branch coverage, each level | at least 90% | 100% / 100% both levels, no waiver | cov-2 |
+| Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | cov-2 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | cov-2 |
+| Block cells (synthesis) | about 112,000 | 116,641 (8 slots; 133,119 at 16) | size-1 |
+| Bank cells (synthesis) | about 24,000 | 25,235 | size-1 |
+| Top cells (synthesis, banks as macros) | about 16,000 | 15,701 | size-1 |
+| Bank die area | at most 16,300 um2 | 15,073 um2 | bank-11 sign-off |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-11 sign-off |
+| Bank placed worst slack, slow corner | at least -50 ps | +26.4 ps | bank-11 |
+| Bank routed worst slack, all corners and modes | 0 | setup +23.3 ps, hold +14.9 ps | bank-11 sign-off |
+| Bank utilization | 52% | 52.2% placed, 55.1% routed | bank-11 |
+| Bank hold buffers | under 10% of cell area | 5.83% | bank-11 |
+| Bank SLVT cells | at most 25% | 0.9% | bank-11 |
+| Bank reserved M6 third | free | 0 signal wires in the 21 bands | bank-11 |
+| Bank slew | at most 320 ps | no pin over | bank-11 sign-off |
+| Bank static IR drop | at most 1% | 0.744% | bank-11 sign-off |
+| Bank DRC (sign-off deck) | 0 | 0 | bank-11 sign-off |
+| Bank port skew | at most 50 ps | 33.5 ps | bank-11 sign-off |
+| Bank global route overflow | 0 | 0 | bank-11 |
+| Bank scan chains | at most 350 flops | 16 chains of 319 to 320, all shift (routed) | scan-4 |
+| Top placed worst slack, slow corner | at least -50 ps | -1.68 ps | top-22 |
+| Top global route overflow | 0 | 129 on 105 gcells after the tree (30 iterations), open | top-22 |
+| Top worst slack at global route | 0 | setup -83.7 ps, hold -9.6 ps, open | top-22 |
+| Top hold buffers | under 10% of cell area | 9.46% at global route | top-22 |
+| Top clock port skew | at most 50 ps | 68.4 ps at 16 slots, open | top-21 sign-off |
+| Top static IR drop | at most 2% | 1.49% VDD, 1.59% VSS on top-21's routes with the new grid (an estimate, OpenROAD), open | ir-21 |
+| Top DRC and LVS | 0 | dirty pass at 16 slots: 26 shorts, 49 V1.S.3 markers, open | top-21 sign-off |
+| Top scan chains | at most 350 flops | 14 of 196 (clk), 2 of 51 (fclk), all shift at 16 slots; not yet run at 8 | top-17, scan-3 |
+| Flat timing, both levels, three modes | 0 | -253.8 ps setup, -56.6 ps hold at 16 slots; not yet run at 8, open | flat-3 |
+| Control outputs known after reset (four-state) | none unknown | none unknown | ci-14 (`make xcheck`) |
+| Gate-level runs on final netlists | all pass | 24 of 24 (bank) | bank-11 sign-off |
+| CI on a clean clone | passes, about 20 minutes | exit 0 in 11.5 minutes | ci-14 |
 
 ## Using the repository
 

@@ -97,7 +97,7 @@ was not run on this database.
 .. image:: img/tex_bank_route.png
    :width: 60%
 
-The routed bank of bank-10, the signed-off one (flow/lib/picture.py on
+The routed bank of bank-11, the signed-off 8-slot one (flow/lib/picture.py on
 its final DEF, M6 shown; the data SRAMs along the west edge, the texel
 pins on the east edge, the reserved M6 bands empty).
 

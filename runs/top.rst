@@ -713,3 +713,33 @@ after a congested route leaves no routes behind, which is also what
 stopped top-21's stage with repair skipped. The top's flow now skips
 antenna repair (SKIP_ANTENNA_REPAIR), and the global route was run again
 with it.
+
+The second global route, with antenna repair skipped, ran the same route
+(129 overflow on 105 gcells) and repair, and passed the stage's end; the
+route gate then refused it on timing:
+
+.. code-block:: text
+
+   tex_l1 5_1_grt: slow WNS -83.7 TNS -2562.5 hold 1.9 ps
+   tex_l1 5_1_grt: fast WNS 100.0 TNS 0.0 hold -9.6 ps
+   tex_l1 5_1_grt: slow insertion mean 679.5 min 110.0 max 798.5 ps over 3120 registers
+   tex_l1 5_1_grt: 23558 cells, 3132.3 um2; SLVT 318 (1.3% of cells)
+   tex_l1 5_1_grt: hold buffers 4066, 296.4 um2 (9.46% of cell area); clock buffers 412
+   route gate: setup -83.7 ps (floor -20), hold -9.6 ps (floor -5) at global route
+
+Every setup miss is the L2 request register (``u_miss/u_issue``'s
+``request_block`` and ``l2_req_id``, 62 endpoints), whose load select
+comes from ``l2_req_ready``: 550 ps of the cycle are the port's, counted
+from the mean clock arrival at the top's registers, and the register's own
+clock arrives about 80 ps before that mean. The clock balance aims every
+register group at the 98th percentile of the groups' means less 20 ps
+(591.5 ps), and the strips' late registers pull the mean itself later
+(679.5 ps on the global routes), so the balanced west strip stands early
+against the reference of its port budgets. The hold miss is one
+scan-enable path into ``u_regs.u_csr`` at the fast corner. The fill bus,
+the core reset and the texel registers, top-21's misses, no longer show.
+
+To measure the rest of the 8-slot top, the global-route database that the
+gate wrote (5_1_grt-timing.odb, the bank's M6 obstruction restored into it
+by the same script as grt_post.tcl) goes on to detailed routing capped at
+20 iterations, as top-21 did: a pass for figures, not for sign-off.

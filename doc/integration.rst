@@ -11,11 +11,10 @@ page says what the cluster needs to place, power, clock, reset and test
 the block. Its ports and registers are described in doc/interface.rst, and
 its budgets in doc/budgets.rst.
 
-Run numbers name the records in runs/README.rst. The figures measured so
-far are those of the 16-slot build (bank-10, top-21). The design is moving
-to 8 texel slots, and the rebuild (bank-11 and top-22, still to come)
-will change the outline, the pin positions, the clock latency and every
-timing and drop figure. Where a figure waits for it, the tables say so.
+Run numbers name the records in runs/README.rst. Figures come from the
+8-slot build: the bank of run bank-11, which is signed off, and the top of
+run top-22, which has reached global routing. Where a figure waits for a
+routed and signed-off top, the tables say so.
 
 Deliverables
 ------------
@@ -60,13 +59,10 @@ Outline and pins
    :header-rows: 1
 
    * - Figure
-     - 16 slots (top-21)
-     - 8 slots
+     - Value
    * - Outline
-     - 320.868 x 278.1 um
-     - top-22
+     - 301.212 x 278.1 um (flow/tex_l1/config.mk)
    * - Bank outline
-     - 134.406 x 120.992 um
      - 124.578 x 120.992 um (flow/tex_bank/config.mk)
 
 The pins sit on three edges, none on the east edge.
@@ -95,8 +91,9 @@ The pins sit on three edges, none on the east edge.
        to 79
 
 Each ``texel_data`` pin stands under its bit's column over the banks, so
-the 512 south pins spread over nearly the whole south edge (46.6 to 290.5
-um from the west edge in top-21). The exact positions are in the LEF.
+the 512 south pins spread over nearly the whole south edge, the two pins
+of a merged bit (``texel_data[i]`` and ``[i + 256]``) side by side. The
+exact positions are in the LEF.
 
 The abstract closes every layer from M1 to M9 over the whole outline.
 Nothing of the cluster can be routed over the block in this view, and that
@@ -105,10 +102,9 @@ includes the reserved M6 tracks below.
 Power
 -----
 
-The block's grid is a mesh of 1.6 um straps on M8 (east-west) and M9
-(north-south), at a 21.6 um pitch with VDD and VSS 0.8 um apart. The
-supply pins are the M9 straps, 16 for each net over the full height of
-the block. The cluster connects its supply to these M9 straps and
+The block's grid is a mesh of 1.6 um straps on M8 (east-west, 10.8 um
+pitch) and M9 (north-south, 21.6 um pitch), with VDD and VSS 0.8 um apart.
+The supply pins are the M9 straps, over the full height of the block. The cluster connects its supply to these M9 straps and
 nowhere else. Below the mesh, M7 straps reach the banks' M6 supply pins
 and M6 and M5 straps feed the top's rows.
 
@@ -131,14 +127,11 @@ west strip and the vertical channel, so 42 bands cross the whole width.
    :header-rows: 1
 
    * - Bank row
-     - Lower edge (16 slots, top-21 floorplan)
-     - 8 slots
+     - Lower edge (top-22 floorplan)
    * - south (banks 2 and 3)
      - 12.27 um above the block's lower edge
-     - top-22
    * - north (banks 0 and 1)
      - 144.75 um
-     - top-22
 
 The bank's own routing keeps out of its bands (bank-10). The top's routes
 of top-21, a dirty pass, do not yet (doc/budgets.rst). Both abstracts
@@ -148,8 +141,7 @@ with the bands open before it can use them.
 Clocks
 ------
 
-``clk`` enters on M7 at the north edge (180.4 um from the west edge in
-top-21) and runs down the vertical channel to the banks and the strips.
+``clk`` enters on M7 at the north edge (170.6 um from the west edge) and runs down the vertical channel to the banks and the strips.
 ``fclk`` enters on M4 at the west edge, by the AHB-Lite pins. The two are
 asynchronous, and every crossing between them is synchronized inside the
 block (doc/interface.rst).
@@ -165,14 +157,11 @@ propagated clocks sees it.
    :header-rows: 1
 
    * - ``clk`` insertion delay, mean over the top's registers
-     - 16 slots (top-21)
-     - 8 slots
+     - top-22, global-route parasitics (an estimate)
    * - slow corner
-     - 623.2 ps (92.1 to 716.2 ps)
-     - top-22
+     - 679.5 ps (110.0 to 798.5 ps)
    * - fast corner
-     - 361.7 ps (48.3 to 470.3 ps)
-     - top-22
+     - 384.5 ps (56.8 to 453.2 ps)
 
 Resets
 ------
@@ -276,11 +265,9 @@ Estimates
 Open
 ----
 
-- The top is not signed off. top-21, the last full run, misses setup on
-  the fill bus to the east banks and hold on the south strip's texel
-  registers, port skew, slew, the static drop, LVS and DRC
-  (signoff/pending). The 8-slot design changes the paths behind the
-  first two.
+- The top is not signed off. top-22, the first 8-slot top, misses setup
+  by 83.7 ps at global route on the L2 request register and leaves 129
+  global-route overflow (signoff/pending, runs/top.rst).
 - Both abstracts close M6 over the whole block, so the reserved tracks
   are not yet open to the cluster in the LEF view.
 - The timing models leave out the on-chip derates of the session that
@@ -293,4 +280,5 @@ Open
   the reference for the block's boundary.
 - The typical-corner model of the top is not checked, since flat timing
   covers the slow and fast corners only.
-- Every figure of the 8-slot design waits for bank-11 and top-22.
+- The top's routed figures (port skew, slew, drop, DRC, LVS) wait for a
+  routed 8-slot top.

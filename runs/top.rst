@@ -743,3 +743,14 @@ To measure the rest of the 8-slot top, the global-route database that the
 gate wrote (5_1_grt-timing.odb, the bank's M6 obstruction restored into it
 by the same script as grt_post.tcl) goes on to detailed routing capped at
 20 iterations, as top-21 did: a pass for figures, not for sign-off.
+
+Detailed routing of that database, capped at 20 iterations (14 threads,
+80 minutes), violations after each iteration:
+
+.. code-block:: text
+
+   10,572  2,430  1,847  817  675  650  610  589  588  487
+   448  390  367  297  274  255  244  269  220  210  104 (after the last)
+
+It converges about as top-21's route did (58 markers after its twentieth
+iteration), and the cap stopped it with 104 markers.

@@ -754,3 +754,47 @@ Detailed routing of that database, capped at 20 iterations (14 threads,
 
 It converges about as top-21's route did (58 markers after its twentieth
 iteration), and the cap stopped it with 104 markers.
+
+The final database (``make l1-final`` stages on it, 14 threads):
+
+.. code-block:: text
+
+   tex_l1 6_final_func: slow WNS -70.0 TNS -2132.8 hold -5.7 ps
+   tex_l1 6_final_func: fast WNS 98.8 TNS 0.0 hold -31.2 ps
+   tex_l1 6_final_func: slew, capacitance and fanout violators: 121
+   tex_l1 6_final_func: slow insertion mean 621.9 min 94.5 max 734.3 ps over 3120 registers
+   tex_l1 6_final_func: fast insertion mean 356.8 min 49.5 max 429.3 ps over 3120 registers
+   tex_l1 6_final_func: hold buffers 4066, 296.4 um2 (9.46% of cell area); clock buffers 412
+   tex_l1 6_final_func: utilization 76.8% (cells, taps and macros over the core)
+   tex_l1 6_final_func: router markers 104
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-21 (16 slots, dirty pass)
+     - top-22 (8 slots, repaired, capped route)
+   * - Setup, slow corner
+     - -245.1 ps
+     - -70.0 ps
+   * - Hold, slow and fast corner
+     - -3.6, -39.9 ps
+     - -5.7, -31.2 ps
+   * - Slew, capacitance and fanout violators
+     - 619
+     - 121
+   * - Router markers after 20 iterations
+     - 58
+     - 104
+   * - Hold buffers
+     - 8.91%
+     - 9.46%
+
+.. image:: img/tex_l1_route.png
+   :width: 60%
+
+top-22's final layout (flow/lib/picture.py on its final DEF, M7 shown):
+the four banks with the vertical and horizontal channels between them,
+the descriptor register files in the west strip, and the texel and fill
+columns over the banks among the M7 supply straps, with the new pair on
+each bank column's centre.

@@ -153,3 +153,42 @@ SCAN_BANK_DB=build/flow/tex_bank/results/asap7/tex_bank/base/6_final.odb``
 on bank-11's final database: ``scan shift: PASS, 16 chains shift as
 mapped``, chains of 319 and 320 flops, in 20 s. The top's shift waits for
 a routed 8-slot top.
+
+scan-5: the shift of the routed 8-slot top with bank-11's netlist in each
+bank (``make scan-shift-top`` with ``SCAN_L1_DB`` and ``SCAN_BANK_DB`` on
+top-22's and bank-11's final databases): ``scan shift: PASS, 80 chains
+shift as mapped``.
+
+flat-4: flat timing of top-22 with bank-11 (``make flat-timing``, both
+final netlists and their SPEF, three modes at two corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS, misses
+     - Hold WNS, misses
+   * - func and mbist, slow
+     - -52.3 ps, 113
+     - -5.7 ps, 4
+   * - func and mbist, fast
+     - +110.2 ps, 0
+     - -31.2 ps, 41
+   * - shift, slow and fast
+     - met
+     - -5.7 and -31.2 ps, 4 and 36
+
+against flat-3's -253.8 ps and 4,074 setup misses (top-21 with bank-10).
+The worst setup path is the L2 request register behind ``l2_req_ready``,
+as in the top's own timing; the worst hold paths are inside the register
+block (``u_xing_core.answer_error`` into ``u_csr.result_error``, the
+descriptor write data) and the west strip's miss queue. No path into or
+out of a bank is among the worst.
+
+targets-3: ``make check-targets`` on bank-11 and top-22: the bank passes
+every target; the top fails 22, all of one cause but one. The banks' clock
+pins stand 88.2 ps apart at the slow corner (64.2 ps at the fast one)
+against the project's 20 ps, ``u_bank3`` latest (296.6 ps against a
+wanted 228.4), since post_cts.tcl sets each bank's lead on placement
+parasitics; and 46 signal shapes of the top lie on M6 over the banks, in
+the capped route's markers.

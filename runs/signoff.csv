@@ -14,19 +14,19 @@ tex_bank,setup_slack_ns,0.02332
 tex_bank,synth_cells,25444
 tex_bank,timed_endpoints,34086
 tex_bank,wire_length_um,247361
-tex_l1,bench_hit_latency_clocks,9
-tex_l1,bench_hit_quads_per_kclock,1000
+tex_l1,bench_hit_latency_clocks,10
+tex_l1,bench_hit_quads_per_kclock,500
 tex_l1,bench_mbist_clocks,1286
-tex_l1,cell_area_um2,3007.26
-tex_l1,core_area_um2,89030.1
-tex_l1,die_area_um2,89233.4
+tex_l1,cell_area_um2,3132.57
+tex_l1,core_area_um2,83574.4
+tex_l1,die_area_um2,83767.1
 tex_l1,excepted_endpoints,990
 tex_l1,exceptions,17
-tex_l1,hold_slack_ns,-0.039944
+tex_l1,hold_slack_ns,-0.031235
 tex_l1,max_delays_ns,13
 tex_l1,period_ns,1
-tex_l1,power_mw,188.601
-tex_l1,setup_slack_ns,-0.245061
-tex_l1,synth_cells,14271
-tex_l1,timed_endpoints,24645
-tex_l1,wire_length_um,659450
+tex_l1,power_mw,179.739
+tex_l1,setup_slack_ns,-0.074231
+tex_l1,synth_cells,15079
+tex_l1,timed_endpoints,26277
+tex_l1,wire_length_um,526796

@@ -488,13 +488,22 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - SIGNOFF PASS tex_bank; 52.2% placed, 55.1% final; IR 0.744%; hold buffers 5.83%; SLVT 0.9%
    * - top-22
      - tex_l1
-     - 8-slot top on bank-11's views, new floorplan and grid; synthesis to the tree; global route stopped on EST-0005 after repair
-     - -58.4 (after the tree); -83.9 after repair at global route
-     - -1,541 (after the tree)
-     - +21.9 (SS), +18.7 (FF), after the tree
+     - 8-slot top on bank-11's views, new floorplan and grid; global route with repair (129 overflow kept), detailed route capped at 20 iterations, GDS and sign-off
+     - -70.0 (flow), -74.2 (sign-off); -83.7 at global route
+     - -2,133 (flow)
+     - -5.7 (SS), -31.2 (FF)
      - 129 on 105 gcells (30 iterations, after the tree)
-     - not run
-     - 1,024 texel and 792 fill cells fixed; 124 balance buffers; 127 hold buffers at global route
+     - 104 router markers (10,572 after the first iteration); sign-off 63 markers
+     - SIGNOFF FAIL tex_l1, 23 checks pass (ir 1.51%, macros); 121 slew pins; port skew 90.7 ps; hold buffers 9.46%
+   * - flat-4
+     - both
+     - flat timing, top-22 with bank-11, three modes, two corners
+     - -52.3 (func, SS)
+     - -1,934
+     - -5.7 (SS), -31.2 (FF)
+     - 
+     - 
+     - 113 setup misses at SS, all behind l2_req_ready; scan-5: 80 chains shift on the routed netlists; targets-3: 22 top misses (bank clock pins 88.2 ps apart)
    * - ci-14
      - both
      - CI on a clean clone of 89fd495 (8 slots, simulations and flow side by side), 11.5 minutes, exit 0

@@ -282,3 +282,49 @@ frozen, antenna, rebuilt, levels, faults, record``. Among its figures:
 
 The SRAM paths' slack rests on the kit's typical-only views and is an
 estimate.
+
+Sign-off of top-22
+------------------
+
+``signoff run signoff/tex_l1.toml -j 8 --record`` on top-22's final
+database with bank-11's views (commit of this record; signoff/pending
+emptied of the top's rows for the run): ``SIGNOFF FAIL tex_l1 (not signed
+off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-21 (16 slots)
+     - top-22 (8 slots)
+   * - ir
+     - 2.46% VDD, 2.57% VSS, failed
+     - 1.51% (10.6 mV), passes
+   * - macros
+     - failed (abstract without M6)
+     - passes
+   * - slack
+     - setup -245.1 ps, hold -39.9 ps
+     - setup -74.2 ps (L2 request register), hold -31.2 ps
+   * - electrical
+     - 614 slew pins
+     - 121 slew pins, worst 568 ps at the texel merge gates' column input
+   * - clocks
+     - port skew 68.4 ps
+     - port skew 90.7 ps (north strip inputs late)
+   * - routing
+     - M6 shorts
+     - 106 markers, at the west banks' outer edge and the south pins
+   * - lvs, drc
+     - 26 shorts, 49 V1.S.3
+     - bank cell differs (GDS merged before the bank's LVT round); 57
+       V1.S.3, 4 M5.S.1, 2 M4.AUX.3
+
+The other 23 checks pass, among them equivalence with the RTL, the bench
+and 24 gate-level runs on the netlists, coverage, mutants, crossings,
+structure, placement, the grid, power (179.7 mW with each bank at its own
+run's 37.4 mW) and the goals. Each failing check stands in
+signoff/pending with its figure and cause. The LVS and cell-difference
+misses are the run's own: the top merged a copy of bank-11's GDS taken
+before the bank's threshold-voltage round, and a GDS written from the
+bank's final views removes them.

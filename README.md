@@ -20,9 +20,12 @@ cells against 133,119 at 16 slots, run size-1), so a quad is read in two
 halves and hits return one quad per two clocks. The bank is **signed off**
 at that size (`SIGNOFF PASS tex_bank`, run bank-11); the top is **not**,
 and the design as a whole is not signed off. The top's first 8-slot run,
-top-22, reached global routing with repair (open items below). This
-section was last changed with the commit that records bank-11, top-22's
-global route and ci-14; each figure names the run behind it, recorded in
+top-22, went to GDS on a global route with its overflow kept and a
+detailed route capped at 20 iterations, and its sign-off run passes 23
+checks (`SIGNOFF FAIL tex_l1`; the six failing checks stand in
+signoff/pending). This section was last changed with the commit that
+records top-22's sign-off, flat-4 and ci-14; each figure names the run
+behind it, recorded in
 [runs/README.rst](runs/README.rst). SRAM timing rests on the kit's
 typical-only SRAM views, so every SRAM timing figure is an estimate.
 
@@ -42,29 +45,40 @@ Closed:
   (bank-11). Its 16 chains of 319 and 320 flops shift on the routed
   netlist (scan-4).
 - The top's static drop was traced to the banks' M6 pin run to the
-  analysis's load node, and the grid changed (an M7 pair on each bank
-  centre, M8 at 10.8 um, straps over the register files): 1.49% VDD and
-  1.59% VSS on top-21's database in OpenROAD with sign-off's loads, from
-  2.46% and 2.57% (ir-21).
-- The top's flow now puts the bank's own abstract, M6 obstruction
-  included, back into the database after global routing, and skips the
-  antenna repair that stopped its global-route stage (EST-0005, top-22).
+  analysis's load node (ir-21), and the grid changed (an M7 pair on each
+  bank centre, M8 at 10.8 um, straps over the register files); the
+  sign-off tool now reads 1.51% against 2% (top-22 sign-off, was 2.57%).
+- The top's flow puts the bank's own abstract, M6 obstruction included,
+  back into the database after global routing, and sign-off's `macros`
+  check passes (top-22); it skips the antenna repair that stopped its
+  global-route stage (EST-0005).
+- Flat timing across both levels: -52.3 ps setup and -31.2 ps hold, none
+  of it on a bank's boundary (flat-4, was -253.8 and -56.6 in flat-3). All
+  80 scan chains shift on the routed netlists of both levels (scan-5).
 - Hand-off: `make handoff` writes and checks the views of both levels;
   the integration notes and budgets are in doc/integration.rst and
   doc/budgets.rst. CI runs in 11.5 minutes (ci-14).
 
 Open (each top miss stands in [signoff/pending](signoff/pending)):
-- top-22, global route with repair: 129 overflow on 105 gcells after 30
-  iterations, at the west banks' outer edge and at the east banks' texel
-  pins; setup -83.7 ps, all on the L2 request register behind
-  `l2_req_ready` (its clock 80 ps ahead of the mean from which port
-  budgets count), hold -9.6 ps at the fast corner; hold buffers 9.46%.
+- Global route: 129 overflow on 105 gcells after 30 iterations, at the
+  west banks' outer edge (a routing cell column that the bank covers by
+  45%) and at the east banks' texel pins (top-22). Detailed routing was
+  capped at 20 iterations (104 markers), so routing, DRC and LVS fail; the
+  LVS and cell-difference misses also come from a bank GDS copied before
+  the bank's LVT round.
+- Setup -74.2 ps at the slow corner, all on the L2 request register behind
+  `l2_req_ready`, whose clock arrives about 90 ps before the mean from
+  which the port budgets count; hold -31.2 ps at the fast corner inside the
+  register block (top-22 sign-off).
+- Port skew 90.7 ps against 50 (north strip inputs late on the routes),
+  and the banks' clock pins 88.2 ps apart against the project's 20 ps
+  (top-22 sign-off, targets-3): the tree is balanced on placement
+  parasitics.
+- 121 pins over the slew limit, nearly all the final texel merge gates'
+  inputs at the foot of the 275 um M7 columns (top-22 sign-off).
 - The bank's and top's timing views leave out on-chip derates and early
   arcs (doc/integration.rst, Open), so flat timing is the reference at the
-  bank boundary; flat timing of the 8-slot design has not been run.
-- The top's port skew, clock slew, electrical, DRC and LVS figures of the
-  8-slot design wait for a routed top; top-21's (16 slots) are in
-  runs/signoff.rst.
+  bank boundary.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -91,15 +105,17 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 | Bank port skew | at most 50 ps | 33.5 ps | bank-11 sign-off |
 | Bank global route overflow | 0 | 0 | bank-11 |
 | Bank scan chains | at most 350 flops | 16 chains of 319 to 320, all shift (routed) | scan-4 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass, 6 open | top-22 sign-off |
 | Top placed worst slack, slow corner | at least -50 ps | -1.68 ps | top-22 |
 | Top global route overflow | 0 | 129 on 105 gcells after the tree (30 iterations), open | top-22 |
-| Top worst slack at global route | 0 | setup -83.7 ps, hold -9.6 ps, open | top-22 |
-| Top hold buffers | under 10% of cell area | 9.46% at global route | top-22 |
-| Top clock port skew | at most 50 ps | 68.4 ps at 16 slots, open | top-21 sign-off |
-| Top static IR drop | at most 2% | 1.49% VDD, 1.59% VSS on top-21's routes with the new grid (an estimate, OpenROAD), open | ir-21 |
-| Top DRC and LVS | 0 | dirty pass at 16 slots: 26 shorts, 49 V1.S.3 markers, open | top-21 sign-off |
-| Top scan chains | at most 350 flops | 14 of 196 (clk), 2 of 51 (fclk), all shift at 16 slots; not yet run at 8 | top-17, scan-3 |
-| Flat timing, both levels, three modes | 0 | -253.8 ps setup, -56.6 ps hold at 16 slots; not yet run at 8, open | flat-3 |
+| Top routed worst slack, all corners and modes | 0 | setup -74.2 ps, hold -31.2 ps, open | top-22 sign-off |
+| Top hold buffers | under 10% of cell area | 9.46% | top-22 |
+| Top clock port skew | at most 50 ps | 90.7 ps, open | top-22 sign-off |
+| Top slew | at most 320 ps | 121 pins over, open | top-22 sign-off |
+| Top static IR drop | at most 2% | 1.51% | top-22 sign-off |
+| Top DRC and LVS | 0 | capped route: 106 router markers, 63 DRC markers, LVS not traced, open | top-22 sign-off |
+| Top scan chains | at most 350 flops | 80 chains of 51 to 320 flops shift on the routed netlists | scan-5 |
+| Flat timing, both levels, three modes | 0 | -52.3 ps setup, -31.2 ps hold, open | flat-4 |
 | Control outputs known after reset (four-state) | none unknown | none unknown | ci-14 (`make xcheck`) |
 | Gate-level runs on final netlists | all pass | 24 of 24 (bank) | bank-11 sign-off |
 | CI on a clean clone | passes, about 20 minutes | exit 0 in 11.5 minutes | ci-14 |

@@ -9,10 +9,9 @@ third of the bank's M6 tracks is kept for the cluster's wiring. This page
 collects each budget as the constraints use it and, where a run has
 measured it, the figure and its run (runs/README.rst).
 
-The figures measured so far are those of the 16-slot build: bank-10 and
-top-21. The 8-slot rebuild (runs bank-11 and top-22, still to come) will
-replace every measured figure below. Where a figure awaits it, the tables
-say so.
+The build has 8 texel slots. Its bank is run bank-11 (signed off) and its
+top run top-22 (not signed off); rows that name bank-10, top-17 or top-21
+give the 16-slot build's figures for comparison.
 
 Bank ports
 ----------
@@ -166,9 +165,15 @@ by the core period (1,000 ps), without clock latency.
    * - Flat timing of both levels, ``func``
      - -253.8 ps setup at SS, -56.6 ps hold at FF
      - flat-3
-   * - All of the above with 8 slots
-     - awaits
-     - top-22
+   * - Setup and hold at SS, hold at FF, 8 slots
+     - -74.2 ps (L2 request register), -5.7 ps, -31.2 ps, open
+     - top-22 sign-off
+   * - Port register skew at SS, 8 slots
+     - 90.7 ps, open
+     - top-22 sign-off
+   * - Flat timing of both levels, ``func``, 8 slots
+     - -52.3 ps setup at SS, -31.2 ps hold at FF
+     - flat-4
 
 Clock at the bank clock pins
 ----------------------------
@@ -202,9 +207,13 @@ from bank-8. The rebuild must set it from the new bank.
      - 147.1 to 183.4 ps against 167.1 ps wanted, a spread of 36.3 ps
        (37.3 ps at FF) against 20 ps
      - targets-2, on top-17
-   * - Arrival and spread at the bank clock pins on top-21
-     - not measured
-     - top-22 (``make check-targets``)
+   * - Lead wanted at FF, 8 slots
+     - 204 ps
+     - bank-11
+   * - Arrival at the four bank clock pins, 8 slots, SS
+     - up to 296.6 ps (``u_bank3``) against 228.4 ps wanted, a spread of
+       88.2 ps (64.2 ps at FF) against 20 ps, open
+     - targets-3, on top-22
 
 IR drop
 -------
@@ -234,15 +243,21 @@ every drop figure is an estimate.
      - 2.46% (17.2 mV, at ``u_bank2``), open
      - 2.57% (18 mV, at ``u_bank3``), open
      - top-21 sign-off
-   * - Both, 8 slots
-     - 3%
-     - awaits
-     - awaits
-     - bank-11, top-22
+   * - Bank, 8 slots
+     - 1%
+     - 0.744% (5.2 mV)
+     - 
+     - bank-11 sign-off
+   * - Top, 8 slots
+     - 2%
+     - 1.51% (10.6 mV), the worse net
+     - 
+     - top-22 sign-off
 
-Added at a bank, the drops of bank-10 and top-21 come to about 3.3%, over
-the block's 3%. The top's miss is at the banks' centre nodes and its cause
-is not yet understood (signoff/pending).
+Added at a bank, the drops of bank-11 and top-22 come to about 2.3%,
+within the block's 3%. top-21's 2.57% came from the banks' M6 pin run to
+the analysis's load node at each bank's centre, and the top's grid now has
+an M7 pair there (ir-21).
 
 Reserved M6 tracks
 ------------------
@@ -269,9 +284,13 @@ each bank row.
    * - Signal wiring in the top's bands
      - 10,430 wire points of 1,482 nets, open (dirty routes)
      - top-21 (flow report)
-   * - Both levels with 8 slots
-     - awaits
-     - bank-11, top-22
+   * - Signal wiring in the bank's bands, 8 slots
+     - none (21 bands)
+     - bank-11 (flow report, ``make check-targets``, targets-3)
+   * - Signal wiring in the top's bands, 8 slots
+     - 9,451 wire points of 1,301 nets by the flow's count, open (capped
+       route)
+     - top-22 (flow report)
 
 The flow's count for the top measures bands from the die's lower edge,
 while the top's bands follow the bank rows (whose lower edges are 12.27

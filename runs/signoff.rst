@@ -328,3 +328,9 @@ signoff/pending with its figure and cause. The LVS and cell-difference
 misses are the run's own: the top merged a copy of bank-11's GDS taken
 before the bank's threshold-voltage round, and a GDS written from the
 bank's final views removes them.
+
+The top's GDS was then written again from bank-11's final views (``make
+do-gds`` of the flow with ``BANK_VIEWS`` on the bank's results), and
+``signoff run signoff/tex_l1.toml --only lvs`` traced it: ``OPEN lvs 6 of
+7 items passed``, with 7 shorts, VDD to VSS among them, all from the
+capped route's remaining markers. DRC was not run again on that GDS.

@@ -513,6 +513,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - bench, mutants and coverage on both levels, the bank placed and checked, early checks of both levels
+   * - ci-15
+     - both
+     - CI on a clean clone of abd3a24 (after top-22's records), 12 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as ci-14, with the hand-off maps' bad cases
 
 Records of the runs that decided something: `bank-1 to bank-10 <bank.rst>`_,
 `top-1 to top-21 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run

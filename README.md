@@ -24,7 +24,7 @@ top-22, went to GDS on a global route with its overflow kept and a
 detailed route capped at 20 iterations, and its sign-off run passes 23
 checks (`SIGNOFF FAIL tex_l1`; the six failing checks stand in
 signoff/pending). This section was last changed with the commit that
-records top-22's sign-off, flat-4 and ci-14; each figure names the run
+records top-22's sign-off, flat-4 and ci-15; each figure names the run
 behind it, recorded in
 [runs/README.rst](runs/README.rst). SRAM timing rests on the kit's
 typical-only SRAM views, so every SRAM timing figure is an estimate.
@@ -118,7 +118,7 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 | Flat timing, both levels, three modes | 0 | -52.3 ps setup, -31.2 ps hold, open | flat-4 |
 | Control outputs known after reset (four-state) | none unknown | none unknown | ci-14 (`make xcheck`) |
 | Gate-level runs on final netlists | all pass | 24 of 24 (bank) | bank-11 sign-off |
-| CI on a clean clone | passes, about 20 minutes | exit 0 in 11.5 minutes | ci-14 |
+| CI on a clean clone | passes, about 20 minutes | exit 0 in 12 minutes | ci-15 |
 
 ## Using the repository
 

@@ -7,7 +7,12 @@ BIST and scan. It is built in ASAP7 at 1.0 GHz as two levels: the bank
 partition `tex_bank`, hardened once and placed four times, and the top
 `tex_l1`.
 
-![routed bank](runs/img/tex_bank_route.png)
+![routed top, run top-22](runs/img/tex_l1_route.png)
+
+The routed top of run top-22 (M7 shown): the four banks with the channels
+between them, the descriptor register files in the west strip, and the
+texel and fill columns over the banks among the supply straps. The routed
+bank of run bank-11 is in runs/img/tex_bank_route.png.
 
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review findings

@@ -432,8 +432,9 @@ channel at one end, according to where its pins lie:
 
 - the outer set (bits 64 to 255), whose pins lie near the channel's outer
   ends: the north pair's result rises into the north strip and runs along
-  it to the bit's column, where a buffer drives one straight M7 wire over
-  both bank rows and the horizontal channel to the final OR2 in the south
+  it to the bit's column, where a buffer drives a straight M7 wire over the
+  north bank row to a repeater in the horizontal channel, and the repeater
+  drives it on over the south bank row to the final OR2 in the south
   strip, at the same column; the south pair's result runs along the south
   strip to it;
 - the inner set (bits 0 to 63), whose pins lie near the crossing: both
@@ -445,16 +446,19 @@ The outer end of each arm thus carries 192 merged wires and the horizontal
 channel 32 on each side of the crossing, beside the fill bus and the miss
 wires. Half of each set's columns lie over the west banks and half over
 the east banks: the inner set's 0.5 um apart next to the vertical channel,
-the outer set's beyond them, 0.62 um apart in the west (clear of the
-quad's and the west banks' scan wires over bank 0) and 0.9 um apart in the
-east. Each merged bit loads two output flops, ``texel_data[i]`` through the
+the outer set's beyond them, 0.58 um apart in the west (clear of the
+quad's and the west banks' scan wires over bank 0, and of the closed M7
+band along the west banks' outer edge) and 0.9 um apart in the east. Each merged bit loads two output flops, ``texel_data[i]`` through the
 low half's load enable and ``texel_data[i + 256]``, and both pins stand
 under the bit's column, two M5 tracks apart; the placer puts the flops
 beside them (3.5 um from their pins on average in the first placement). A
-column is up to 275 um of M7 (12.5 ohm and 0.15 fF a micron), which a
-BUFx6f drives within the slew limit; no cell can stand over the banks, so
-the flow keeps the columns and the wires along the strips as drawn and
-does not buffer them. The soft placement blockage over each arm, but for
+column's wire over one bank row is up to 140 um of M7 (12.5 ohm and
+0.15 fF a micron), which a BUFx6f drives within the slew limit. In run
+top-22 one BUFx6f drove both rows, 275 um, and 121 merge inputs missed
+the 320 ps slew limit (568 ps at the slow corner), so each outer column
+now has its repeater where it crosses the horizontal channel. No cell can
+stand over the banks, so the flow keeps the columns and the wires along
+the strips as drawn and does not buffer them. The soft placement blockage over each arm, but for
 the 44 um next to the crossing, keeps other logic out of the channel's
 ends. The path from the bank's output register to the top's texel
 register stays within the bank's 450 ps output budget.
@@ -475,6 +479,21 @@ its M6 obstruction (written by flow/lib/top_abstract.py into the top's
 build folder), and the floorplan closes M6 over each bank with
 an obstruction of the top's own. M7 then keeps its tracks over the banks
 (run top-18). The hand-off abstract and sign-off keep the bank's own LEF.
+
+The horizontal channel's west mouth, where the fill bus, the miss wires
+and the L2 request pass from the west strip, is the top's tightest
+place. In run top-22 the global router found it full and took nets from
+the west strip across the west banks' outer edge, where M6 is closed, up
+to M7 over the bank and back down into the channel; detailed routing left
+66 M6 shorts there. Two changes clear it. M7 is closed in a 4.4 um band
+along the west banks' outer edge, which no texel or fill column uses, so
+that no route can rise there, and the horizontal layers keep more of
+their tracks for the router (M2 gives up 10%, M4 and M6 5%;
+flow/tex_l1/setup.tcl). On top-23's placement the first global route then
+left 2 overflowing gcells instead of 17, both at the L2 pins beside a
+descriptor register file, which now stands 5 um from the west edge
+instead of 2. A channel one M6 period wider (17.2 um) cleared the mouth
+as well, but channels may take at most 12 um.
 
 The fill bus (264 bits with its line and beat) reaches the west banks'
 fill pins from the west strip along the horizontal channel. The east
@@ -579,13 +598,29 @@ which are most of the port registers, came about 100 ps after the rest
 the mean. After the tree, the early branches of the core clock therefore
 get BUFx4 buffers, each as high in the tree as the whole branch below it is
 early, until the mean arrival of every group of registers on one net is at
-the slow corner within 40 ps of the 98th percentile of the groups
+the slow corner within 24 ps of the 98th percentile of the groups
 (flow/tex_l1/clock_balance.tcl). A buffer high in the tree is shared by
 the registers below it, so hold between neighbours gains no uncommon
 clock path; buffers at each leaf took 1,100 more hold buffers (run
-top-20). The banks are hung on the tree after that, each on the tap that
-comes closest to its wanted lead, and a bank left more than 10 ps early
-gets delay buffers ahead of its clock buffer (flow/tex_l1/post_cts.tcl).
+top-20).
+
+The macros go on the tree before that balance, each on the tap that comes
+closest to its wanted lead, with its buffer at the tap's driver so that the
+long wire to the macro hangs on the buffer and not on the register tree.
+After the balance each macro's tap is chosen again, the registers are
+balanced once more, and a bank left more than 10 ps early gets delay
+buffers ahead of its clock buffer (flow/tex_l1/post_cts.tcl). In run
+top-22 the banks were hung after the balance, beside their clock pins,
+and the wires' load on taps high in the tree left the channels' registers
+90 ps after the west strip's.
+
+The port budgets count from the mean clock arrival, and the 5% derates
+act on both the launching and the capturing clock below their common
+point, so an input path loses about a tenth of the insertion delay. The
+tree is therefore built of LVT BUFx12 cells: with RVT the insertion delay
+at the slow corner was 700 ps, and the L2 request register, which
+``l2_req_ready`` loads in the cycle's last 450 ps, missed setup by 70 ps
+after the tree (run top-23); with LVT buffers it was 500 ps.
 
 The banks' grid uses M1 rails with M5 and M6 straps, the M5 straps also
 crossing the SRAMs' M4 supply pins. The top's mesh on M8 and M9 reaches the

@@ -204,6 +204,12 @@ $(BANK_STAMP)/eco.done: $(BANK_STAMP)/eco_vt.done $(call tex_sum,bank_eco)
 	$(bank_final)
 	touch $@
 
+# The databases that sign-off, flat timing, the targets and the hand-off
+# read: the bank's after its threshold-voltage round, the top's after its
+# ECO round
+BANK_FINAL_DONE = $(BANK_STAMP)/eco_vt.done
+L1_FINAL_DONE = $(L1_STAMP)/eco.done
+
 # Threshold-voltage ECO on the routed bank: drivers of nets over the slew
 # limit take their SLVT twin, with no change to the wiring
 $(eval $(call tex_sum_rule,bank_eco_vt,$(TEX_ROOT)/flow/tex_bank/eco_vt.tcl))
@@ -218,13 +224,13 @@ bank-eco-vt: $(BANK_STAMP)/eco_vt.done
 
 # Picture of the routed bank: macros, cell density, pins and the M6 wiring,
 # whose reserved tracks stay empty
-bank-picture: $(BANK_STAMP)/final.done
+bank-picture: $(BANK_FINAL_DONE)
 	klayout -zz -r $(TEX_ROOT)/flow/lib/picture.py -rd def=$(BANK_RESULTS)/6_final.def \
 	  -rd lefs="$(BANK_LEFS)" -rd layers="M6" -rd out=$(BANK_STAMP)/tex_bank_final.png
 
 # Sign-off of the routed bank, every check in every mode
 BANK_SIGNOFF_OUT ?= $(TEX_ROOT)/build/signoff/tex_bank
-bank-signoff: $(BANK_STAMP)/final.done
+bank-signoff: $(BANK_FINAL_DONE)
 	cd $(TEX_ROOT) && $(or $(SIGNOFF),signoff) run signoff/tex_bank.toml -j $(NUM_CORES) --out $(BANK_SIGNOFF_OUT)
 
 .PHONY: bank-cts bank-route bank-final bank-eco bank-picture bank-signoff
@@ -346,10 +352,20 @@ $(L1_STAMP)/final.done: $(L1_STAMP)/route.done $(call tex_sum,l1_final)
 	$(l1_final)
 	touch $@
 
-.PHONY: l1-cts l1-route l1-final
+# ECO round on the routed top for the last misses (flow/tex_l1/eco.tcl),
+# then the final steps again
+$(eval $(call tex_sum_rule,l1_eco,$(TEX_ROOT)/flow/tex_l1/eco.tcl))
+$(L1_STAMP)/eco.done: $(L1_STAMP)/final.done $(call tex_sum,l1_eco)
+	$(l1_orfs) DONT_USE_CELLS="$(TEX_DONT_USE)" FILL_CELLS="$(TEX_FILL_CELLS)" TEX_ECO_HOLD_MARGIN=5 \
+	  run RUN_SCRIPT=$(TEX_ROOT)/flow/tex_l1/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(l1_final)
+	touch $@
+
+.PHONY: l1-cts l1-route l1-final l1-eco
 l1-cts: $(L1_STAMP)/cts.done
 l1-route: $(L1_STAMP)/route.done
 l1-final: $(L1_STAMP)/final.done
+l1-eco: $(L1_STAMP)/eco.done
 
 L1_LEFS = $(TEX_CELL_LEFS) $(PLATFORM_LEF)/fakeregfile_128x64.lef \
   $(call tex_results,tex_bank)/tex_bank.lef
@@ -358,6 +374,12 @@ l1-images: $(L1_STAMP)/grt.done
 	TEX_STAGE=3_7_global_route $(call tex_run,tex_l1,write_def,3_9_write_def)
 	$(call tex_picture,tex_l1,$(L1_LEFS),,)
 	$(call tex_picture,tex_l1,$(L1_LEFS),,M7)
+
+# Sign-off of the top and the project's own checks on the routed levels
+signoff-top: $(L1_FINAL_DONE) $(BANK_FINAL_DONE)
+flat-timing flat-timing-bad: $(L1_FINAL_DONE) $(BANK_FINAL_DONE)
+$(BANK_RESULTS)/3_place.odb: $(BANK_STAMP)/place.done
+$(L1_RESULTS)/3_place.odb: $(L1_STAMP)/place.done
 
 # CI: the bank through global placement, its checks and the floorplan check
 .PHONY: flow-ci

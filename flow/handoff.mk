@@ -17,8 +17,8 @@ HANDOFF_THREADS ?= $(NUM_CORES)
 HANDOFF_BANK_RESULTS ?= $(BANK_RESULTS)
 HANDOFF_L1_RESULTS ?= $(L1_RESULTS)
 # The bank's final database is the one its threshold-voltage round writes.
-HANDOFF_BANK_DEPS ?= $(if $(BANK_STAMP),$(BANK_STAMP)/eco_vt.done)
-HANDOFF_L1_DEPS ?= $(if $(L1_STAMP),$(L1_STAMP)/final.done)
+HANDOFF_BANK_DEPS ?= $(BANK_FINAL_DONE)
+HANDOFF_L1_DEPS ?= $(L1_FINAL_DONE)
 
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func mbist shift

@@ -27,9 +27,9 @@ TARGETS_MODES ?= func mbist shift
 TARGETS_SETTINGS ?=
 # The final stages that write the databases (none if flow/flow.mk was not
 # read first)
-targets_final = $(if $(BANK_STAMP),$(BANK_STAMP)/final.done) $(if $(L1_STAMP),$(L1_STAMP)/final.done)
+targets_final = $(BANK_FINAL_DONE) $(L1_FINAL_DONE)
 TARGETS_DEPS ?= $(targets_final)
-TARGETS_BANK_DEPS ?= $(if $(BANK_STAMP),$(BANK_STAMP)/final.done)
+TARGETS_BANK_DEPS ?= $(BANK_FINAL_DONE)
 TARGETS_TOP_DEPS ?= $(targets_final)
 
 # One run of the check; the argument overrides any of the settings.

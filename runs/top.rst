@@ -798,3 +798,131 @@ the four banks with the vertical and horizontal channels between them,
 the descriptor register files in the west strip, and the texel and fill
 columns over the banks among the M7 supply straps, with the new pair on
 each bank column's centre.
+
+top-23 to top-25: the channel mouth, the slew columns and the tree
+------------------------------------------------------------------
+
+Three faults of top-22 were taken apart before another routed pass.
+
+**Slew.** An outer texel column was one BUFx6f driving 275 um of M7 over
+both bank rows, and 121 merge inputs missed the 320 ps limit (568 ps at
+the slow corner). Each outer column now has a BUFx6f repeater fixed where
+it crosses the horizontal channel, in two rows between the channel's east
+stage flops and the north fill stage (floorplan.tcl); 192 cells more, and
+texel_columns.tcl and texel_hold.tcl count 1,216 texel cells.
+
+**The west mouth.** top-22's 66 M6 shorts lay at the west banks' outer
+edge. The global routes showed why: a net such as ``bank_miss_line[11]``
+left the west strip, crossed the bank's edge on M4 and M6 (capacity 0
+there, since M6 is closed over the bank), rose to M7 over the bank, came
+back down into the channel and ran east. The channel's west mouth was full,
+and the detour over a closed edge cost the router less. Global routes of
+top-22's placement (6 minutes each, 4_cts database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Overflowing gcells
+   * - top-22's settings
+     - 75
+   * - M7 closed 4.4 um along the west banks' outer edge
+     - 48 (6 nets, all crossing the band)
+   * - M3 and M5 adjustments lowered
+     - 90
+   * - ``-grid_origin`` 90 to 400 DBU
+     - 75 in every case (the option has no effect; a gcell grid made
+       before the route is replaced by the router's own)
+
+top-23 then placed the design with the repeaters, the M7 band (the west
+fill feed columns moved east of it, which the floorplan now checks) and
+the new clock order below. Its first global route left 34 overflowing
+gcells. A copy with the horizontal channel one M6 period wider (17.248 um,
+die 283.86 um tall) left 1, but the requirements allow channels of at most
+12 um, so that copy (top-23w) and top-24, built on it, only measured the
+timing. On top-23's placement (with the tree of ctsexp-1 below), lower
+adjustments on the horizontal layers decided it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer adjustments (M2, M3, M4, M5, M6, M7)
+     - Overflowing gcells
+   * - 0.20, 0.15, 0.10, 0.05, 0.10, 0.05 (top-22)
+     - 17 (two nets over the west banks' edge; the L2 pins)
+   * - 0.10, 0.15, 0.05, 0.05, 0.05, 0.05
+     - 2 (four ``l2_fill_data`` pins beside ``u_desc0``, 2 um from the edge)
+   * - 0.05, 0.05, 0, 0, 0, 0
+     - 0
+
+The second row is the top's setting now, and the register files stand
+5 um from the west edge instead of 2.
+
+**The tree.** top-22 hung the banks after the balance, on taps high in the
+tree, with their buffers beside the banks; the wires to the banks loaded
+those taps, and on placement parasitics of its 4_cts database the
+channels' registers came 90 ps after the west strip's (736.1 against
+642.8 ps, slow corner). post_cts.tcl now hangs the macros first, balances,
+chooses each macro's tap again and balances once more; each macro's
+buffer stands at its tap's driver, so the long wire hangs on the buffer;
+the band is 12 ps instead of 20. Even balanced, the L2 request register
+missed setup: signoff's port budgets count from a register at the mean
+arrival, and with the 5% derates an input path loses about a tenth of the
+clock path below the common point. The tree is now LVT BUFx12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (after the tree, slow corner)
+     - Insertion mean
+     - WNS
+     - TNS
+   * - top-23: RVT tree, macro buffers beside the macros
+     - 704.8 ps
+     - -69.9 ps
+     - -1,269.5 ps
+   * - ctsexp-1: top-23's placement, LVT tree, buffers at the taps
+     - 506.5 ps
+     - -48.9 ps
+     - -696.8 ps
+   * - top-24: as ctsexp-1 with the 17.248 um channel
+     - 500.0 ps
+     - -46.1 ps
+     - -220.0 ps
+   * - top-25: as ctsexp-1 with the new adjustments and register files
+     - 496.5 ps
+     - +0.1 ps
+     - 0
+
+Two fences were tried for the L2 request register's 114 flops beside the
+request pins (one inside the west strip's fence, then one cut out of it);
+the global placer diverged in both (GPL-0305), and the idea was dropped.
+A west strip fence of 90 um instead of 150 um gave the same slack after
+the tree as top-25 (0.0 ps), so it was not taken either.
+
+top-25's global route (12 threads) left 18 overflowing gcells, every one
+at the east banks' texel pins, where three pins on every sixth M4 track
+meet in a gcell that the bank covers by 18% (capacity 2, usage 3), or
+where such a net enters the pins' gcell column a few gcells away.
+Detailed routing reached the same pins clean in top-22. The route gate
+(grt_post.tcl) now lets through a gcell whose every source net has a bank
+pin in its column and which is over by no more than those pins, lists
+each one, and stops on any other overflow; on the trial report of
+top-23's placement (17 gcells) it stops. It also lets hold misses of up
+to 30 ps through, since the ECO round after detailed routing (eco.tcl)
+mends hold on the routes, which moved it from -9.6 to -31.2 ps in top-22.
+
+.. code-block:: text
+
+   route gate: all 18 overflowing gcells are block pin access
+   tex_l1 5_1_grt: slow WNS -19.2 TNS -217.8 hold -17.7 ps
+   tex_l1 5_1_grt: fast WNS 149.8 TNS 0.0 hold -16.7 ps
+   tex_l1 5_1_grt: slow insertion mean 521.2 min 95.3 max 633.1 ps over 3120 registers
+   tex_l1 5_1_grt: hold buffers 4167, 303.8 um2 (9.71% of cell area); clock buffers 408
+
+The setup misses are the MBIST select into ``u_desc0``'s register file and
+the hold misses its read data into ``u_miss/u_addr``: the register files'
+leads came out at 200.8 ps (``u_desc0``) and 288.7 ps (``u_desc1``) at the
+slow corner against 56.5 and 142.9 ps at the fast one, where the tap is
+chosen, with their buffers at the taps. The L2 request register meets
+setup.

@@ -18,13 +18,18 @@ set balance_clock clk
 set balance_cell BUFx4_ASAP7_75t_R
 set balance_corner slow
 set balance_band $::env(TEX_CLOCK_BALANCE_BAND)
-set balance_rounds 16
+set balance_rounds 24
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# The macros, hung on the tree by now, keep the lead that post_cts.tcl
+# gives them and are no register group here.
 set clock_pins [dict create]
 foreach pin [all_registers -clock [get_clocks $balance_clock] -clock_pins] {
-  dict set clock_pins [sta::sta_to_db_pin $pin] $pin
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {![[[$db_pin getInst] getMaster] isBlock]} {
+    dict set clock_pins $db_pin $pin
+  }
 }
 
 # The tree as nets: each net's driver, its own registers' mean arrival and

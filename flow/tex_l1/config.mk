@@ -106,12 +106,16 @@ export TEX_ROUTE_HOLD_FLOOR = -5
 export SKIP_ANTENNA_REPAIR = 1
 
 # Clock tree
-# RVT BUFx12 as in the bank. The banks and the descriptor register files
+# LVT BUFx12. Port budgets count from the mean clock arrival, and with the
+# 5% derates on both sides an input path loses a tenth of the clock path
+# below the common point: about 65 ps of setup at the L2 request register
+# behind RVT buffers (top-23, 700 ps of insertion at the slow corner).
+# The banks and the descriptor register files
 # are hung on the register tree after it is built (cts.tcl): the register
 # files TEX_MACRO_CLOCK_LEAD ps ahead of their input registers, and each
 # bank ahead of the top's registers that feed it by the bank's clock
 # latency at the fast corner (TEX_MACRO_CLOCK_LEADS, from the bank's tree).
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The tree's buffers keep off the banks, where no row is, and no dummy
 # loads are added: placed over a bank, the legalizer found no row for
 # them (DPL-0036). CTS_ARGS replaces the flow's arguments, so all are here.
@@ -120,8 +124,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware 
 export PRE_CTS_TCL = $(TEX_L1)/cts.tcl
 export POST_CTS_TCL = $(TEX_L1)/post_cts.tcl
 # Leaves of the core clock more than twice this early are delayed to
-# within it of the latest leaf (clock_balance.tcl), in ps.
-export TEX_CLOCK_BALANCE_BAND = 20
+# within it of the latest leaf (clock_balance.tcl), in ps. About half a
+# BUFx4's delay, so that the routes' own spread still fits the 50 ps port
+# skew limit.
+export TEX_CLOCK_BALANCE_BAND = 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export TEX_SDC_FILE = $(SDC_FILE)
 export TEX_MACRO_CLOCK_LEAD = 50

@@ -193,8 +193,9 @@ proc fill_columns {bank low high count core_lx} {
   }
   return $columns
 }
-# North feeds over bank 0 among the west texel columns, west of the
-# banks' scan columns (pins from inner_west - 64 um); south feeds over
+# North feeds over bank 0 among the west texel columns, east of the
+# closed M7 band along the bank's outer edge (floorplan.tcl) and west of
+# the banks' scan columns (pins from inner_west - 64 um); south feeds over
 # bank 2 between its scan columns and the inner texel columns, then among
 # the west texel columns; drops over the east banks beyond their scan
 # columns (to east_x + 56 um), up to 1.3 um from the core's east edge, which
@@ -202,9 +203,9 @@ proc fill_columns {bank low high count core_lx} {
 # row's end cap.
 set scan_west [expr {$inner_west - 64.5}]
 set fill_column_sets [dict create \
-  north_feed [fill_columns 0 [expr {$west_x + 0.5}] $scan_west 66 $core_lx] \
+  north_feed [fill_columns 0 [expr {$west_x + $west_band + 0.2}] $scan_west 66 $core_lx] \
   south_feed [concat [fill_columns 2 [expr {$inner_west - 53.0}] [expr {$inner_west - 18.0}] 88 $core_lx] \
-    [fill_columns 2 [expr {$west_x + 0.5}] $scan_west 22 $core_lx]] \
+    [fill_columns 2 [expr {$west_x + $west_band + 0.2}] $scan_west 22 $core_lx]] \
   north_drop [fill_columns 1 [expr {$east_x + 56.0}] [expr {$core_ux - 1.3}] 66 $core_lx] \
   south_drop [fill_columns 3 [expr {$east_x + 56.0}] [expr {$core_ux - 1.3}] 110 $core_lx]]
 

@@ -30,8 +30,9 @@ proc place {inst x y orient} {
 # Banks
 # A 2 x 2 array against the east edge. Every copy turns its east and
 # south pins to the die's centre. The horizontal channel makes the two
-# rows 26 M6 periods apart, so the reserved tracks of both rows fall on
-# one pattern.
+# rows 23 M6 periods apart, so the reserved tracks of both rows fall on
+# one pattern; the next such width, 17.248 um, is over the 12 um that
+# channels may take.
 set vertical_channel 11.9
 set horizontal_channel 11.488
 set south_strip 12.0
@@ -61,10 +62,11 @@ place $bank3 $east_x $south_y R180
 # leave free.
 #
 # Outer set: the north pair's result rises into the north strip and runs
-# along it to the bit's column, where a fixed buffer drives one straight
-# M7 wire over both bank rows to the final OR2, fixed in the south strip
-# at the same column; the south pair's result runs along the south strip
-# to it. Inner set: both pairs' results meet in the final OR2, fixed in
+# along it to the bit's column, where a fixed buffer drives a straight M7
+# wire over the north bank row to a repeater in the horizontal channel, and
+# that one over the south bank row to the final OR2, fixed in the south
+# strip at the same column; the south pair's result runs along the south
+# strip to it. Inner set: both pairs' results meet in the final OR2, fixed in
 # the crossing of the channels, whose result runs along the horizontal
 # channel to the bit's column, where a fixed buffer drives M7 over the
 # south bank row to the south strip. The bit's two texel_data pins stand
@@ -72,10 +74,11 @@ place $bank3 $east_x $south_y R180
 #
 # Half of each set goes west and half east. The inner set's columns stand
 # 0.5 um apart next to the vertical channel, so that their wires along the
-# horizontal channel are short. The outer set's stand beyond them: 0.62 um
+# horizontal channel are short. The outer set's stand beyond them: 0.58 um
 # apart in the west, beyond the address unit's and the west banks' scan
-# wires, so that the last one stays just inside bank 0's west edge, and
-# 0.9 um apart in the east. A bit that is not one such OR4 stops the flow.
+# wires, so that the last one stays clear of the closed M7 band along the
+# west banks' outer edge (below), and 0.9 um apart in the east. A bit that
+# is not one such OR4 stops the flow.
 set texel_inner_bits 64
 set inner_west [expr {$west_x + $bank_width}]
 proc texel_net {bank bit} {
@@ -133,7 +136,12 @@ set channel_low [expr {$south_y + $bank_height}]
 set channel_rows [list [strip_row [expr {$channel_low + 5.2}] $channel_low $north_y] \
   [strip_row [expr {$channel_low + 5.47}] $channel_low $north_y] \
   [strip_row [expr {$channel_low + 5.74}] $channel_low $north_y]]
-foreach rows [list $column_rows $merge_rows $channel_rows] {
+# An outer column's repeater where it crosses the horizontal channel, in
+# the two rows between the channel's east stage flops and the north fill
+# stage
+set repeater_rows [list [strip_row [expr {$channel_low + 7.14}] $channel_low $north_y] \
+  [strip_row [expr {$channel_low + 7.41}] $channel_low $north_y]]
+foreach rows [list $column_rows $merge_rows $channel_rows $repeater_rows] {
   if {[lindex $rows 0 0] == [lindex $rows 1 0]} {
     error "floorplan: the texel columns need two rows in each strip"
   }
@@ -269,26 +277,36 @@ for {set bit 0} {$bit < $texel_bits} {incr bit} {
     fix_cell $buffer $x [lindex $channel_rows [expr {$k % 3}]]
     set wires [list $north $south $merged]
   } else {
-    # Outer set: column buffer in the north strip, final OR2 in the south
+    # Outer set: column buffer in the north strip, a repeater in the
+    # horizontal channel, final OR2 in the south strip. In top-22 one BUFx6f
+    # drove the whole column over both bank rows, and 121 merge inputs
+    # missed the slew limit (568 ps against 320 at the slow corner); the
+    # repeater halves each wire.
     set k [expr {$bit - $texel_inner_bits}]
     set column [odb::dbNet_create $block texel_column_$bit]
+    set column_south [odb::dbNet_create $block texel_column_south_$bit]
+    set repeater [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_$flavour] \
+      texel_column_repeater_$bit]
     [$buffer findITerm A] connect $north
     [$buffer findITerm Y] connect $column
-    [$merge findITerm A] connect $column
+    [$repeater findITerm A] connect $column
+    [$repeater findITerm Y] connect $column_south
+    [$merge findITerm A] connect $column_south
     [$merge findITerm Y] connect $output
     if {$k < 96} {
-      set x [expr {$inner_west - 65.0 - $k * 0.62}]
+      set x [expr {$inner_west - 65.0 - $k * 0.58}]
     } else {
       set x [expr {$east_x + 18.0 + ($k - 96) * 0.9}]
     }
     fix_cell $buffer $x [lindex $column_rows [expr {$k % 2}]]
+    fix_cell $repeater $x [lindex $repeater_rows [expr {$k % 2}]]
     fix_cell $merge $x [lindex $merge_rows [expr {$k % 2}]]
-    set wires [list $north $south $column]
+    set wires [list $north $south $column $column_south]
   }
   # Repair sees a column with the platform's average wire and would buffer
-  # it over the banks, where no cell can stand; on M7 one BUFx6f drives it
-  # within the slew limit. The wires along the strips and the horizontal
-  # channel, up to 125 um, are driven by OR2x4 gates. All stay as drawn;
+  # it over the banks, where no cell can stand; on M7 a BUFx6f drives each
+  # bank row's length within the slew limit. The wires along the strips
+  # and the horizontal channel, up to 125 um, are driven by OR2x4 gates. All stay as drawn;
   # an inner column, which is the output flops' input, is held once the
   # scan flops are in (texel_columns.tcl).
   # The gates are held once the power grid has connected them
@@ -317,12 +335,13 @@ foreach {low high} [list [expr {$north_y + $reach}] $bank_top $south_y [expr {$c
 puts "floorplan: $texel_bits texel bits merged through columns over the banks, each loading two output flops"
 
 # Descriptor register files, in the west strip beside the horizontal
-# channel, pins facing east to the miss path
+# channel, pins facing east to the miss path. The L2 pins beside them need
+# room to turn: 2 um from the edge, their wires overflowed there.
 lassign [macros_of fakeregfile_128x64] desc0 desc1
 set desc_height [tex_um [[$desc0 getMaster] getHeight]]
 set centre_y [expr {$south_y + $bank_height + $horizontal_channel / 2.0}]
-place $desc0 [expr {$core_lx + 2.0}] [expr {$centre_y + 8.0}] MY
-place $desc1 [expr {$core_lx + 2.0}] [expr {$centre_y - 8.0 - $desc_height}] MY
+place $desc0 [expr {$core_lx + 5.0}] [expr {$centre_y + 8.0}] MY
+place $desc1 [expr {$core_lx + 5.0}] [expr {$centre_y - 8.0 - $desc_height}] MY
 
 # Pins
 proc place_row {names layer edge from step} {
@@ -460,5 +479,31 @@ foreach bank [list $bank0 $bank1 $bank2 $bank3] {
     [$outline xMax] [$outline yMax]
 }
 
+# M7 along the west banks' outer edge
+# Global routing took nets from the west strip across the banks' edge,
+# where M6 is closed, to M7 over the bank (68 overflowing gcells at
+# x 40 to 44 um, 66 M6 shorts after detailed routing in top-22). With M7
+# closed there, a trial global route of top-22's placement took 6 nets
+# across the edge against 40 before.
+set m7 [[ord::get_db_tech] findLayer M7]
+set west_band 4.4
+foreach bank [list $bank0 $bank2] {
+  set outline [$bank getBBox]
+  odb::dbObstruction_create $block $m7 [$outline xMin] [$outline yMin] \
+    [expr {[$outline xMin] + [tex_dbu $west_band]}] [$outline yMax]
+}
+
 # Fill bus to the east banks, through the strips
 source $::env(TEX_ROOT)/flow/tex_l1/fill_bus.tcl
+
+# No column driver in the closed band
+foreach inst [$block getInsts] {
+  if {![regexp {^(texel_column_buffer|texel_column_repeater|fill_feed)_\d+$} [$inst getName]]} {
+    continue
+  }
+  set box [[$inst findITerm Y] getBBox]
+  set x [tex_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  if {$x > $west_x - 0.5 && $x < $west_x + $west_band + 0.1} {
+    error "floorplan: [$inst getName] drives a column at x $x um in the closed M7 band"
+  }
+}

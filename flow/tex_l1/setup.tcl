@@ -14,7 +14,11 @@ set_wire_rc -clock -layer M5
 # The top has few cells, so every layer gives up less than the platform's
 # quarter for pin access: the channel's ends need nearly all of
 # their vertical tracks for the texels, and M7 over the banks carries the
-# texel columns.
+# texel columns. The horizontal layers give up least: the horizontal
+# channel's west mouth carries the fill bus, the miss wires and the L2
+# request, and on top-23's placement the router left 17 overflowing gcells
+# there and at the L2 pins with M2 at 0.20 and M4 and M6 at 0.10, and 2,
+# at the L2 pins, with these.
 #
 # The global router takes the top routing layer over a hardened block whose
 # obstructions reach the layer below as closed, since a wire there could
@@ -23,7 +27,7 @@ set_wire_rc -clock -layer M5
 # M7 open over the banks and puts no route on M8; the signal range goes
 # back to M2 to M7 before the routes are written (tex_routing_range), so
 # detailed routing stays at M7 and below.
-set ::tex_layer_adjustment {M2 0.20 M3 0.15 M4 0.10 M5 0.05 M6 0.10 M7 0.05}
+set ::tex_layer_adjustment {M2 0.10 M3 0.15 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 proc tex_routing_resources {} {
   set_routing_layers -signal M2-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
   dict for {layer adjustment} $::tex_layer_adjustment {

@@ -2,11 +2,12 @@
 # inserted
 #
 # The floorplan placed each texel bit's pair gates beside their pins, its
-# final OR2 and its column buffer (floorplan.tcl, Texel merge), and the
-# fill bus's feed, turn and drop buffers and the east stage flops with
-# their inverters (fill_bus.tcl). A tap or end cap can stand on such a
-# site: the cell then moves to the nearest free sites of its row, within
-# 1 um, and every one is fixed so that placement leaves it there.
+# final OR2, its column buffer and an outer column's repeater
+# (floorplan.tcl, Texel merge), and the fill bus's feed, turn and drop
+# buffers and the east stage flops with their inverters (fill_bus.tcl). A
+# tap or end cap can stand on such a site: the cell then moves to the
+# nearest free sites of its row, within 1 um, and every one is fixed so
+# that placement leaves it there.
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
@@ -18,7 +19,7 @@ set texel_cells 0
 set fill_cells 0
 set inverters 0
 foreach inst [$block getInsts] {
-  set texel [regexp {^texel_(column_buffer|merge|pair_north|pair_south)_\d+$} [$inst getName]]
+  set texel [regexp {^texel_(column_buffer|column_repeater|merge|pair_north|pair_south)_\d+$} [$inst getName]]
   set fill [regexp {^fill_(feed|turn|drop)_\d+$} [$inst getName]]
   # East stage cells that the floorplan placed; those of the channel's bits
   # are left to the placer.
@@ -39,9 +40,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
-if {$texel_cells != 1024 || $fill_cells != 792 || $inverters ni {0 264}} {
+if {$texel_cells != 1216 || $fill_cells != 792 || $inverters ni {0 264}} {
   error "texel columns: $texel_cells texel cells, $fill_cells fill buffers and flops and $inverters inverters;\
-    1024, 792 and 264 expected"
+    1216, 792 and 264 expected"
 }
 
 # Row segments by their bottom edge, which the rows' cuts around the

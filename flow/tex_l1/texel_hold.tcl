@@ -12,7 +12,7 @@
 # (RSZ-3006 on scan_en).
 set held 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^texel_(column_buffer|merge|pair_north|pair_south)_\d+$} [$inst getName]] &&
+  if {![regexp {^texel_(column_buffer|column_repeater|merge|pair_north|pair_south)_\d+$} [$inst getName]] &&
       ![regexp {^fill_(turn|drop)_\d+$} [$inst getName]]} {
     continue
   }
@@ -27,7 +27,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $inst setDoNotTouch 1
   incr held
 }
-if {$held != 1024 + 352} {
-  error "texel hold: $held texel gates and fill buffers, 1376 expected"
+if {$held != 1216 + 352} {
+  error "texel hold: $held texel gates and fill buffers, 1568 expected"
 }
 puts "texel hold: $held texel gates and fill buffers held"

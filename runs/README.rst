@@ -522,9 +522,45 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - as ci-14, with the hand-off maps' bad cases
+   * - top-23
+     - tex_l1
+     - repeaters on the outer texel columns, M7 closed along the west banks' edge, macros hung before the balance; RVT tree; stopped after the first global route
+     - -69.9 after the tree
+     - -1,270
+     - +20.7 (SS), +16.2 (FF)
+     - 34 (first route)
+     - not run
+     - insertion 704.8 ps (SS); 1,216 texel cells fixed
+   * - top-23w, top-24
+     - tex_l1
+     - top-23 with a 17.248 um horizontal channel (over the 12 um limit, timing only); top-24 adds the LVT tree with macro buffers at their taps; to global route and to the tree
+     - -44.4 at global route (top-23w); -46.1 after the tree (top-24)
+     - -220 (top-24, tree)
+     - -5.4 (FF, top-23w)
+     - 1 (top-23w, first route)
+     - not run
+     - insertion 592.6 ps (top-23w), 500.0 ps (top-24)
+   * - ctsexp-1, grtexp-4
+     - tex_l1
+     - top-23's placement with the LVT tree (clock tree only), then global routes of it with three sets of layer adjustments
+     - -48.9 after the tree
+     - -697
+     - +20.1 (SS)
+     - 17, 2, 0 (runs/top.rst)
+     - not run
+     - insertion 506.5 ps
+   * - top-25
+     - tex_l1
+     - as ctsexp-1 with M2 0.10, M4 and M6 0.05 and the register files 5 um from the west edge; global route with repair
+     - +0.1 after the tree, -19.2 at global route
+     - -218 (global route)
+     - -17.7 (SS), -16.7 (FF) at global route
+     - 18, all at the east banks' texel pins (pin access)
+     - (below)
+     - hold buffers 9.71%; insertion 521.2 ps (SS, global routes)
 
 Records of the runs that decided something: `bank-1 to bank-10 <bank.rst>`_,
-`top-1 to top-21 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
+`top-1 to top-25 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
 <signoff.rst>`_, `cov-1, scan-1 to scan-3, flat-1 to flat-3 and xcheck-1 <checks.rst>`_.
 
 RTL freeze

@@ -604,9 +604,10 @@ the registers below it, so hold between neighbours gains no uncommon
 clock path; buffers at each leaf took 1,100 more hold buffers (run
 top-20).
 
-The macros go on the tree before that balance, each on the tap that comes
-closest to its wanted lead, with its buffer at the tap's driver so that the
-long wire to the macro hangs on the buffer and not on the register tree.
+The macros go on the tree before that balance, each on the tap of the
+core clock's tree that comes closest to its wanted lead, with its buffer
+at the tap's driver so that the long wire to the macro hangs on the buffer
+and not on the register tree.
 After the balance each macro's tap is chosen again, the registers are
 balanced once more, and a bank left more than 10 ps early gets delay
 buffers ahead of its clock buffer (flow/tex_l1/post_cts.tcl). In run

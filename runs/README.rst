@@ -551,13 +551,31 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - insertion 506.5 ps
    * - top-25
      - tex_l1
-     - as ctsexp-1 with M2 0.10, M4 and M6 0.05 and the register files 5 um from the west edge; global route with repair
-     - +0.1 after the tree, -19.2 at global route
-     - -218 (global route)
-     - -17.7 (SS), -16.7 (FF) at global route
+     - as ctsexp-1 with M2 0.10, M4 and M6 0.05 and the register files 5 um from the west edge; global route with repair, detailed route (64 iterations), final
+     - +0.1 after the tree, -19.2 at global route, -56.9 final
+     - -1,622 (final)
+     - +7.2 (SS), -24.2 (FF) final
      - 18, all at the east banks' texel pins (pin access)
-     - (below)
-     - hold buffers 9.71%; insertion 521.2 ps (SS, global routes)
+     - 3 router markers
+     - hold buffers 9.71%; 68 slew violators; insertion 479.0 ps (SS, final); register files hung on fclk
+   * - top-25 sign-off (first)
+     - tex_l1
+     - sign-off of top-25's final files from a copy; one timing session stopped by mistake, so the timing checks did not run
+     - not run
+     - 
+     - not run
+     - 
+     - 54 V1.S.3 (sampled windows), 3 routing markers; LVS passes
+     - SIGNOFF FAIL tex_l1, 13 pass; equivalence, gate-level runs, crossings, power and drop fail on the register files' clock
+   * - ci-16
+     - both
+     - CI on a clean clone of 37482e3 (beside top-25's detailed route), 21 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as ci-15
 
 Records of the runs that decided something: `bank-1 to bank-10 <bank.rst>`_,
 `top-1 to top-25 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run

@@ -926,3 +926,57 @@ leads came out at 200.8 ps (``u_desc0``) and 288.7 ps (``u_desc1``) at the
 slow corner against 56.5 and 142.9 ps at the fast one, where the tap is
 chosen, with their buffers at the taps. The L2 request register meets
 setup.
+
+top-25's detailed route (14 threads, 64 iterations, 01:24 to 02:00)
+ended with 3 markers, against top-22's 104 after its capped 20:
+
+.. code-block:: text
+
+   9555  2097  1432  583  487  443  439  413  404  297  277  250  200
+   168   150   137   120  149  116  113  14   14   7    ...  4    3
+
+The last three are an M4 spacing between ``fill_data[20]`` and bank 2's
+edge at the west mouth, and an M6 short of ``bank_out_texel[440]`` into
+bank 1's closed M6 at its texel pins. The final database:
+
+.. code-block:: text
+
+   tex_l1 6_final_func: slow WNS -56.9 TNS -1621.5 hold 7.2 ps
+   tex_l1 6_final_func: fast WNS 150.9 TNS 0.0 hold -24.2 ps
+   tex_l1 6_final_func: slow insertion mean 479.0 min 82.3 max 624.3 ps over 3120 registers
+   tex_l1 6_final_func: slew, capacitance and fanout violators: 68
+   tex_l1 6_final_func: hold buffers 4167, 303.8 um2 (9.71% of cell area); clock buffers 408
+   tex_l1 6_final_func: router markers 3
+
+The setup misses run from the north strip's input registers
+(``u_front.input_v``) to the bank request registers at the centre, whose
+launching clock came out late on the routes again (the slowest register
+624 ps against a mean of 479); the hold misses are port inputs into the
+same strip and its scan path. The slew violators fell from 121 to 68.
+The report's count of signal wires in reserved M6 bands places the bands
+from the die's origin, as for the bank; the top's bands run from each bank
+row and are obstructions, so that figure does not apply at the top.
+
+**A fault of the new tree stage.** Sign-off of this database (run from a
+copy of its files) failed equivalence on the register files' clock pins:
+post_cts.tcl's second choice of taps searched every clock tree and hung
+both register files on ``fclk``, which also failed the gate-level runs
+(an assertion in bank 2's queue control, from the wrong descriptor reads)
+and left 976 unlisted crossings. The tap search now takes the core
+clock's tree only (flow/tex_l1/macro_taps.tcl), and the ECO round moves
+any macro buffer found off that tree to the core clock's tap nearest its
+lead, judged on the routed parasitics; in top-25 it moved both register
+files, to within 5.4 and 2.0 ps of their 50 ps lead at the fast corner.
+Since the tree stage's script changed after top-25's tree was built, the
+ECO round and the final steps after it were run by flow/flow.mk's recipes
+by hand, without make's stamps; a clean build runs the corrected tree
+stage instead. A timing session of that first sign-off run was stopped by
+mistake, so its timing checks did not run; its layout checks did: LVS
+passes (nothing left under its pending row), routing has the three
+markers above, placement, grid and macros pass.
+
+.. image:: img/tex_l1_route_top25.png
+   :width: 60%
+
+top-25's final layout before its ECO round (flow/lib/picture.py on its
+final DEF, M7 shown).

@@ -28,15 +28,63 @@ read_sdc $::env(TEX_SDC_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-tex_slack_figures 6_0_eco_before
 
-# Repair
-remove_fillers
+# Macros on the core clock
+# Every macro's buffer must hang on the core clock's tree; top-25's tree
+# stage put the register files on fclk. Such a buffer moves to the core
+# clock's tap nearest its lead, and the old and new tap nets are routed
+# again.
+source $::env(TEX_ROOT)/flow/tex_l1/macro_taps.tcl
+set core_nets {}
+foreach tap [tex_core_taps] {
+  dict set core_nets [[lindex $tap 0] getName] 1
+}
+set off_tree {}
+set old_taps {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  set buffer ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [string match "macro_clock_*" [$net getName]]} {
+      lappend pins [[$iterm getMTerm] getName]
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          set buffer [$driver getInst]
+        }
+      }
+    }
+  }
+  if {$buffer eq "" || [dict exists $core_nets [[[$buffer findITerm A] getNet] getName]]} {
+    continue
+  }
+  dict set off_tree [$inst getName] $pins
+  lappend old_taps [[$buffer findITerm A] getNet]
+}
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+remove_fillers
 global_route -start_incremental
+# The taps are judged on the routed parasitics: a placement estimate here
+# left the global routes of the moved nets behind (GRT-0703 in repair).
+if {[dict size $off_tree]} {
+  set feeding [dict create]
+  tex_retap_macros $off_tree $::env(TEX_MACRO_CLOCK_CORNER) [dict create {*}$::env(TEX_MACRO_CLOCK_LEADS)] \
+    $::env(TEX_MACRO_CLOCK_LEAD) feeding 0
+  # Each moved buffer stands on its tap's driver until legalized here;
+  # with the other cells locked later, the legalizer left it there.
+  detailed_placement
+}
+puts "eco: [dict size $off_tree] macros moved to the core clock's tree"
+tex_slack_figures 6_0_eco_before
+
+# Repair
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
 repair_timing -setup -setup_margin 0 -verbose
@@ -103,6 +151,9 @@ foreach inst [$block getInsts] {
       incr unrouted [tex_unroute [$iterm getNet]]
     }
   }
+}
+foreach net $old_taps {
+  incr unrouted [tex_unroute $net]
 }
 global_route -end_incremental -allow_congestion
 puts "eco: [llength $changed] new or changed cells; $unrouted nets routed again"

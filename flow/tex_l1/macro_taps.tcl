@@ -1,0 +1,222 @@
+# tex_l1 macro clock taps, for the tree stage and the ECO round
+
+# Nets of the core clock's tree, each with its driving pin
+proc tex_core_taps {} {
+  set taps {}
+  foreach tap [tex_tree_taps] {
+    lassign $tap net driver
+    set root $net
+    while {1} {
+      set up ""
+      foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set input [[$iterm getInst] findITerm A]
+          if {$input ne "NULL"} {
+            set up [$input getNet]
+          }
+        }
+      }
+      if {$up eq "" || $up eq "NULL"} {
+        break
+      }
+      set root $up
+    }
+    if {[llength [$root getBTerms]] && [[lindex [$root getBTerms] 0] getName] eq "clk"} {
+      lappend taps $tap
+    }
+  }
+  if {![llength $taps]} {
+    error "macro clocks: no tap of the core clock"
+  }
+  return $taps
+}
+
+# Arrival at the driver of a net of the tree
+proc tex_tap_arrival {net corner} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [tex_clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $corner]
+    }
+  }
+  return 0.0
+}
+
+# A macro's buffer stands at its tap's driver, so that the long wire to
+# the macro hangs on the buffer and not on the register tree. Placed
+# beside the macro, as in top-22, the wire loaded a net high in the tree.
+proc tex_tap_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [[ord::get_db_block] getCoreArea]
+    # Clear of the die edge, in the core
+    set x [expr {max([$core xMin] + 2 * $dbu, min([$core xMax] - 2 * $dbu, [$box xMin]))}]
+    set y [expr {max([$core yMin] + 2 * $dbu, min([$core yMax] - 2 * $dbu, [$box yMin]))}]
+    return [list $x $y]
+  }
+  error "macro clocks: [$net getName] has no driver"
+}
+proc tex_move_to_tap {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  lassign [tex_tap_location $net] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Registers of the clock whose data reaches a macro's inputs
+proc tex_macro_feeding {name pins} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set registers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict lappend registers [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni $pins} {
+      lappend inputs [get_pins "$name/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set feeding {}
+  foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+    if {[dict exists $registers [get_full_name $cell]]} {
+      lappend feeding {*}[dict get $registers [get_full_name $cell]]
+    }
+  }
+  if {![llength $feeding]} {
+    error "macro clocks: no register feeds $name"
+  }
+  return $feeding
+}
+
+proc tex_feeding_mean {feeding corner} {
+  set times {}
+  foreach pin $feeding {
+    set time [tex_clock_arrival $pin $corner]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return [tex_mean $times]
+}
+
+# Leads of every hung macro over its feeding registers, at each corner
+proc tex_macro_lead_update {hung feeding_name} {
+  upvar $feeding_name feeding
+  set ::tex_macro_leads {}
+  dict for {name pins} $hung {
+    set clock_pin [get_pins "$name/[lindex $pins 0]"]
+    foreach corner [sta::scenes] {
+      dict set ::tex_macro_leads $name $corner [expr {[tex_feeding_mean [dict get $feeding $name] $corner] \
+        - [tex_clock_arrival $clock_pin $corner]}]
+    }
+  }
+}
+
+# Each macro's buffer moved to the tap whose arrival, with the stub's
+# delay as measured, comes nearest its wanted lead over its feeding
+# registers. The macros' own buffers and the delays ahead of them are no
+# taps.
+proc tex_retap_macros {hung corner leads default_lead feeding_name {estimate 1}} {
+  upvar $feeding_name feeding
+  set block [ord::get_db_block]
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  # Taps of the core clock only: every macro runs on clk, and a search of
+  # every tree put the register files on fclk in top-25.
+  set core_nets {}
+  foreach tap [tex_core_taps] {
+    dict set core_nets [[lindex $tap 0] getName] 1
+  }
+  set taps {}
+  foreach tap [tex_core_taps] {
+    lassign $tap net driver
+    set driver_pin [sta::sta_to_db_pin $driver]
+    if {$driver_pin ne "NULL" && [regexp {^(macro_clock_|clock_delay_)} [[$driver_pin getInst] getName]]} {
+      continue
+    }
+    set time [tex_clock_arrival $driver $corner]
+    if {$time ne ""} {
+      lappend taps [list $net $time]
+    }
+  }
+  dict for {name pins} $hung {
+    set inst [$block findInst $name]
+    dict set feeding $name [tex_macro_feeding $name $pins]
+    set master [[$inst getMaster] getName]
+    set want [expr {[dict exists $leads $master] ? [dict get $leads $master] : $default_lead}]
+    set target [expr {[tex_feeding_mean [dict get $feeding $name] $corner] - $want}]
+    set buffer [$block findInst "macro_clock_[regsub -all {\W} $name _]"]
+    if {$buffer eq "NULL"} {
+      error "macro clocks: $name has no clock buffer"
+    }
+    set input [$buffer findITerm A]
+    set clock_pin [get_pins "$name/[lindex $pins 0]"]
+    # The stub's delay as it stands: from its tap's driver to the macro
+    set current [$input getNet]
+    set offset ""
+    foreach tap $taps {
+      if {[lindex $tap 0] eq $current} {
+        set offset [expr {[tex_clock_arrival $clock_pin $corner] - [lindex $tap 1]}]
+      }
+    }
+    if {$offset eq ""} {
+      # Not on a tap of the core clock: the stub's delay from its own tap
+      set own [tex_tap_arrival $current $corner]
+      set offset [expr {[tex_clock_arrival $clock_pin $corner] - $own}]
+      puts "macro clocks: $name hangs on [$current getName], off the core clock's tree"
+    }
+    if {![dict exists $core_nets [$current getName]]} {
+      set best [list 1e9 $current]
+    } else {
+      set best [list [expr {abs([tex_clock_arrival $clock_pin $corner] - $target)}] $current]
+    }
+    set tried [list [$current getName]]
+    for {set trial 0} {$trial < 4 && [lindex $best 0] >= 5.0} {incr trial} {
+      set choice ""
+      foreach tap $taps {
+        lassign $tap tap_net time
+        if {[$tap_net getName] in $tried} {
+          continue
+        }
+        set error [expr {abs($time + $offset - $target)}]
+        if {$choice eq "" || $error < [lindex $choice 0]} {
+          set choice [list $error $tap_net $time]
+        }
+      }
+      if {$choice eq ""} {
+        break
+      }
+      lassign $choice error tap_net time
+      lappend tried [$tap_net getName]
+      $input disconnect
+      $input connect $tap_net
+      tex_move_to_tap $buffer
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+      set arrival [tex_clock_arrival $clock_pin $corner]
+      set offset [expr {$arrival - $time}]
+      if {abs($arrival - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($arrival - $target)}] $tap_net]
+      }
+    }
+    if {[$input getNet] ne [lindex $best 1]} {
+      $input disconnect
+      $input connect [lindex $best 1]
+      tex_move_to_tap $buffer
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+    }
+    puts [format "macro clocks: %s on %s again, %.1f ps from its wanted lead of %.1f ps at %s" \
+      $name [[lindex $best 1] getName] [lindex $best 0] $want $corner]
+  }
+}
+

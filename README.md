@@ -7,12 +7,13 @@ BIST and scan. It is built in ASAP7 at 1.0 GHz as two levels: the bank
 partition `tex_bank`, hardened once and placed four times, and the top
 `tex_l1`.
 
-![routed top, run top-22](runs/img/tex_l1_route.png)
+![routed top, run top-25](runs/img/tex_l1_route_top25.png)
 
-The routed top of run top-22 (M7 shown): the four banks with the channels
-between them, the descriptor register files in the west strip, and the
-texel and fill columns over the banks among the supply straps. The routed
-bank of run bank-11 is in runs/img/tex_bank_route.png.
+The routed top of run top-25 before its ECO round (M7 shown): the four
+banks with the channels between them, the descriptor register files in the
+west strip, and the texel and fill columns over the banks among the supply
+straps; M7 stays clear along the west banks' outer edge. The routed bank of
+run bank-11 is in runs/img/tex_bank_route.png.
 
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -24,24 +25,24 @@ The build has 8 texel slots a bank, chosen by size (116,641 synthesized
 cells against 133,119 at 16 slots, run size-1), so a quad is read in two
 halves and hits return one quad per two clocks. The bank is **signed off**
 at that size (`SIGNOFF PASS tex_bank`, run bank-11); the top is **not**,
-and the design as a whole is not signed off. The top's first 8-slot run,
-top-22, went to GDS on a global route with its overflow kept and a
-detailed route capped at 20 iterations, and its sign-off run passes 23
-checks (`SIGNOFF FAIL tex_l1`; the six failing checks stand in
-signoff/pending). This section was last changed with the commit that
-records top-22's sign-off, flat-4 and ci-15; each figure names the run
-behind it, recorded in
-[runs/README.rst](runs/README.rst). SRAM timing rests on the kit's
-typical-only SRAM views, so every SRAM timing figure is an estimate.
+and the design as a whole is not signed off. The top's latest run,
+top-25, is routed to 3 router markers on a global route whose only
+overflow is pin access at the east banks' texel pins; its final database
+misses setup by 56.9 ps and hold by 24.2 ps in the flow's own timing, and
+its tree stage hung the descriptor register files on the wrong clock, a
+fault of the new tap search that is fixed in the committed scripts and
+mended on top-25's routed database by the ECO round. This section was last
+changed with the commit that records top-25 and ci-16; each figure names
+the run behind it, recorded in [runs/README.rst](runs/README.rst). SRAM
+timing rests on the kit's typical-only SRAM views, so every SRAM timing
+figure is an estimate.
 
 Closed:
 - The RTL of both levels passes the testbench (hit latency 10 clocks,
   exactly 500 hits in 1,000 clocks), with 100% line and branch coverage at
   both levels and no waiver, and every mutant bar met (cov-2). **RTL
   freeze** is declared again at commit acc1846 (runs/README.rst, RTL
-  freeze), after the 8-slot data side, the east banks' fill register
-  stage, the bank's registered reset and assertions that start after
-  reset. The changed pipeline was reviewed (review rows R23 to R30) and
+  freeze). The changed pipeline was reviewed (review rows R23 to R30) and
   model-checked in two halves (model/README.rst).
 - The 8-slot bank (124.578 x 120.992 um, 52.2% placed) is placed, routed,
   written to GDS with its views, and passes every check of the sign-off
@@ -49,41 +50,48 @@ Closed:
   IR drop 0.744% against 1%, reserved M6 tracks free, port skew 33.5 ps
   (bank-11). Its 16 chains of 319 and 320 flops shift on the routed
   netlist (scan-4).
-- The top's static drop was traced to the banks' M6 pin run to the
-  analysis's load node (ir-21), and the grid changed (an M7 pair on each
-  bank centre, M8 at 10.8 um, straps over the register files); the
-  sign-off tool now reads 1.51% against 2% (top-22 sign-off, was 2.57%).
-- The top's flow puts the bank's own abstract, M6 obstruction included,
-  back into the database after global routing, and sign-off's `macros`
-  check passes (top-22); it skips the antenna repair that stopped its
-  global-route stage (EST-0005).
-- Flat timing across both levels: -52.3 ps setup and -31.2 ps hold, none
-  of it on a bank's boundary (flat-4, was -253.8 and -56.6 in flat-3). All
-  80 scan chains shift on the routed netlists of both levels (scan-5).
+- Top floorplan and routing (top-25): the horizontal channel's west mouth
+  no longer overflows (M7 closed along the west banks' outer edge, lower
+  reserve on the horizontal layers, register files 5 um from the edge);
+  detailed routing converged to 3 markers in 64 iterations (top-22: 104
+  after a capped 20); the top's LVS passes in sign-off (top-25's first
+  sign-off run, from a copy of its files).
+- Outer texel columns have a repeater in the horizontal channel; the
+  slew violators fell from 121 to 68 (top-25 final).
+- The top's clock tree is LVT, the macros are hung before the balance
+  with their buffers at their taps, and the L2 request register meets
+  setup after the tree (+0.1 ps, top-25; -58.4 ps in top-22).
+- The top's static drop is 1.51% against 2% (top-22 sign-off, ir-21).
+- Flat timing across both levels: -52.3 ps setup and -31.2 ps hold on
+  top-22 (flat-4); all 80 scan chains shift on the routed netlists
+  (scan-5).
 - Hand-off: `make handoff` writes and checks the views of both levels;
-  the integration notes and budgets are in doc/integration.rst and
-  doc/budgets.rst. CI runs in 11.5 minutes (ci-14).
+  sign-off, flat timing, the targets and the hand-off now depend on the
+  final databases in make (the bank's after its threshold-voltage round,
+  the top's after its ECO round). CI passes on a clean clone (ci-16).
 
 Open (each top miss stands in [signoff/pending](signoff/pending)):
-- Global route: 129 overflow on 105 gcells after 30 iterations, at the
-  west banks' outer edge (a routing cell column that the bank covers by
-  45%) and at the east banks' texel pins (top-22). Detailed routing was
-  capped at 20 iterations (104 markers), so routing, DRC and LVS fail; the
-  LVS and cell-difference misses also come from a bank GDS copied before
-  the bank's LVT round.
-- Setup -74.2 ps at the slow corner, all on the L2 request register behind
-  `l2_req_ready`, whose clock arrives about 90 ps before the mean from
-  which the port budgets count; hold -31.2 ps at the fast corner inside the
-  register block (top-22 sign-off).
-- Port skew 90.7 ps against 50 (north strip inputs late on the routes),
-  and the banks' clock pins 88.2 ps apart against the project's 20 ps
-  (top-22 sign-off, targets-3): the tree is balanced on placement
-  parasitics.
-- 121 pins over the slew limit, nearly all the final texel merge gates'
-  inputs at the foot of the 275 um M7 columns (top-22 sign-off).
+- The descriptor register files were hung on `fclk` by top-25's tree
+  stage, which failed equivalence on their clock pins, the gate-level
+  runs, the crossings and the activity for power and drop in top-25's
+  first sign-off run. The tap search now takes the core clock's tree
+  only; the ECO round moves them back on top-25's routed database.
+- Setup -56.9 ps at the slow corner from the north strip's input
+  registers to the bank request registers, and hold -24.2 ps at the fast
+  corner at the same strip's port inputs: the strip's clock arrives late
+  on the routes (its slowest register 624 ps against a mean of 479,
+  top-25 final). The tree is still balanced on placement parasitics.
+- DRC: 54 V1.S.3 markers in the sampled windows (top-25's first sign-off
+  run, 57 in top-22). The bank removed the same rule's markers with M2
+  rails (bank-6); the top's grid has M1 rails only.
+- Routing: 3 router markers (an M4 spacing at bank 2's west edge, an M6
+  short at bank 1's texel pins), top-25.
+- Hold buffers are 9.71% of the top's cell area against 10% (top-25).
 - The bank's and top's timing views leave out on-chip derates and early
   arcs (doc/integration.rst, Open), so flat timing is the reference at the
   bank boundary.
+- Not done: the release run, `signoff run --release` and the hand-off on
+  release databases.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -110,20 +118,20 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 | Bank port skew | at most 50 ps | 33.5 ps | bank-11 sign-off |
 | Bank global route overflow | 0 | 0 | bank-11 |
 | Bank scan chains | at most 350 flops | 16 chains of 319 to 320, all shift (routed) | scan-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass, 6 open | top-22 sign-off |
-| Top placed worst slack, slow corner | at least -50 ps | -1.68 ps | top-22 |
-| Top global route overflow | 0 | 129 on 105 gcells after the tree (30 iterations), open | top-22 |
-| Top routed worst slack, all corners and modes | 0 | setup -74.2 ps, hold -31.2 ps, open | top-22 sign-off |
-| Top hold buffers | under 10% of cell area | 9.46% | top-22 |
-| Top clock port skew | at most 50 ps | 90.7 ps, open | top-22 sign-off |
-| Top slew | at most 320 ps | 121 pins over, open | top-22 sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (register files on the wrong clock; timing checks not run), 13 pass | top-25 first sign-off run |
+| Top placed worst slack, slow corner | at least -50 ps | -2.62 ps (after the tree +0.1 ps) | top-25 |
+| Top global route overflow | 0 | 18 gcells, all pin access at the east banks' texel pins, open | top-25 |
+| Top routed worst slack, all corners and modes | 0 | setup -56.9 ps, hold -24.2 ps (flow's timing), open | top-25 final |
+| Top hold buffers | under 10% of cell area | 9.71% | top-25 |
+| Top clock port skew | at most 50 ps | 90.7 ps, open (not measured on top-25) | top-22 sign-off |
+| Top slew | at most 320 ps | 68 pins over (flow's count), open | top-25 final |
 | Top static IR drop | at most 2% | 1.51% | top-22 sign-off |
-| Top DRC and LVS | 0 | capped route: 106 router markers, 63 DRC markers, LVS not traced, open | top-22 sign-off |
+| Top DRC and LVS | 0 | 3 router markers, 54 V1.S.3 in the sampled windows, LVS passes; open | top-25 first sign-off run |
 | Top scan chains | at most 350 flops | 80 chains of 51 to 320 flops shift on the routed netlists | scan-5 |
 | Flat timing, both levels, three modes | 0 | -52.3 ps setup, -31.2 ps hold, open | flat-4 |
 | Control outputs known after reset (four-state) | none unknown | none unknown | ci-14 (`make xcheck`) |
 | Gate-level runs on final netlists | all pass | 24 of 24 (bank) | bank-11 sign-off |
-| CI on a clean clone | passes, about 20 minutes | exit 0 in 12 minutes | ci-15 |
+| CI on a clean clone | passes, about 20 minutes | exit 0 in 21 minutes (beside a detailed route) | ci-16 |
 
 ## Using the repository
 

@@ -205,10 +205,11 @@ $(BANK_STAMP)/eco.done: $(BANK_STAMP)/eco_vt.done $(call tex_sum,bank_eco)
 	touch $@
 
 # The databases that sign-off, flat timing, the targets and the hand-off
-# read: the bank's after its threshold-voltage round, the top's after its
-# ECO round
+# read: the bank's after its threshold-voltage round, the top's final one.
+# The top's ECO round (l1-eco) is not part of the build: in top-25 its
+# repair on wire-load estimates left setup at -845 ps (runs/top.rst).
 BANK_FINAL_DONE = $(BANK_STAMP)/eco_vt.done
-L1_FINAL_DONE = $(L1_STAMP)/eco.done
+L1_FINAL_DONE = $(L1_STAMP)/final.done
 
 # Threshold-voltage ECO on the routed bank: drivers of nets over the slew
 # limit take their SLVT twin, with no change to the wiring

@@ -567,6 +567,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 54 V1.S.3 (sampled windows), 3 routing markers; LVS passes
      - SIGNOFF FAIL tex_l1, 13 pass; equivalence, gate-level runs, crossings, power and drop fail on the register files' clock
+   * - top-25 ECO
+     - tex_l1
+     - ECO round on top-25's routed database (register files moved to the core clock, repair, 1,330 nets routed again), by hand; not part of the build
+     - -845.4 (final report)
+     - -70,005
+     - -596.5 (SS), -737.6 (FF)
+     - 
+     - 3 router markers
+     - register files' clock about 700 ps late; 96 slew violators; hold buffers 9.91%
    * - ci-16
      - both
      - CI on a clean clone of 37482e3 (beside top-25's detailed route), 21 minutes, exit 0

@@ -966,7 +966,8 @@ and left 976 unlisted crossings. The tap search now takes the core
 clock's tree only (flow/tex_l1/macro_taps.tcl), and the ECO round moves
 any macro buffer found off that tree to the core clock's tap nearest its
 lead, judged on the routed parasitics; in top-25 it moved both register
-files, to within 5.4 and 2.0 ps of their 50 ps lead at the fast corner.
+files, to within 5.4 and 2.0 ps of their 50 ps lead at the fast corner
+on those parasitics (its result is below).
 Since the tree stage's script changed after top-25's tree was built, the
 ECO round and the final steps after it were run by flow/flow.mk's recipes
 by hand, without make's stamps; a clean build runs the corrected tree
@@ -980,3 +981,32 @@ markers above, placement, grid and macros pass.
 
 top-25's final layout before its ECO round (flow/lib/picture.py on its
 final DEF, M7 shown).
+
+**top-25's ECO round** (flow/tex_l1/eco.tcl, run by flow/flow.mk's
+recipes by hand, 9 threads, 02:22 to 03:16) moved both register files'
+buffers to ``clknet_2_2_0_clk``, judged on the routed parasitics, which
+have none for the moved nets; repair_design then inserted 33 buffers on
+wire-load estimates (EST-0027), repair_timing mended setup to +0.042 ps
+and hold to +5.2 ps on those figures, 258 cells changed and 1,330 nets
+were routed again (6,658 violations after the first pass, 3 after the
+sixth and at the end). The final report of the result:
+
+.. code-block:: text
+
+   tex_l1 6_final_func: slow WNS -845.4 TNS -70005.4 hold -596.5 ps
+   tex_l1 6_final_func: fast WNS -375.5 TNS -8867.2 hold -737.6 ps
+   tex_l1 6_final_func: slew, capacitance and fanout violators: 96
+   tex_l1 6_final_func: hold buffers 4264, 310.9 um2 (9.91% of cell area); clock buffers 408
+   tex_l1 6_final_func: router markers 3
+
+The register files' clock arrives about 700 ps after their input
+registers (hold -731 ps into ``u_desc0``), since the stub from the new
+tap, near the centre, to the west strip had no parasitics when the tap
+was chosen; and a repeater that repair_design placed on a wire-load
+estimate drives 91 fF with a 583 ps slew on the routes (setup -325.5 ps,
+``u_xing_fabric.request_addr`` to ``u_csr.stat_addr``). The round is
+therefore not part of the top's build: sign-off, flat timing, the
+targets and the hand-off read the top's final database again. The fix
+for the register files is the corrected tree stage of a new run; an ECO
+round needs parasitics for the nets it makes (an estimate after global
+routing of the changed nets) before it repairs.

@@ -4,7 +4,10 @@
 # It repairs on the final report's parasitics, moves only new and resized
 # cells, and routes again only the nets that they touch and the nets of
 # cells beside them. Rerouting the whole top, as the bank's round does,
-# takes longer than its first detailed route.
+# takes longer than its first detailed route. It is not part of the build
+# (flow/flow.mk): in top-25, nets that it made or changed had no
+# parasitics here, repair_design buffered them on wire-load estimates and
+# the moved register-file clocks came out 700 ps late on their routes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(TEX_ROOT)/flow/lib/macro_clocks.tcl

@@ -30,8 +30,9 @@ top-25, is routed to 3 router markers on a global route whose only
 overflow is pin access at the east banks' texel pins; its final database
 misses setup by 56.9 ps and hold by 24.2 ps in the flow's own timing, and
 its tree stage hung the descriptor register files on the wrong clock, a
-fault of the new tap search that is fixed in the committed scripts and
-mended on top-25's routed database by the ECO round. This section was last
+fault of the new tap search that is fixed in the committed scripts but not
+yet rebuilt (an ECO round on top-25's routed database made things worse
+and is not part of the build). This section was last
 changed with the commit that records top-25 and ci-16; each figure names
 the run behind it, recorded in [runs/README.rst](runs/README.rst). SRAM
 timing rests on the kit's typical-only SRAM views, so every SRAM timing
@@ -68,14 +69,18 @@ Closed:
 - Hand-off: `make handoff` writes and checks the views of both levels;
   sign-off, flat timing, the targets and the hand-off now depend on the
   final databases in make (the bank's after its threshold-voltage round,
-  the top's after its ECO round). CI passes on a clean clone (ci-16).
+  which bank sign-off did not wait for before). CI passes on a clean
+  clone (ci-16).
 
 Open (each top miss stands in [signoff/pending](signoff/pending)):
 - The descriptor register files were hung on `fclk` by top-25's tree
   stage, which failed equivalence on their clock pins, the gate-level
   runs, the crossings and the activity for power and drop in top-25's
   first sign-off run. The tap search now takes the core clock's tree
-  only; the ECO round moves them back on top-25's routed database.
+  only, which a new run of the tree stage will apply. The ECO round that
+  moved them on top-25's routed database left their clock about 700 ps
+  late and setup at -845 ps, since the nets it made had no parasitics
+  (top-25 ECO); it is kept as `make l1-eco` but not built.
 - Setup -56.9 ps at the slow corner from the north strip's input
   registers to the bank request registers, and hold -24.2 ps at the fast
   corner at the same strip's port inputs: the strip's clock arrives late

@@ -576,6 +576,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 3 router markers
      - register files' clock about 700 ps late; 96 slew violators; hold buffers 9.91%
+   * - ctsexp-2
+     - tex_l1
+     - top-25's placement, clock tree with the corrected tap search (tree only)
+     - +0.9 after the tree
+     - 0
+     - +23.2 (SS), +19.1 (FF)
+     - 
+     - 
+     - register files on the core clock's tree; bank leads 202.1 to 213.0 ps (FF, wanted 204)
    * - ci-16
      - both
      - CI on a clean clone of 37482e3 (beside top-25's detailed route), 21 minutes, exit 0

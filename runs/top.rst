@@ -1010,3 +1010,12 @@ targets and the hand-off read the top's final database again. The fix
 for the register files is the corrected tree stage of a new run; an ECO
 round needs parasitics for the nets it makes (an estimate after global
 routing of the changed nets) before it repairs.
+
+ctsexp-2 ran the corrected tree stage on top-25's placement (tree only,
+6 threads): both register files hang on the core clock's tree
+(``clknet_0_clk`` and ``net6179``), the banks' leads at the fast corner are
+202.1 to 213.0 ps against 204, and after the tree's repair setup is
++0.9 ps and hold +23.2 ps (SS) and +19.1 ps (FF). The register files'
+leads are still poor (8.8 and -16.8 ps at the fast corner against 50),
+since the taps near them are few and high in the tree; the hold repair
+covers them.

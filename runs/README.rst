@@ -594,6 +594,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - as ci-15
+   * - ci-17
+     - both
+     - CI on a clean clone of 90b4412 (the top's ECO round out of the build), 15.5 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as ci-15
 
 Records of the runs that decided something: `bank-1 to bank-10 <bank.rst>`_,
 `top-1 to top-25 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run

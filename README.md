@@ -33,7 +33,7 @@ its tree stage hung the descriptor register files on the wrong clock, a
 fault of the new tap search that is fixed in the committed scripts but not
 yet rebuilt (an ECO round on top-25's routed database made things worse
 and is not part of the build). This section was last
-changed with the commit that records top-25 and ci-16; each figure names
+changed with the commit that records top-25, its ECO round and ci-17; each figure names
 the run behind it, recorded in [runs/README.rst](runs/README.rst). SRAM
 timing rests on the kit's typical-only SRAM views, so every SRAM timing
 figure is an estimate.
@@ -70,7 +70,7 @@ Closed:
   sign-off, flat timing, the targets and the hand-off now depend on the
   final databases in make (the bank's after its threshold-voltage round,
   which bank sign-off did not wait for before). CI passes on a clean
-  clone (ci-16).
+  clone (ci-17).
 
 Open (each top miss stands in [signoff/pending](signoff/pending)):
 - The descriptor register files were hung on `fclk` by top-25's tree
@@ -136,7 +136,7 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 | Flat timing, both levels, three modes | 0 | -52.3 ps setup, -31.2 ps hold, open | flat-4 |
 | Control outputs known after reset (four-state) | none unknown | none unknown | ci-14 (`make xcheck`) |
 | Gate-level runs on final netlists | all pass | 24 of 24 (bank) | bank-11 sign-off |
-| CI on a clean clone | passes, about 20 minutes | exit 0 in 21 minutes (beside a detailed route) | ci-16 |
+| CI on a clean clone | passes, about 20 minutes | exit 0 in 15.5 minutes | ci-17 |
 
 ## Using the repository
 

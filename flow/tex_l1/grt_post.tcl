@@ -75,11 +75,11 @@ if {$overflows > 0} {
     error "route gate: $overflows overflowing gcells at global route"
   }
 }
-# The top's hold is mended on the routes by the ECO round (eco.tcl): at
-# global route it is repaired on estimated parasitics, which the routes
-# move by 20 ps and more (top-22: -9.6 ps here, -31.2 ps routed). The gate
-# therefore lets hold misses of up to 30 ps through, in place of
-# config.mk's hold floor.
+# Hold at global route is repaired on estimated parasitics, which the
+# routes move by 20 ps and more (top-22: -9.6 ps here, -31.2 ps routed),
+# so the gate lets hold misses of up to 30 ps through, in place of
+# config.mk's hold floor; the routed hold is judged by the final report
+# and sign-off.
 set ::env(TEX_ROUTE_HOLD_FLOOR) -30
 source $::env(TEX_ROOT)/flow/lib/route_gate.tcl
 

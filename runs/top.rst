@@ -909,8 +909,9 @@ Detailed routing reached the same pins clean in top-22. The route gate
 pin in its column and which is over by no more than those pins, lists
 each one, and stops on any other overflow; on the trial report of
 top-23's placement (17 gcells) it stops. It also lets hold misses of up
-to 30 ps through, since the ECO round after detailed routing (eco.tcl)
-mends hold on the routes, which moved it from -9.6 to -31.2 ps in top-22.
+to 30 ps through, since the routes move hold by 20 ps and more (from -9.6
+to -31.2 ps in top-22); the ECO round meant to mend hold on the routes is
+not part of the build (below).
 
 .. code-block:: text
 

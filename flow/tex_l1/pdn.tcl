@@ -29,7 +29,11 @@ set m6_offset [expr {fmod($bank_bottom + $::tex_m6_origin - ($m6_width + $m6_spa
   - $core_ly, $m6_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
+# The rails are doubled on M2, as in the bank's grid: with M1 rails alone
+# the V1 arrays under each M5 strap end on a 2 nm M2 cap, and signal vias
+# routed beside them break the deck's V1 corner spacing (V1.S.3).
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
   -offset $m6_offset
@@ -56,7 +60,8 @@ foreach centre [lsort -unique -real $bank_centres] {
 # is then more than about 5 um of M7 away from a V7 array.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # V6 between straps stands 34 nm apart by default and the rules want 45,

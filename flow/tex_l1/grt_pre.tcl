@@ -9,6 +9,10 @@ source $::env(TEX_ROOT)/flow/lib/grt_sdc.tcl
 # an end in top-18, and stops on any overflow left. It gets five
 # iterations here, and what is left goes to detailed routing as in the
 # first route.
+#
+# The first, full route is followed by the clock detour repair
+# (clock_detours.tcl), before the flow's repair on its parasitics.
+source $::env(TEX_ROOT)/flow/tex_l1/clock_detours.tcl
 if {[info commands ::tex_global_route] eq ""} {
   rename ::global_route ::tex_global_route
   proc ::global_route {args} {
@@ -16,6 +20,9 @@ if {[info commands ::tex_global_route] eq ""} {
       lappend args -allow_congestion -congestion_iterations 5
     }
     uplevel 1 [list ::tex_global_route {*}$args]
+    if {"-end_incremental" ni $args && "-start_incremental" ni $args} {
+      tex_clock_detours
+    }
   }
 }
 

@@ -317,7 +317,8 @@ l1-channels: $(L1_STAMP)/grt.done
 
 # Clock tree, global and detailed routing, and the final database of the
 # top, as for the bank
-L1_CTS_SCRIPTS = $(addprefix $(TEX_ROOT)/flow/tex_l1/,cts.tcl post_cts.tcl clock_balance.tcl) \
+L1_CTS_SCRIPTS = $(addprefix $(TEX_ROOT)/flow/tex_l1/,cts.tcl post_cts.tcl clock_balance.tcl \
+  macro_taps.tcl) \
   $(addprefix $(TEX_ROOT)/flow/lib/,macro_clocks.tcl repair_clocked.tcl reports.tcl)
 $(eval $(call tex_sum_rule,l1_cts,$(L1_CTS_SCRIPTS)))
 $(eval $(call tex_sum_rule,l1_route_gate,$(addprefix $(TEX_ROOT)/flow/lib/,route_gate.tcl grt_sdc.tcl \

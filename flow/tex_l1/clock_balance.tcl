@@ -114,7 +114,15 @@ proc tex_balance_means {tree} {
   return $means
 }
 
-estimate_parasitics -placement
+# The tree stage balances on placement parasitics; after global routing
+# the balance runs again with tex_balance_estimate set to estimate on the
+# routes (clock_detours.tcl).
+if {[info commands tex_balance_estimate] eq ""} {
+  proc tex_balance_estimate {} {
+    estimate_parasitics -placement
+  }
+}
+tex_balance_estimate
 set tree [tex_balance_tree $clock_pins $balance_corner]
 set means [tex_balance_means $tree]
 set sorted [lsort -real $means]
@@ -170,7 +178,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   if {!$early} {
     break
   }
-  estimate_parasitics -placement
+  tex_balance_estimate
   set tree [tex_balance_tree $clock_pins $balance_corner]
 }
 

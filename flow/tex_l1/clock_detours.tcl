@@ -296,3 +296,25 @@ proc tex_clock_detours {} {
   tex_global_route -end_incremental -allow_congestion -congestion_iterations 5 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_detours.rpt
 }
+
+# The tree balanced again on the routes
+# Balanced on placement parasitics, the tree comes apart on the routes by
+# more than its band: in top-26's global route, before repair, the bank
+# request registers at the centre had their clock at 447 ps and the north
+# strip's input registers that feed them at 624 ps (slow corner), and that
+# path missed setup by 135 ps. After the detours are buffered, the balance
+# of the tree stage (clock_balance.tcl) runs again, each round estimating
+# on the routes once the nets that it changed are routed again.
+proc tex_balance_estimate {} {
+  tex_global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_balance.rpt
+  tex_global_route -start_incremental
+  estimate_parasitics -global_routing
+}
+proc tex_route_balance {} {
+  tex_global_route -start_incremental
+  detailed_placement
+  source $::env(TEX_ROOT)/flow/tex_l1/clock_balance.tcl
+  tex_global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_balance.rpt
+}

@@ -1,13 +1,16 @@
-# tex_l1 ECO round on the routed top, for the last setup, hold, slew and
-# capacitance misses
+# tex_l1 ECO round on the routed top, for the last setup and hold misses
 #
-# It repairs on the final report's parasitics, moves only new and resized
-# cells, and routes again only the nets that they touch and the nets of
-# cells beside them. Rerouting the whole top, as the bank's round does,
-# takes longer than its first detailed route. It is not part of the build
-# (flow/flow.mk): in top-25, nets that it made or changed had no
-# parasitics here, repair_design buffered them on wire-load estimates and
-# the moved register-file clocks came out 700 ps late on their routes.
+# It repairs timing on the final report's extracted parasitics, moves only
+# new and resized cells, and routes again only the nets that they touch
+# and the nets of cells beside them. Rerouting the whole top, as the
+# bank's round does, takes longer than its first detailed route.
+#
+# It makes no new long nets: repair_design is not run, since the nets that
+# it makes have no parasitics here and it buffered them on wire-load
+# estimates in top-25 (a repeater with a 583 ps slew on its routes). The
+# hold and setup repairs add or resize cells beside their pins, whose
+# short new nets are timed on placement estimates until the extraction at
+# the end.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(TEX_ROOT)/flow/lib/macro_clocks.tcl
@@ -18,11 +21,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Constraints from the routed tree, with the parasitics read before and
-# again after them
+# again after them. The placement estimate goes first: the nets that the
+# repair makes or changes are estimated again from it, and every other
+# net keeps the extracted parasitics read over it (top-25's round had no
+# estimate, and its new nets were timed on wire-load models, EST-0027).
 set spef $::env(RESULTS_DIR)/6_final.spef
 if {![file readable $spef]} {
   error "eco: no parasitics $spef"
 }
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -33,39 +40,35 @@ foreach corner $::env(CORNERS) {
 }
 
 # Macros on the core clock
-# Every macro's buffer must hang on the core clock's tree; top-25's tree
-# stage put the register files on fclk. Such a buffer moves to the core
-# clock's tap nearest its lead, and the old and new tap nets are routed
-# again.
+# Every macro's buffer must hang on the core clock's tree (the tree stage,
+# macro_taps.tcl); top-25's first tree stage hung the register files on
+# fclk. The round stops on such a buffer rather than move it, since a
+# moved tap's new wire has no parasitics here.
 source $::env(TEX_ROOT)/flow/tex_l1/macro_taps.tcl
 set core_nets {}
 foreach tap [tex_core_taps] {
   dict set core_nets [[lindex $tap 0] getName] 1
 }
 set off_tree {}
-set old_taps {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pins {}
-  set buffer ""
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [string match "macro_clock_*" [$net getName]]} {
-      lappend pins [[$iterm getMTerm] getName]
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          set buffer [$driver getInst]
-        }
+    if {$net eq "NULL" || ![string match "macro_clock_*" [$net getName]]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] &&
+          ![dict exists $core_nets [[[[$driver getInst] findITerm A] getNet] getName]]} {
+        lappend off_tree [$inst getName]
       }
     }
   }
-  if {$buffer eq "" || [dict exists $core_nets [[[$buffer findITerm A] getNet] getName]]} {
-    continue
-  }
-  dict set off_tree [$inst getName] $pins
-  lappend old_taps [[$buffer findITerm A] getNet]
+}
+if {[llength $off_tree]} {
+  error "eco: macros off the core clock's tree: [lsort -unique $off_tree]"
 }
 
 set before {}
@@ -74,22 +77,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-# The taps are judged on the routed parasitics: a placement estimate here
-# left the global routes of the moved nets behind (GRT-0703 in repair).
-if {[dict size $off_tree]} {
-  set feeding [dict create]
-  tex_retap_macros $off_tree $::env(TEX_MACRO_CLOCK_CORNER) [dict create {*}$::env(TEX_MACRO_CLOCK_LEADS)] \
-    $::env(TEX_MACRO_CLOCK_LEAD) feeding 0
-  # Each moved buffer stands on its tap's driver until legalized here;
-  # with the other cells locked later, the legalizer left it there.
-  detailed_placement
-}
-puts "eco: [dict size $off_tree] macros moved to the core clock's tree"
 tex_slack_figures 6_0_eco_before
 
 # Repair
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(TEX_ECO_HOLD_MARGIN) -verbose
 
@@ -154,9 +145,6 @@ foreach inst [$block getInsts] {
       incr unrouted [tex_unroute [$iterm getNet]]
     }
   }
-}
-foreach net $old_taps {
-  incr unrouted [tex_unroute $net]
 }
 global_route -end_incremental -allow_congestion
 puts "eco: [llength $changed] new or changed cells; $unrouted nets routed again"

@@ -122,7 +122,7 @@ proc tex_macro_lead_update {hung feeding_name} {
 # delay as measured, comes nearest its wanted lead over its feeding
 # registers. The macros' own buffers and the delays ahead of them are no
 # taps.
-proc tex_retap_macros {hung corner leads default_lead feeding_name {estimate 1}} {
+proc tex_retap_macros {hung corner leads default_lead feeding_name {estimate 1} {reach 40}} {
   upvar $feeding_name feeding
   set block [ord::get_db_block]
   if {$estimate} {
@@ -158,6 +158,27 @@ proc tex_retap_macros {hung corner leads default_lead feeding_name {estimate 1}}
     }
     set input [$buffer findITerm A]
     set clock_pin [get_pins "$name/[lindex $pins 0]"]
+    # A macro without a lead of its own (the register files) takes a tap
+    # within $reach um of its clock pin. From any tap, its buffer stands at
+    # the tap's driver; from the die's centre, where the search put both
+    # register files in top-26's tree, a 150 um stub reached the west
+    # strip, and on the global routes their clock came 200 ps late (hold
+    # -214 ps at their inputs).
+    set candidates $taps
+    if {![dict exists $leads $master]} {
+      lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] ok px py
+      set dbu [$block getDbUnitsPerMicron]
+      set candidates {}
+      foreach tap $taps {
+        lassign [tex_tap_location [lindex $tap 0]] tx ty
+        if {abs($tx - $px) + abs($ty - $py) <= $reach * $dbu} {
+          lappend candidates $tap
+        }
+      }
+      if {![llength $candidates]} {
+        error "macro clocks: no tap of the core clock within $reach um of $name"
+      }
+    }
     # The stub's delay as it stands: from its tap's driver to the macro
     set current [$input getNet]
     set offset ""
@@ -172,15 +193,26 @@ proc tex_retap_macros {hung corner leads default_lead feeding_name {estimate 1}}
       set offset [expr {[tex_clock_arrival $clock_pin $corner] - $own}]
       puts "macro clocks: $name hangs on [$current getName], off the core clock's tree"
     }
-    if {![dict exists $core_nets [$current getName]]} {
+    set near 0
+    foreach tap $candidates {
+      if {[lindex $tap 0] eq $current} {
+        set near 1
+      }
+    }
+    if {![dict exists $core_nets [$current getName]] || !$near} {
+      # A tap off the core clock or out of reach is left whatever its lead;
+      # the stub from a tap in reach starts near a buffer's delay.
       set best [list 1e9 $current]
+      if {!$near} {
+        set offset 25.0
+      }
     } else {
       set best [list [expr {abs([tex_clock_arrival $clock_pin $corner] - $target)}] $current]
     }
     set tried [list [$current getName]]
     for {set trial 0} {$trial < 4 && [lindex $best 0] >= 5.0} {incr trial} {
       set choice ""
-      foreach tap $taps {
+      foreach tap $candidates {
         lassign $tap tap_net time
         if {[$tap_net getName] in $tried} {
           continue

@@ -305,11 +305,12 @@ proc tex_clock_detours {} {
 # path missed setup by 135 ps. After the detours are buffered, the balance
 # of the tree stage (clock_balance.tcl) runs again, each round estimating
 # on the routes once the nets that it changed are routed again.
+# (the estimate on the routes is refused while an incremental route is open)
 proc tex_balance_estimate {} {
   tex_global_route -end_incremental -allow_congestion -congestion_iterations 5 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_balance.rpt
-  tex_global_route -start_incremental
   estimate_parasitics -global_routing
+  tex_global_route -start_incremental
 }
 proc tex_route_balance {} {
   tex_global_route -start_incremental

@@ -585,6 +585,24 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - register files on the core clock's tree; bank leads 202.1 to 213.0 ps (FF, wanted 204)
+   * - top-26
+     - tex_l1
+     - floorplan to global route, M2 followpin rails, corrected tap search, clock detour buffer; stopped in the global-route hold repair
+     - +0.9 after the tree
+     - 0
+     - +23.2 (SS) after the tree; -214 at the register files on the routes
+     - not read
+     - not run
+     - register files on taps at the die's centre (150 um stubs); hold buffers 7.23% after the tree
+   * - top-27
+     - tex_l1
+     - tree stage again with register-file taps within 40 um, global route; stopped in the repair at -40.9 ps (gate floor -20)
+     - -0.5 after the tree, -194.4 before the route repair
+     - 
+     - +20.6 (SS), +19.8 (FF) after the tree
+     - not read
+     - not run
+     - register-file leads 62.0 and 59.2 ps FF (50 wanted); bank request path 177 ps apart in clock on the routes
    * - ci-16
      - both
      - CI on a clean clone of 37482e3 (beside top-25's detailed route), 21 minutes, exit 0

@@ -283,6 +283,10 @@ proc tex_clock_detours {} {
     if {$inst eq "NULL"} {
       error "clock detours: no buffer on $name"
     }
+    # top-28's detour buffer came out a BUFx4 whatever the cell named
+    if {[$inst getMaster] ne $buffer} {
+      $inst swapMaster $buffer
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
         [$iterm getNet] setSigType CLOCK
@@ -312,7 +316,12 @@ proc tex_balance_estimate {} {
   estimate_parasitics -global_routing
   tex_global_route -start_incremental
 }
+# On the routes the anchor is the 90th percentile of the groups' means:
+# with the 98th, top-28's routes put the target at 669 ps, over the ten
+# north strip groups, and the balance began to delay every other group by
+# up to 177 ps.
 proc tex_route_balance {} {
+  set ::tex_balance_percentile 0.90
   tex_global_route -start_incremental
   detailed_placement
   source $::env(TEX_ROOT)/flow/tex_l1/clock_balance.tcl

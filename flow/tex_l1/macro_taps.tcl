@@ -252,3 +252,104 @@ proc tex_retap_macros {hung corner leads default_lead feeding_name {estimate 1} 
   }
 }
 
+
+# Branches of the core clock hung far from their driver
+# The tree builder joins the north strip's registers to the west strip's
+# branch: in top-28's tree the branch's top buffer in the north strip,
+# wire6182 at (90.4, 266.8), hangs on a net driven from the horizontal
+# channel's west mouth at (66.8, 143.4), itself fed from the west strip
+# through the south strip, 560 um of clock wire from clkbuf_5_15_0_clk
+# to the strip's leaves, and on the global routes those registers came at
+# 685 ps against 492 to 566 ps for every other group (slow corner).
+# A tree buffer whose driver stands more than $far um away moves to the
+# core clock's tap nearest it, if that tap is at least $gain um nearer,
+# arrives no later than its present driver, and is not below the buffer
+# itself; the balance that follows delays the branch back to the rest.
+proc tex_rehang_far_branches {corner {far 100} {gain 50}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set taps {}
+  foreach tap [tex_core_taps] {
+    lassign $tap net driver
+    set db_driver [sta::sta_to_db_pin $driver]
+    if {$db_driver ne "NULL" && [regexp {^(macro_clock_|clock_delay_)} [[$db_driver getInst] getName]]} {
+      continue
+    }
+    set time [tex_clock_arrival $driver $corner]
+    if {$time eq ""} {
+      set time 0.0
+    }
+    lappend taps [list $net [tex_tap_location $net] $time]
+  }
+  set moved 0
+  foreach tap $taps {
+    lassign $tap net location time
+    lassign $location dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]] ||
+          [regexp {^(macro_clock_|clock_delay_)} [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] bx by
+      set distance [expr {abs($bx - $dx) + abs($by - $dy)}]
+      if {$distance <= $far * $dbu} {
+        continue
+      }
+      # nets below this buffer
+      set below [dict create]
+      set queue {}
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+      while {[llength $queue]} {
+        set down [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $below [$down getName]]} {
+          continue
+        }
+        dict set below [$down getName] 1
+        foreach load [$down getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            foreach output [[$load getInst] getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
+                  [[$output getNet] getSigType] eq "CLOCK"} {
+                lappend queue [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      set best ""
+      foreach other $taps {
+        lassign $other other_net other_location other_time
+        if {$other_net eq $net || [dict exists $below [$other_net getName]] || $other_time > $time} {
+          continue
+        }
+        lassign $other_location ox oy
+        set d [expr {abs($bx - $ox) + abs($by - $oy)}]
+        if {$d <= $distance - $gain * $dbu && ($best eq "" || $d < [lindex $best 1])} {
+          set best [list $other_net $d]
+        }
+      }
+      if {$best eq ""} {
+        puts [format "clock branches: %s stands %.1f um from its driver, no nearer tap" \
+          [$inst getName] [expr {$distance / double($dbu)}]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [lindex $best 0]
+      incr moved
+      puts [format "clock branches: %s moved from %s (%.1f um) to %s (%.1f um)" [$inst getName] \
+        [$net getName] [expr {$distance / double($dbu)}] [[lindex $best 0] getName] \
+        [expr {[lindex $best 1] / double($dbu)}]]
+    }
+  }
+  puts "clock branches: $moved tree buffers hung nearer"
+}

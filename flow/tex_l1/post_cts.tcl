@@ -11,6 +11,8 @@ source $::env(TEX_ROOT)/flow/lib/macro_clocks.tcl
 
 source $::env(TEX_ROOT)/flow/tex_l1/macro_taps.tcl
 
+tex_rehang_far_branches slow
+
 set macro_leads [dict create {*}$::env(TEX_MACRO_CLOCK_LEADS)]
 set macro_corner $::env(TEX_MACRO_CLOCK_CORNER)
 set macro_buffer [lindex $::env(CTS_BUF_LIST) 0]

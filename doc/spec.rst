@@ -595,7 +595,13 @@ The tree builder balances the top's registers only coarsely. Its leaf nets
 in the north and south strips run along the strips, and those registers,
 which are most of the port registers, came about 100 ps after the rest
 (run top-18), while sign-off wants every port register within 50 ps of
-the mean. After the tree, the early branches of the core clock therefore
+the mean. It also hangs branches far from their drivers: the north strip's
+registers hung on the west strip's branch through the south strip and
+over two banks, 560 um of clock wire, and came 120 ps after every other
+group on the global routes (run top-28). A tree buffer more than 100 um
+from its driver therefore moves first to the core clock's tap nearest it,
+if that tap is at least 50 um nearer, arrives no later and is not below
+the buffer (flow/tex_l1/macro_taps.tcl). After the tree, the early branches of the core clock therefore
 get BUFx4 buffers, each as high in the tree as the whole branch below it is
 early, until the mean arrival of every group of registers on one net is at
 the slow corner within 24 ps of the 98th percentile of the groups
@@ -607,13 +613,24 @@ top-20).
 The macros go on the tree before that balance, each on the tap of the
 core clock's tree that comes closest to its wanted lead, with its buffer
 at the tap's driver so that the long wire to the macro hangs on the buffer
-and not on the register tree.
+and not on the register tree. The register files take a tap within 40 um
+of their clock pins: taps at the die's centre left 150 um stubs to the
+west strip and, on the global routes, their clock 200 ps late (run
+top-26).
 After the balance each macro's tap is chosen again, the registers are
 balanced once more, and a bank left more than 10 ps early gets delay
 buffers ahead of its clock buffer (flow/tex_l1/post_cts.tcl). In run
 top-22 the banks were hung after the balance, beside their clock pins,
 and the wires' load on taps high in the tree left the channels' registers
 90 ps after the west strip's.
+
+The balance holds on placement parasitics, which see each clock net as
+its Steiner tree. After the first global route, a clock net with one load
+whose route is more than twice the distance between its pins and longer
+than 80 um gets a buffer of the tree's cell halfway along its route, and
+the balance runs again on the routes, anchored at the 90th percentile of
+the groups' means (flow/tex_l1/clock_detours.tcl), before the flow's
+repair on those parasitics.
 
 The port budgets count from the mean clock arrival, and the 5% derates
 act on both the launching and the capturing clock below their common

@@ -627,10 +627,9 @@ and the wires' load on taps high in the tree left the channels' registers
 The balance holds on placement parasitics, which see each clock net as
 its Steiner tree. After the first global route, a clock net with one load
 whose route is more than twice the distance between its pins and longer
-than 80 um gets a buffer of the tree's cell halfway along its route, and
-the balance runs again on the routes, anchored at the 90th percentile of
-the groups' means (flow/tex_l1/clock_detours.tcl), before the flow's
-repair on those parasitics.
+than 80 um gets a buffer of the tree's cell halfway along its route
+(flow/tex_l1/clock_detours.tcl), before the flow's repair on those
+parasitics.
 
 The port budgets count from the mean clock arrival, and the 5% derates
 act on both the launching and the capturing clock below their common

@@ -7,8 +7,7 @@
 # buffers, one a round, each as high in the tree as the whole branch below
 # it is early, until every group of registers on one net has its mean
 # arrival at the slow corner within TEX_CLOCK_BALANCE_BAND of the target.
-# The target lies that far below the 98th percentile of the groups' means
-# (90th on the routes, clock_detours.tcl);
+# The target lies that far below the 98th percentile of the groups' means;
 # the few groups above it are left as they are (in top-19 one leaf stood
 # 40 ps above the rest). A buffer high in the tree is shared by the
 # registers below it, so hold between neighbours sees no extra uncommon
@@ -115,22 +114,11 @@ proc tex_balance_means {tree} {
   return $means
 }
 
-# The tree stage balances on placement parasitics; after global routing
-# the balance runs again with tex_balance_estimate set to estimate on the
-# routes (clock_detours.tcl).
-if {[info commands tex_balance_estimate] eq ""} {
-  proc tex_balance_estimate {} {
-    estimate_parasitics -placement
-  }
-}
-tex_balance_estimate
+estimate_parasitics -placement
 set tree [tex_balance_tree $clock_pins $balance_corner]
 set means [tex_balance_means $tree]
 set sorted [lsort -real $means]
-if {![info exists ::tex_balance_percentile]} {
-  set ::tex_balance_percentile 0.98
-}
-set anchor [lindex $sorted [expr {int($::tex_balance_percentile * ([llength $sorted] - 1))}]]
+set anchor [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
 set target [expr {$anchor - $balance_band}]
 puts [format "clock balance: %d register groups of %s, means %.1f to %.1f ps, target %.1f ps" \
   [llength $means] $balance_clock [lindex $sorted 0] [lindex $sorted end] $target]
@@ -182,7 +170,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   if {!$early} {
     break
   }
-  tex_balance_estimate
+  estimate_parasitics -placement
   set tree [tex_balance_tree $clock_pins $balance_corner]
 }
 

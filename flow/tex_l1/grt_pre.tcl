@@ -10,9 +10,8 @@ source $::env(TEX_ROOT)/flow/lib/grt_sdc.tcl
 # iterations here, and what is left goes to detailed routing as in the
 # first route.
 #
-# The first, full route is followed by the clock detour repair and the
-# tree's balance on the routes (clock_detours.tcl), before the flow's
-# repair on its parasitics.
+# The first, full route is followed by the clock detour repair
+# (clock_detours.tcl), before the flow's repair on its parasitics.
 source $::env(TEX_ROOT)/flow/tex_l1/clock_detours.tcl
 if {[info commands ::tex_global_route] eq ""} {
   rename ::global_route ::tex_global_route
@@ -23,7 +22,6 @@ if {[info commands ::tex_global_route] eq ""} {
     uplevel 1 [list ::tex_global_route {*}$args]
     if {"-end_incremental" ni $args && "-start_incremental" ni $args} {
       tex_clock_detours
-      tex_route_balance
     }
   }
 }

@@ -603,6 +603,24 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - not read
      - not run
      - register-file leads 62.0 and 59.2 ps FF (50 wanted); bank request path 177 ps apart in clock on the routes
+   * - top-28
+     - tex_l1
+     - top-27's tree, global route with the balance on the routes; stopped (EST-0005, then a target of 669 ps over the north strip's groups at 685 ps)
+     - 
+     - 
+     - 
+     - not read
+     - not run
+     - groups' means 492.0 to 684.9 ps on the routes (SS)
+   * - top-29
+     - tex_l1
+     - far tree branches re-hung (44 buffers), tree, global route with the detour buffer and repair
+     - +1.4 after the tree, +0.1 at global route
+     - 0
+     - +29.2 (SS), +17.1 (FF) at global route
+     - 28, all at the east banks' texel pins (pin access)
+     - 
+     - hold buffers 6.31%; groups' means 532.6 to 588.7 ps on the routes before repair; insertion 547.8 ps (SS)
    * - ci-16
      - both
      - CI on a clean clone of 37482e3 (beside top-25's detailed route), 21 minutes, exit 0

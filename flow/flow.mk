@@ -378,6 +378,13 @@ l1-images: $(L1_STAMP)/grt.done
 	$(call tex_picture,tex_l1,$(L1_LEFS),,)
 	$(call tex_picture,tex_l1,$(L1_LEFS),,M7)
 
+# Picture of the routed top: banks, register files, channels, strips and
+# the M7 wiring (runs/img/tex_l1_route_*.png)
+.PHONY: l1-picture
+l1-picture: $(L1_FINAL_DONE)
+	klayout -zz -r $(TEX_ROOT)/flow/lib/picture.py -rd def=$(L1_RESULTS)/6_final.def \
+	  -rd lefs="$(L1_LEFS)" -rd layers="M7" -rd out=$(L1_STAMP)/tex_l1_final.png
+
 # Sign-off of the top and the project's own checks on the routed levels
 signoff-top: $(L1_FINAL_DONE) $(BANK_FINAL_DONE)
 flat-timing flat-timing-bad: $(L1_FINAL_DONE) $(BANK_FINAL_DONE)

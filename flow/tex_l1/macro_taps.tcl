@@ -31,6 +31,21 @@ proc tex_core_taps {} {
   return $taps
 }
 
+# Taps of the core clock with the arrival at their drivers ("" where none),
+# less the macros' own buffers and the delays ahead of them
+proc tex_core_tap_times {corner} {
+  set taps {}
+  foreach tap [tex_core_taps] {
+    lassign $tap net driver
+    set driver_pin [sta::sta_to_db_pin $driver]
+    if {$driver_pin ne "NULL" && [regexp {^(macro_clock_|clock_delay_)} [[$driver_pin getInst] getName]]} {
+      continue
+    }
+    lappend taps [list $net [tex_clock_arrival $driver $corner]]
+  }
+  return $taps
+}
+
 # Arrival at the driver of a net of the tree
 proc tex_tap_arrival {net corner} {
   foreach iterm [$net getITerms] {
@@ -135,15 +150,9 @@ proc tex_retap_macros {hung corner leads default_lead feeding_name {estimate 1} 
     dict set core_nets [[lindex $tap 0] getName] 1
   }
   set taps {}
-  foreach tap [tex_core_taps] {
-    lassign $tap net driver
-    set driver_pin [sta::sta_to_db_pin $driver]
-    if {$driver_pin ne "NULL" && [regexp {^(macro_clock_|clock_delay_)} [[$driver_pin getInst] getName]]} {
-      continue
-    }
-    set time [tex_clock_arrival $driver $corner]
-    if {$time ne ""} {
-      lappend taps [list $net $time]
+  foreach tap [tex_core_tap_times $corner] {
+    if {[lindex $tap 1] ne ""} {
+      lappend taps $tap
     }
   }
   dict for {name pins} $hung {
@@ -270,13 +279,9 @@ proc tex_rehang_far_branches {corner {far 100} {gain 50}} {
   set dbu [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
   set taps {}
-  foreach tap [tex_core_taps] {
-    lassign $tap net driver
-    set db_driver [sta::sta_to_db_pin $driver]
-    if {$db_driver ne "NULL" && [regexp {^(macro_clock_|clock_delay_)} [[$db_driver getInst] getName]]} {
-      continue
-    }
-    set time [tex_clock_arrival $driver $corner]
+  foreach tap [tex_core_tap_times $corner] {
+    lassign $tap net time
+    # the clock port's net has no arrival of its own
     if {$time eq ""} {
       set time 0.0
     }

@@ -621,6 +621,24 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 28, all at the east banks' texel pins (pin access)
      - 
      - hold buffers 6.31%; groups' means 532.6 to 588.7 ps on the routes before repair; insertion 547.8 ps (SS)
+   * - top-29 detailed route
+     - tex_l1
+     - detailed route of top-29's global route, stopped unconverged (@ITER@)
+     - 
+     - 
+     - 
+     - 
+     - 306 after 16 iterations, 1,541 after 17; most at the west mouth (M2 to M4) and the south edge (M5)
+     - M2 resources 863,465 against 989,305 in top-25 (M2 rails)
+   * - ci-18
+     - both
+     - CI on a clean clone of ef5e8ba, 12.8 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as ci-17
    * - ci-16
      - both
      - CI on a clean clone of 37482e3 (beside top-25's detailed route), 21 minutes, exit 0

@@ -26,14 +26,15 @@ cells against 133,119 at 16 slots, run size-1), so a quad is read in two
 halves and hits return one quad per two clocks. The bank is **signed off**
 at that size (`SIGNOFF PASS tex_bank`, run bank-11); the top is **not**,
 and the design as a whole is not signed off. The top's latest run,
-top-25, is routed to 3 router markers on a global route whose only
-overflow is pin access at the east banks' texel pins; its final database
-misses setup by 56.9 ps and hold by 24.2 ps in the flow's own timing, and
-its tree stage hung the descriptor register files on the wrong clock, a
-fault of the new tap search that is fixed in the committed scripts but not
-yet rebuilt (an ECO round on top-25's routed database made things worse
-and is not part of the build). This section was last
-changed with the commit that records top-25, its ECO round and ci-17; each figure names
+top-29, has a new clock tree (far branches re-hung, register files on
+near taps, the one long detour of a clock net buffered after global
+routing) and passes the route gate with setup +0.1 ps, hold +17.1 ps and
+6.31% hold buffers in the flow's timing on the global routes, the only
+overflow being pin access at the east banks' texel pins; its detailed
+route had not converged when this was written (@DRT@), so the top has no
+routed database of the present scripts, and the last routed one
+(top-25, an older tree) misses setup by 56.9 ps. This section was last
+changed with the commit that records top-26 to top-29 and ci-18; each figure names
 the run behind it, recorded in [runs/README.rst](runs/README.rst). SRAM
 timing rests on the kit's typical-only SRAM views, so every SRAM timing
 figure is an estimate.
@@ -51,17 +52,28 @@ Closed:
   IR drop 0.744% against 1%, reserved M6 tracks free, port skew 33.5 ps
   (bank-11). Its 16 chains of 319 and 320 flops shift on the routed
   netlist (scan-4).
-- Top floorplan and routing (top-25): the horizontal channel's west mouth
-  no longer overflows (M7 closed along the west banks' outer edge, lower
-  reserve on the horizontal layers, register files 5 um from the edge);
+- Top floorplan and global routing: the horizontal channel's west mouth
+  no longer overflows at global route (M7 closed along the west banks'
+  outer edge, lower reserve on the horizontal layers, register files 5 um
+  from the edge; top-25 and top-29). On top-25's grid (M1 rails only)
   detailed routing converged to 3 markers in 64 iterations (top-22: 104
-  after a capped 20); the top's LVS passes in sign-off (top-25's first
-  sign-off run, from a copy of its files).
+  after a capped 20), and the top's LVS passed in sign-off (top-25's
+  first sign-off run, from a copy of its files); with the M2 rails added
+  since, it does not yet (Open).
 - Outer texel columns have a repeater in the horizontal channel; the
   slew violators fell from 121 to 68 (top-25 final).
 - The top's clock tree is LVT, the macros are hung before the balance
   with their buffers at their taps, and the L2 request register meets
   setup after the tree (+0.1 ps, top-25; -58.4 ps in top-22).
+- The top's tree holds on the global routes (top-29): a tree buffer more
+  than 100 um from its driver moves to a nearer tap before the balance
+  (the north strip's branch had hung on 560 um of clock wire from the
+  west strip), the register files take taps within 40 um (leads 50.0 and
+  55.6 ps at FF), and a clock net that the router takes the long way gets
+  a buffer halfway. The register groups' means on the routes span 532.6
+  to 588.7 ps (SS) against 492.0 to 684.9 ps before (top-28), and the
+  global route's repair ends at setup +0.1 ps and hold +17.1 ps (top-25:
+  -19.2 and -17.7 ps), with hold buffers at 6.31% (9.71%).
 - The top's static drop is 1.51% against 2% (top-22 sign-off, ir-21).
 - Flat timing across both levels: -52.3 ps setup and -31.2 ps hold on
   top-22 (flat-4); all 80 scan chains shift on the routed netlists
@@ -73,25 +85,26 @@ Closed:
   clone (ci-17).
 
 Open (each top miss stands in [signoff/pending](signoff/pending)):
-- The descriptor register files were hung on `fclk` by top-25's tree
-  stage, which failed equivalence on their clock pins, the gate-level
-  runs, the crossings and the activity for power and drop in top-25's
-  first sign-off run. The tap search now takes the core clock's tree
-  only, which a new run of the tree stage will apply. The ECO round that
-  moved them on top-25's routed database left their clock about 700 ps
-  late and setup at -845 ps, since the nets it made had no parasitics
-  (top-25 ECO); it is kept as `make l1-eco` but not built.
-- Setup -56.9 ps at the slow corner from the north strip's input
-  registers to the bank request registers, and hold -24.2 ps at the fast
-  corner at the same strip's port inputs: the strip's clock arrives late
-  on the routes (its slowest register 624 ps against a mean of 479,
-  top-25 final). The tree is still balanced on placement parasitics.
-- DRC: 54 V1.S.3 markers in the sampled windows (top-25's first sign-off
-  run, 57 in top-22). The bank removed the same rule's markers with M2
-  rails (bank-6); the top's grid has M1 rails only.
-- Routing: 3 router markers (an M4 spacing at bank 2's west edge, an M6
-  short at bank 1's texel pins), top-25.
-- Hold buffers are 9.71% of the top's cell area against 10% (top-25).
+- Detailed routing of top-29 is slow to converge (@DRTSHORT@); most
+  violations sit at the horizontal channel's west mouth (x 30 to 50 um,
+  y 130 to 150 um), on M2 to M4 among the fill and miss wires. The top's
+  grid now has M2 followpin rails (as the bank's, against V1.S.3), which
+  take M2 tracks there; top-25, without them, reached 3 markers in 64
+  iterations.
+- No sign-off of the present scripts' top: top-25's first sign-off run
+  (older tree, register files on `fclk`) failed equivalence, gate-level
+  runs, crossings, power and drop on the register files' clock, and its
+  timing checks did not run; LVS passed. Port skew was last measured at
+  90.7 ps in top-22's sign-off.
+- Routed timing: setup -56.9 ps and hold -24.2 ps (top-25 final, older
+  tree); 68 slew violators in the flow's count (top-25).
+- DRC: 54 V1.S.3 markers in the sampled windows of top-25 (M1 rails
+  only); the M2 rails now in the top's grid are not yet measured on a
+  routed top.
+- The ECO round (`make l1-eco`) now repairs on the extracted parasitics
+  with placement estimates for the nets that it changes, runs no
+  repair_design and stops on a macro off the core clock's tree; it has
+  not been run since that change and is not part of the build.
 - The bank's and top's timing views leave out on-chip derates and early
   arcs (doc/integration.rst, Open), so flat timing is the reference at the
   bank boundary.
@@ -125,9 +138,9 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 | Bank scan chains | at most 350 flops | 16 chains of 319 to 320, all shift (routed) | scan-4 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (register files on the wrong clock; timing checks not run), 13 pass | top-25 first sign-off run |
 | Top placed worst slack, slow corner | at least -50 ps | -2.62 ps (after the tree +0.1 ps) | top-25 |
-| Top global route overflow | 0 | 18 gcells, all pin access at the east banks' texel pins, open | top-25 |
-| Top routed worst slack, all corners and modes | 0 | setup -56.9 ps, hold -24.2 ps (flow's timing), open | top-25 final |
-| Top hold buffers | under 10% of cell area | 9.71% | top-25 |
+| Top global route overflow | 0 | 28 gcells, all pin access at the east banks' texel pins, open | top-29 |
+| Top routed worst slack, all corners and modes | 0 | setup -56.9 ps, hold -24.2 ps (flow's timing, older tree), open; +0.1 ps and +17.1 ps at global route (top-29) | top-25 final |
+| Top hold buffers | under 10% of cell area | 6.31% at global route (9.71% routed, top-25) | top-29 |
 | Top clock port skew | at most 50 ps | 90.7 ps, open (not measured on top-25) | top-22 sign-off |
 | Top slew | at most 320 ps | 68 pins over (flow's count), open | top-25 final |
 | Top static IR drop | at most 2% | 1.51% | top-22 sign-off |

@@ -623,7 +623,7 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - hold buffers 6.31%; groups' means 532.6 to 588.7 ps on the routes before repair; insertion 547.8 ps (SS)
    * - top-29 detailed route
      - tex_l1
-     - detailed route of top-29's global route, stopped unconverged (@ITER@)
+     - detailed route of top-29's global route, stopped unconverged (stopped in its 18th iteration, 1,541 violations after the 17th)
      - 
      - 
      - 

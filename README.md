@@ -31,7 +31,7 @@ near taps, the one long detour of a clock net buffered after global
 routing) and passes the route gate with setup +0.1 ps, hold +17.1 ps and
 6.31% hold buffers in the flow's timing on the global routes, the only
 overflow being pin access at the east banks' texel pins; its detailed
-route had not converged when this was written (@DRT@), so the top has no
+route was stopped unconverged in its 18th iteration (1,541 violations after the 17th), so the top has no
 routed database of the present scripts, and the last routed one
 (top-25, an older tree) misses setup by 56.9 ps. This section was last
 changed with the commit that records top-26 to top-29 and ci-18; each figure names
@@ -85,7 +85,7 @@ Closed:
   clone (ci-17).
 
 Open (each top miss stands in [signoff/pending](signoff/pending)):
-- Detailed routing of top-29 is slow to converge (@DRTSHORT@); most
+- Detailed routing of top-29 is slow to converge (306 violations after 16 iterations, 1,541 after 17, stopped in the 18th); most
   violations sit at the horizontal channel's west mouth (x 30 to 50 um,
   y 130 to 150 um), on M2 to M4 among the fill and miss wires. The top's
   grid now has M2 followpin rails (as the bank's, against V1.S.3), which

@@ -630,6 +630,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 306 after 16 iterations, 1,541 after 17; most at the west mouth (M2 to M4) and the south edge (M5)
      - M2 resources 863,465 against 989,305 in top-25 (M2 rails)
+   * - drtexp-1
+     - tex_l1
+     - diagnostic: top-29's global-route database with the M2 rails and the grid's M1 and M2 vias deleted, detailed route (not a valid grid)
+     - 
+     - 
+     - 
+     - 
+     - 159 after 16 iterations (top-29: 306), 135 after 19 (top-25: 113); 78 at the west mouth after 10 (top-29: 290)
+     - shows the M2 rails as the cause of the mouth's slow routing
    * - ci-18
      - both
      - CI on a clean clone of ef5e8ba, 12.8 minutes, exit 0
@@ -659,7 +668,7 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - as ci-15
 
 Records of the runs that decided something: `bank-1 to bank-10 <bank.rst>`_,
-`top-1 to top-25 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
+`top-1 to top-29 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
 <signoff.rst>`_, `cov-1, scan-1 to scan-3, flat-1 to flat-3 and xcheck-1 <checks.rst>`_.
 
 RTL freeze

@@ -90,7 +90,10 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
   y 130 to 150 um), on M2 to M4 among the fill and miss wires. The top's
   grid now has M2 followpin rails (as the bank's, against V1.S.3), which
   take M2 tracks there; top-25, without them, reached 3 markers in 64
-  iterations.
+  iterations, and a diagnostic route of top-29's database with the rails
+  deleted (drtexp-1) had 78 violations at the mouth after 10 iterations
+  against top-29's 290. The next floorplan keeps the rails out of the
+  mouth's rows or mends V1.S.3 another way.
 - No sign-off of the present scripts' top: top-25's first sign-off run
   (older tree, register files on `fclk`) failed equivalence, gate-level
   runs, crossings, power and drop on the register files' clock, and its

@@ -62,7 +62,7 @@ export MACRO_ROWS_HALO_X = 1
 export POST_TAPCELL_TCL = $(TEX_L1)/post_tapcell.tcl
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TEX_L1)/pdn.tcl
-export POST_PDN_TCL = $(TEX_LIB)/check_grid.tcl
+export POST_PDN_TCL = $(TEX_L1)/post_pdn.tcl
 
 # Placement
 # The top's logic takes a sixth of the free rows, so a low target density

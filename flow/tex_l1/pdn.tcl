@@ -32,6 +32,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 # The rails are doubled on M2, as in the bank's grid: with M1 rails alone
 # the V1 arrays under each M5 strap end on a 2 nm M2 cap, and signal vias
 # routed beside them break the deck's V1 corner spacing (V1.S.3).
+# post_pdn.tcl then cuts the M2 rails back to pads under the via stacks.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300

@@ -639,6 +639,24 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 159 after 16 iterations (top-29: 306), 135 after 19 (top-25: 113); 78 at the west mouth after 10 (top-29: 290)
      - shows the M2 rails as the cause of the mouth's slow routing
+   * - top-30
+     - tex_l1
+     - M2 rails cut back to pads under the via stacks (post_pdn.tcl), from the floorplan; tree and global route as top-29
+     - +1.4 after the tree, +0.2 at global route
+     - 0
+     - +29.3 (SS), -3.4 (FF) at global route
+     - 7, all at the east banks' texel pins (pin access)
+     - detailed route: 132 after 16 iterations (top-29: 306), 28 after 20, 12 after 47
+     - hold buffers 6.57% at global route; iterations of 1 to 3 minutes to the 20th (top-29: up to 15)
+   * - ci-19
+     - both
+     - CI on a clean clone of 5df3fa6 (M2 rail pads), 14.2 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as ci-17
    * - ci-18
      - both
      - CI on a clean clone of ef5e8ba, 12.8 minutes, exit 0
@@ -668,7 +686,7 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - as ci-15
 
 Records of the runs that decided something: `bank-1 to bank-10 <bank.rst>`_,
-`top-1 to top-29 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
+`top-1 to top-30 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
 <signoff.rst>`_, `cov-1, scan-1 to scan-3, flat-1 to flat-3 and xcheck-1 <checks.rst>`_.
 
 RTL freeze

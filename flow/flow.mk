@@ -358,7 +358,7 @@ $(L1_STAMP)/final.done: $(L1_STAMP)/route.done $(call tex_sum,l1_final)
 
 # ECO round on the routed top for the last misses (flow/tex_l1/eco.tcl),
 # then the final steps again
-$(eval $(call tex_sum_rule,l1_eco,$(TEX_ROOT)/flow/tex_l1/eco.tcl))
+$(eval $(call tex_sum_rule,l1_eco,$(addprefix $(TEX_ROOT)/flow/tex_l1/,eco.tcl route_markers.tcl)))
 $(L1_STAMP)/eco.done: $(L1_STAMP)/final.done $(call tex_sum,l1_eco)
 	$(l1_orfs) DONT_USE_CELLS="$(TEX_DONT_USE)" FILL_CELLS="$(TEX_FILL_CELLS)" TEX_ECO_HOLD_MARGIN=5 \
 	  run RUN_SCRIPT=$(TEX_ROOT)/flow/tex_l1/eco.tcl RUN_LOG_NAME_STEM=6_0_eco

@@ -1,8 +1,9 @@
 # tex_l1 ECO round on the routed top, for the last setup and hold misses
 #
 # It repairs timing on the final report's extracted parasitics, moves only
-# new and resized cells, and routes again only the nets that they touch
-# and the nets of cells beside them. Rerouting the whole top, as the
+# new and resized cells, and routes again only the nets that they touch,
+# the nets of cells beside them and the nets of the violations that the
+# route stage left (route_markers.tcl). Rerouting the whole top, as the
 # bank's round does, takes longer than its first detailed route.
 #
 # It makes no new long nets: repair_design is not run, since the nets that
@@ -146,6 +147,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Nets of the violations that the route stage left: the router's last
+# passes hold their wires, so they are routed again from their guides.
+source $::env(TEX_ROOT)/flow/tex_l1/route_markers.tcl
+lassign [tex_route_marker_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt] markers marker_nets
+set marker_unrouted 0
+dict for {name net} $marker_nets {
+  incr marker_unrouted [tex_unroute $net]
+}
+puts "eco: $markers violations left by the route, $marker_unrouted of their\
+  [dict size $marker_nets] nets routed again"
+
 global_route -end_incremental -allow_congestion
 puts "eco: [llength $changed] new or changed cells; $unrouted nets routed again"
 

@@ -641,13 +641,13 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - shows the M2 rails as the cause of the mouth's slow routing
    * - top-30
      - tex_l1
-     - M2 rails cut back to pads under the via stacks (post_pdn.tcl), from the floorplan; tree and global route as top-29
+     - M2 rails cut back to pads under the via stacks (post_pdn.tcl), from the floorplan; tree and global route as top-29; detailed route stopped unconverged
      - +1.4 after the tree, +0.2 at global route
      - 0
      - +29.3 (SS), -3.4 (FF) at global route
      - 7, all at the east banks' texel pins (pin access)
-     - detailed route: 132 after 16 iterations (top-29: 306), 28 after 20, 12 after 47
-     - hold buffers 6.57% at global route; iterations of 1 to 3 minutes to the 20th (top-29: up to 15)
+     - detailed route: 132 after 16 iterations (top-29: 306), 28 after 20, 12 after 50; stopped in the 51st (no database)
+     - hold buffers 6.57% at global route; iterations of 1 to 3 minutes to the 20th (top-29: up to 15), then stubborn-tile passes of up to 24 minutes and a 51st of over 50; the 12 left at the east banks' texel pin out_texel[8] (M6) and the west banks' west edge (M2 to M4)
    * - ci-19
      - both
      - CI on a clean clone of 5df3fa6 (M2 rail pads), 14.2 minutes, exit 0

@@ -26,15 +26,16 @@ cells against 133,119 at 16 slots, run size-1), so a quad is read in two
 halves and hits return one quad per two clocks. The bank is **signed off**
 at that size (`SIGNOFF PASS tex_bank`, run bank-11); the top is **not**,
 and the design as a whole is not signed off. The top's latest run,
-top-29, has a new clock tree (far branches re-hung, register files on
+top-30, keeps top-29's clock tree (far branches re-hung, register files on
 near taps, the one long detour of a clock net buffered after global
-routing) and passes the route gate with setup +0.1 ps, hold +17.1 ps and
-6.31% hold buffers in the flow's timing on the global routes, the only
-overflow being pin access at the east banks' texel pins; its detailed
-route was stopped unconverged in its 18th iteration (1,541 violations after the 17th), so the top has no
-routed database of the present scripts, and the last routed one
-(top-25, an older tree) misses setup by 56.9 ps. This section was last
-changed with the commit that records top-26 to top-29 and ci-18; each figure names
+routing) and passes the route gate with setup +0.2 ps, hold +29.3 ps (SS)
+and -3.4 ps (FF) and 6.57% hold buffers in the flow's timing on the global
+routes; with the grid's M2 rails cut back to pads under its via stacks, its
+detailed route fell to 12 violations by the 48th iteration but did not end
+(passes of up to 50 minutes; stopped in the 51st), so the top has no
+routed database of the present scripts, and the last routed one (top-25,
+an older tree) misses setup by 56.9 ps. This section was last
+changed with the commit that records top-30 and ci-19; each figure names
 the run behind it, recorded in [runs/README.rst](runs/README.rst). SRAM
 timing rests on the kit's typical-only SRAM views, so every SRAM timing
 figure is an estimate.
@@ -55,11 +56,11 @@ Closed:
 - Top floorplan and global routing: the horizontal channel's west mouth
   no longer overflows at global route (M7 closed along the west banks'
   outer edge, lower reserve on the horizontal layers, register files 5 um
-  from the edge; top-25 and top-29). On top-25's grid (M1 rails only)
+  from the edge; top-25 to top-30). On top-25's grid (M1 rails only)
   detailed routing converged to 3 markers in 64 iterations (top-22: 104
   after a capped 20), and the top's LVS passed in sign-off (top-25's
-  first sign-off run, from a copy of its files); with the M2 rails added
-  since, it does not yet (Open).
+  first sign-off run, from a copy of its files); with the M2 rail pads
+  of the present grid it stalls at 12 (top-30, Open).
 - Outer texel columns have a repeater in the horizontal channel; the
   slew violators fell from 121 to 68 (top-25 final).
 - The top's clock tree is LVT, the macros are hung before the balance
@@ -85,15 +86,15 @@ Closed:
   clone (ci-17).
 
 Open (each top miss stands in [signoff/pending](signoff/pending)):
-- Detailed routing of top-29 is slow to converge (306 violations after 16 iterations, 1,541 after 17, stopped in the 18th); most
-  violations sit at the horizontal channel's west mouth (x 30 to 50 um,
-  y 130 to 150 um), on M2 to M4 among the fill and miss wires. The top's
-  grid now has M2 followpin rails (as the bank's, against V1.S.3), which
-  take M2 tracks there; top-25, without them, reached 3 markers in 64
-  iterations, and a diagnostic route of top-29's database with the rails
-  deleted (drtexp-1) had 78 violations at the mouth after 10 iterations
-  against top-29's 290. The next floorplan keeps the rails out of the
-  mouth's rows or mends V1.S.3 another way.
+- Detailed routing of the top does not end: top-30 (M2 rails cut back to
+  pads, post_pdn.tcl) reached 132 violations after 16 iterations (top-29,
+  whole M2 rails: 306) and 12 after 48, then stalled in passes of up to 50
+  minutes and was stopped in its 51st iteration. The 12 stand at the east
+  bank's texel pin `out_texel[8]` (6 M6 shorts of one net; the bank's texel
+  pins stand every 0.288 um on M4, and their global-route cells are the 7
+  that overflow on pin access) and beside the west banks' west edge (6 on
+  M2 to M4). The ECO round now routes the nets of the route's leftover
+  violations again (route_markers.tcl); it has not run on a routed top.
 - No sign-off of the present scripts' top: top-25's first sign-off run
   (older tree, register files on `fclk`) failed equivalence, gate-level
   runs, crossings, power and drop on the register files' clock, and its
@@ -102,8 +103,9 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 - Routed timing: setup -56.9 ps and hold -24.2 ps (top-25 final, older
   tree); 68 slew violators in the flow's count (top-25).
 - DRC: 54 V1.S.3 markers in the sampled windows of top-25 (M1 rails
-  only); the M2 rails now in the top's grid are not yet measured on a
-  routed top.
+  only, a 2 nm M2 cap on the grid's V1 arrays); the grid's V1 cuts now sit
+  under M2 pads with a 105 nm cap (top-30), not yet measured on a routed
+  top.
 - The ECO round (`make l1-eco`) now repairs on the extracted parasitics
   with placement estimates for the nets that it changes, runs no
   repair_design and stops on a macro off the core clock's tree; it has
@@ -141,9 +143,9 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 | Bank scan chains | at most 350 flops | 16 chains of 319 to 320, all shift (routed) | scan-4 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (register files on the wrong clock; timing checks not run), 13 pass | top-25 first sign-off run |
 | Top placed worst slack, slow corner | at least -50 ps | -2.62 ps (after the tree +0.1 ps) | top-25 |
-| Top global route overflow | 0 | 28 gcells, all pin access at the east banks' texel pins, open | top-29 |
-| Top routed worst slack, all corners and modes | 0 | setup -56.9 ps, hold -24.2 ps (flow's timing, older tree), open; +0.1 ps and +17.1 ps at global route (top-29) | top-25 final |
-| Top hold buffers | under 10% of cell area | 6.31% at global route (9.71% routed, top-25) | top-29 |
+| Top global route overflow | 0 | 7 gcells, all pin access at the east banks' texel pins, open | top-30 |
+| Top routed worst slack, all corners and modes | 0 | setup -56.9 ps, hold -24.2 ps (flow's timing, older tree), open; +0.2 ps and -3.4 ps (FF) at global route (top-30) | top-25 final |
+| Top hold buffers | under 10% of cell area | 6.57% at global route (9.71% routed, top-25) | top-30 |
 | Top clock port skew | at most 50 ps | 90.7 ps, open (not measured on top-25) | top-22 sign-off |
 | Top slew | at most 320 ps | 68 pins over (flow's count), open | top-25 final |
 | Top static IR drop | at most 2% | 1.51% | top-22 sign-off |

@@ -41,10 +41,18 @@ proc tex_fence_members {} {
       }
     }
 
-    # Members that global placement left outside are moved to the nearest
-    # point inside, where the detailed placer legalizes them. It would
-    # leave a legal cell outside its region as it is.
+    # Members that global placement left outside are moved inside, where
+    # the detailed placer legalizes them. It would leave a legal cell
+    # outside its region as it is. Moved to the nearest point inside, the
+    # top's 414 miss-path cells that the placer had pulled along the
+    # horizontal channel stood in one column at the fence's east edge,
+    # at full density, and the router's last violations sat there
+    # (top-30). So the cells moved in across one edge are dealt in turn
+    # to spread_steps bands, spread_step apart, inward from that edge.
     set box [lindex [$region getBoundaries] 0]
+    set spread_steps 20
+    set spread_step [expr {round(0.5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    array set dealt {east 0 west 0 north 0 south 0}
     set moved 0
     foreach inst [$group getInsts] {
       if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
@@ -55,6 +63,19 @@ proc tex_fence_members {} {
       set height [expr {[$cell yMax] - [$cell yMin]}]
       set x [expr {max([$box xMin], min([$cell xMin], [$box xMax] - $width))}]
       set y [expr {max([$box yMin], min([$cell yMin], [$box yMax] - $height))}]
+      foreach {side outside sign axis} [list \
+          east [expr {[$cell xMin] > [$box xMax] - $width}] -1 x \
+          west [expr {[$cell xMin] < [$box xMin]}] 1 x \
+          north [expr {[$cell yMin] > [$box yMax] - $height}] -1 y \
+          south [expr {[$cell yMin] < [$box yMin]}] 1 y] {
+        if {$outside} {
+          set offset [expr {$sign * $spread_step * ($dealt($side) % $spread_steps)}]
+          incr dealt($side)
+          set $axis [expr {[set $axis] + $offset}]
+        }
+      }
+      set x [expr {max([$box xMin], min($x, [$box xMax] - $width))}]
+      set y [expr {max([$box yMin], min($y, [$box yMax] - $height))}]
       if {$x != [$cell xMin] || $y != [$cell yMin]} {
         $inst setLocation $x $y
         incr moved

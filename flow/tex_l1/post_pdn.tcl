@@ -15,12 +15,32 @@
 # away from the grid's V1 cuts, where the 2 nm cap let it come within the
 # corner spacing.
 
+#
+# In the vertical channel each bank texel pin's net runs on M4 at the pin's
+# own height from the bank's edge to its pair gate near the channel's
+# centre. A stack's M3 and M4 landings on a rail block that track, and the
+# pins (every 0.288 um) drift across the rails (every 0.27 um), so a stack
+# in the channel stands in the way of one pin in two. In top-30 those
+# nets jogged round the stacks over the arm's vertical wiring, and one of
+# the east bank's (bank_out_texel[776]) found no way but over the bank's
+# M6 and stayed a short. So a stack in the channel that lies between a
+# bank pin at its height and the channel's centre is left out, unless its
+# rail segment would keep no other: then the westmost stays, since the
+# arm's vertical wiring runs in the channel's east half. A rail segment
+# there is then fed through its M1 and M2 from the other strap pair, at
+# most 8 um away.
+
 set pad_extension 0.1
+# Clearance between a stack's M4 landing and a pin's track, in um: one
+# M4 pitch, so that the pin's net need not leave its track beside it.
+set pin_clearance 0.048
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m1 [$tech findLayer M1]
 set m2 [$tech findLayer M2]
+set m3 [$tech findLayer M3]
+set m4 [$tech findLayer M4]
 
 proc tex_sbox_via {sbox} {
   set via [$sbox getTechVia]
@@ -50,6 +70,78 @@ proc tex_pad_via {block params columns} {
   return $pad_vias($columns)
 }
 
+# The vertical channel: between the west and the east banks
+set die [$block getDieArea]
+set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set channel_x0 {}
+set channel_x1 {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tex_bank"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {([$box xMin] + [$box xMax]) / 2 < $die_centre} {
+    if {$channel_x0 eq {} || [$box xMax] > $channel_x0} {
+      set channel_x0 [$box xMax]
+    }
+  } else {
+    if {$channel_x1 eq {} || [$box xMin] < $channel_x1} {
+      set channel_x1 [$box xMin]
+    }
+  }
+}
+if {$channel_x0 eq {} || $channel_x1 eq {}} {
+  error "post_pdn.tcl: no banks on both sides of the die's centre"
+}
+set channel_centre [expr {($channel_x0 + $channel_x1) / 2}]
+
+# The banks' M4 pins on the channel's edges, by side: {yMin yMax}
+set edge_pins(west) {}
+set edge_pins(east) {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tex_bank"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set on_m4 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq $m4} {
+          set on_m4 1
+        }
+      }
+    }
+    if {!$on_m4} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMax] == $channel_x0} {
+      lappend edge_pins(west) [list [$pin yMin] [$pin yMax]]
+    } elseif {[$pin xMin] == $channel_x1} {
+      lappend edge_pins(east) [list [$pin yMin] [$pin yMax]]
+    }
+  }
+}
+if {[llength $edge_pins(west)] == 0 || [llength $edge_pins(east)] == 0} {
+  error "post_pdn.tcl: no bank M4 pins on the vertical channel's edges"
+}
+set clearance [tex_dbu $pin_clearance]
+proc tex_blocks_pin {pins y0 y1 clearance} {
+  foreach pin $pins {
+    lassign $pin p0 p1
+    if {$y0 < $p1 + $clearance && $y1 > $p0 - $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set stacks_left_out 0
+set rails_fed_once 0
 set rails_removed 0
 set arrays_removed 0
 set pads 0
@@ -60,6 +152,7 @@ foreach name {VDD VSS} {
   # M2 rails by their centre line, the stack vias that land on M2, and the
   # M1-M2 arrays along the rails
   array unset rails
+  array unset stack_parts
   set stacks {}
   set rail_arrays {}
   foreach swire [$net getSWires] {
@@ -76,6 +169,14 @@ foreach name {VDD VSS} {
         } elseif {$bottom eq $m2} {
           lappend stacks $sbox
         }
+        if {[$bottom getRoutingLevel] >= 2 && [$top getRoutingLevel] <= 5} {
+          set key "[expr {([$sbox xMin] + [$sbox xMax]) / 2}],[expr {([$sbox yMin] + [$sbox yMax]) / 2}]"
+          lappend stack_parts($key) $sbox
+        }
+      } elseif {[$sbox getTechLayer] in [list $m3 $m4]} {
+        # pdngen's landing patches of a stack
+        set key "[expr {([$sbox xMin] + [$sbox xMax]) / 2}],[expr {([$sbox yMin] + [$sbox yMax]) / 2}]"
+        lappend stack_parts($key) $sbox
       } elseif {[$sbox getTechLayer] eq $m2 && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
         set centre_y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
         lappend rails($centre_y) [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax] $swire $sbox]
@@ -88,6 +189,58 @@ foreach name {VDD VSS} {
   set cut_x [$rail_via_params getXCutSize]
   set cut_pitch [expr {$cut_x + [$rail_via_params getXCutSpacing]}]
   set extension [tex_dbu $pad_extension]
+
+  # Stacks in the vertical channel, by rail segment; those in the way of
+  # a bank pin's track are left out, unless none of their segment's would
+  # stay.
+  array unset segment_stacks
+  foreach stack $stacks {
+    set x [expr {([$stack xMin] + [$stack xMax]) / 2}]
+    if {$x <= $channel_x0 || $x >= $channel_x1} {
+      continue
+    }
+    set y [expr {([$stack yMin] + [$stack yMax]) / 2}]
+    if {![info exists stack_parts($x,$y)]} {
+      error "post_pdn.tcl: the stack at $x $y has no parts"
+    }
+    lappend segment_stacks($y) [list $x $stack]
+  }
+  set left_out {}
+  foreach y [array names segment_stacks] {
+    set kept {}
+    set dropped {}
+    foreach entry [lsort -integer -index 0 $segment_stacks($y)] {
+      lassign $entry x stack
+      set y0 {}
+      set y1 {}
+      foreach part $stack_parts($x,$y) {
+        set y0 [expr {$y0 eq {} ? [$part yMin] : min($y0, [$part yMin])}]
+        set y1 [expr {$y1 eq {} ? [$part yMax] : max($y1, [$part yMax])}]
+      }
+      set side [expr {$x < $channel_centre ? "west" : "east"}]
+      if {[tex_blocks_pin $edge_pins($side) $y0 $y1 $clearance]} {
+        lappend dropped $entry
+      } else {
+        lappend kept $entry
+      }
+    }
+    if {[llength $kept] == 0} {
+      set dropped [lrange $dropped 1 end]
+      incr rails_fed_once
+    }
+    foreach entry $dropped {
+      lassign $entry x stack
+      lappend left_out $stack
+      foreach part $stack_parts($x,$y) {
+        odb::dbSBox_destroy $part
+      }
+      incr stacks_left_out
+    }
+  }
+  set stacks [lmap stack $stacks {
+    if {[lsearch -exact $left_out $stack] >= 0} continue
+    set stack
+  }]
 
   # A pad for each stack via that sits on an M2 rail
   set new_pads {}
@@ -143,5 +296,7 @@ if {$pads == 0} {
 puts "post_pdn.tcl: $rails_removed M2 rails and $arrays_removed V1 rail arrays replaced by\
   $pads M2 pads of [format %.3f $pad_extension] um beyond their stack vias ($pad_cuts V1 cuts);\
   $off_rail stack vias on M2 stand off the rails"
+puts "post_pdn.tcl: $stacks_left_out stacks in the vertical channel left out beside bank pins;\
+  $rails_fed_once rail segments there keep the westmost stack though it stands beside a pin"
 
 source $::env(TEX_ROOT)/flow/lib/check_grid.tcl

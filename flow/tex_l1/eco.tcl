@@ -1,17 +1,16 @@
-# tex_l1 ECO round on the routed top, for the last setup and hold misses
+# tex_l1 ECO round on the routed top, for the last slew, setup and hold misses
 #
-# It repairs timing on the final report's extracted parasitics, moves only
+# It repairs slew and timing on the final report's extracted parasitics, moves only
 # new and resized cells, and routes again only the nets that they touch,
 # the nets of cells beside them and the nets of the violations that the
 # route stage left (route_markers.tcl). Rerouting the whole top, as the
 # bank's round does, takes longer than its first detailed route.
 #
-# It makes no new long nets: repair_design is not run, since the nets that
-# it makes have no parasitics here and it buffered them on wire-load
-# estimates in top-25 (a repeater with a 583 ps slew on its routes). The
-# hold and setup repairs add or resize cells beside their pins, whose
-# short new nets are timed on placement estimates until the extraction at
-# the end.
+# Nets that the repairs make are timed on placement estimates until the
+# extraction at the end; every other net keeps its extracted parasitics.
+# (In top-25's round, which had no placement estimate, repair_design
+# buffered new nets on wire-load models, and one repeater came out with a
+# 583 ps slew on its routes.)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(TEX_ROOT)/flow/lib/macro_clocks.tcl
@@ -82,10 +81,54 @@ tex_slack_figures 6_0_eco_before
 
 # Repair
 set_dont_use $::env(DONT_USE_CELLS)
+# Slew, on the extracted parasitics of every net that the round leaves as
+# it is. Placement repair estimated the wires, and on a capped route of
+# top-30's placement 83 input pins came out over the slew limit at the
+# slow corner: 25 at the fill bus's drop buffers, at the ends of the
+# longest strip wires, 39 in the miss path and 4 at texel merge gates at
+# the end of a channel arm. The fill bus's strip wires and the texel
+# wires from the pair gates along the channel's arms, with the cells on
+# them, are held since the floorplan; they run along the strips and the
+# arms, whose rows can take a buffer, so they are released for this
+# repair and held again after it. The columns over the banks stay held.
+set released_nets {}
+set released_insts {}
+set release_counts [dict create fill_strip 0 texel_north 0 texel_south 0]
+foreach net [$block getNets] {
+  if {[regexp {^(fill_strip|texel_north|texel_south)_\d+$} [$net getName] -> kind] && [$net isDoNotTouch]} {
+    dict incr release_counts $kind
+    $net setDoNotTouch 0
+    lappend released_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend released_insts $inst
+      }
+    }
+  }
+}
+if {$release_counts ne {fill_strip 176 texel_north 256 texel_south 256}} {
+  error "eco: held wires released $release_counts, 176 fill strips and 256 texel wires each way expected"
+}
+repair_design -verbose
+foreach net $released_nets {
+  $net setDoNotTouch 1
+}
+foreach inst $released_insts {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(TEX_ECO_HOLD_MARGIN) -verbose
 
-# Only new and resized cells move
+# Only new and resized cells move. A released cell that repair resized
+# stands fixed since the floorplan and may now overlap its neighbour, so it
+# is set free for the legalizer.
+foreach inst $released_insts {
+  if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

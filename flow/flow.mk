@@ -206,8 +206,9 @@ $(BANK_STAMP)/eco.done: $(BANK_STAMP)/eco_vt.done $(call tex_sum,bank_eco)
 
 # The databases that sign-off, flat timing, the targets and the hand-off
 # read: the bank's after its threshold-voltage round, the top's final one.
-# The top's ECO round (l1-eco) is not part of the build: in top-25 its
-# repair on wire-load estimates left setup at -845 ps (runs/top.rst).
+# The top's ECO round (l1-eco; slew, setup and hold on the extracted
+# parasitics, and the route's last violations) is not part of the build
+# until it has completed on a routed top (runs/top.rst, top-31).
 BANK_FINAL_DONE = $(BANK_STAMP)/eco_vt.done
 L1_FINAL_DONE = $(L1_STAMP)/final.done
 

@@ -648,6 +648,24 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 7, all at the east banks' texel pins (pin access)
      - detailed route: 132 after 16 iterations (top-29: 306), 28 after 20, 12 after 50; stopped in the 51st (no database)
      - hold buffers 6.57% at global route; iterations of 1 to 3 minutes to the 20th (top-29: up to 15), then stubborn-tile passes of up to 24 minutes and a 51st of over 50; the 12 left at the east banks' texel pin out_texel[8] (M6) and the west banks' west edge (M2 to M4)
+   * - top-30c
+     - tex_l1
+     - diagnostic: top-30's global route, detailed route capped at 22 iterations, final steps; sign-off of slack, clocks, electrical, ir, power, grid, parasitics, corners and routing only
+     - -43.0 (SS, sign-off)
+     - 
+     - -18.8 (FF, sign-off)
+     - 
+     - 19 (capped route)
+     - port skew 124.0 ps (north strip's input registers); 83 slew pins (SS); IR 1.924% (VDD), 1.568% (VSS); power 30.6 mW (estimate)
+   * - top-31
+     - tex_l1
+     - channel via stacks beside the bank pins left out, fence members spread (commit 6602639), from the floorplan; detailed route to the end
+     - +0.1 at global route, -33.2 (SS, final report)
+     - -320.9 (final report)
+     - +29.3 (SS), +17.0 (FF) at global route; +23.3 (SS), +0.6 (FF) final report
+     - 4, all at the east banks' texel pins (pin access)
+     - detailed route converged: 6 after 20 iterations, 1 from the 22nd to the 64th (77 minutes); sign-off on the final files: DRC passes (174 of 868 windows), LVS passes, routing 1 (``fill_data[5]`` at bank 2's west edge)
+     - hold buffers 6.59%; insertion 540.4 ps mean, 586.9 max (SS, final report); 76 slew, capacitance and fanout violators (final report)
    * - ci-19
      - both
      - CI on a clean clone of 5df3fa6 (M2 rail pads), 14.2 minutes, exit 0
@@ -686,7 +704,7 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - as ci-15
 
 Records of the runs that decided something: `bank-1 to bank-10 <bank.rst>`_,
-`top-1 to top-30 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
+`top-1 to top-31 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
 <signoff.rst>`_, `cov-1, scan-1 to scan-3, flat-1 to flat-3 and xcheck-1 <checks.rst>`_.
 
 RTL freeze

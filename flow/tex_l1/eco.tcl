@@ -76,7 +76,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 remove_fillers
-global_route -start_incremental
 tex_slack_figures 6_0_eco_before
 
 # Repair
@@ -155,12 +154,25 @@ proc tex_unroute {net} {
   }
   return 0
 }
+# A cell that repair only swapped for its twin of another threshold
+# voltage keeps its place and its pins, and its wires stay.
+proc tex_footprint {master} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]
+}
 set changed {}
+set changed_names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne \
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![dict exists $before $name]} {
     lappend changed $inst
+    dict set changed_names $name 1
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if {$location ne [$inst getLocation] ||
+      [tex_footprint $master] ne [tex_footprint [[$inst getMaster] getName]]} {
+    lappend changed $inst
+    dict set changed_names $name 1
   }
 }
 set reach [expr {round(0.1 * $dbu)}]
@@ -184,9 +196,18 @@ foreach inst [$block getInsts] {
       break
     }
   }
+  # A neighbour's clock net keeps its wires: rerouted in top-31's first
+  # round, the clock nets of the flops beside new cells came out with
+  # 1,019 M1 spacing markers at their pins that detailed routing did not
+  # clear.
   if {$near} {
+    set own [dict exists $changed_names [$inst getName]]
     foreach iterm [$inst getITerms] {
-      incr unrouted [tex_unroute [$iterm getNet]]
+      set net [$iterm getNet]
+      if {!$own && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      incr unrouted [tex_unroute $net]
     }
   }
 }
@@ -202,11 +223,120 @@ dict for {name net} $marker_nets {
 puts "eco: $markers violations left by the route, $marker_unrouted of their\
   [dict size $marker_nets] nets routed again"
 
-global_route -end_incremental -allow_congestion
+# Block pins beside those of the nets routed again: the router, reading a
+# routed database, gives a routed net's block pin no access point, and it
+# stopped on such pins when its later passes ripped those nets up
+# (DRT-1231; top-31's round, four of bank 0's fill_data pins in two
+# attempts, each pin beside a net that the round routed again). So each
+# net with a block pin within block_reach of a block pin of a net routed
+# again is routed again too.
+set block_reach [expr {round(10.0 * $dbu)}]
+set open_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      lappend open_pins [$iterm getBBox]
+    }
+  }
+}
+set beside 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach open $open_pins {
+      if {[$pin xMin] <= [$open xMax] + $block_reach && [$pin xMax] >= [$open xMin] - $block_reach &&
+          [$pin yMin] <= [$open yMax] + $block_reach && [$pin yMax] >= [$open yMin] - $block_reach} {
+        incr beside [tex_unroute $net]
+        break
+      }
+    }
+  }
+}
+puts "eco: [llength $open_pins] block pins on nets routed again; $beside nets with block pins beside them routed again"
+
+# New guides for every net, from a whole global route with the first
+# route's resources and iterations (setup.tcl, grt_pre.tcl); detailed
+# routing keeps the wires of the nets left routed. The router's
+# incremental mode, started before the repair, stopped the setup repair on
+# top-31 (GRT-0703, a net's global route without a segment at one of its
+# pins).
+tex_routing_resources
+global_route -allow_congestion -congestion_iterations 30 -verbose
+tex_routing_range
 puts "eco: [llength $changed] new or changed cells; $unrouted nets routed again"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The tree's nets carry the tree builder's non-default rule (CTS_NDR_0).
+# Read back from the routed database, their untouched wires gave the
+# router 1,019 M1 spacing markers at their pins under that rule, where the
+# route stage had left one violation in all and sign-off, which holds such
+# nets to the LEF's spacing, found one too (top-31). The rule is taken off
+# here: the wires keep the spacing that it gave them, and the router judges
+# them by the LEF's rules as sign-off does.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "eco: non-default rule taken off $ndr_nets nets"
+
+# The router can stop in a later pass on a routed net with a pin that it
+# found no access point for (DRT-1231; top-31's round, bank 0's pins
+# fill_data[204] and fill_data[122], nets that the round had not touched).
+# The pins are read from this stage's log, their nets' wires destroyed, and
+# the route run again, up to three times; any other error stops the round.
+# (The block pins beside the nets routed again are dealt with above.)
+set log [file join $::env(LOG_DIR) 6_0_eco.log]
+if {![file readable $log]} {
+  error "eco: no log $log to read the router's errors from"
+}
+set no_access {}
+for {set attempt 1} {1} {incr attempt} {
+  set seen [file size $log]
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt == 3} {
+    error "eco: detailed route stopped: $message"
+  }
+  set channel [open $log]
+  seek $channel $seen
+  set text [read $channel]
+  close $channel
+  set matches [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  set pins [lsort -unique [lmap {whole pin} $matches {set pin}]]
+  set again 0
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: the router named pin $pin, whose instance the database lacks"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      error "eco: the router named pin $pin, which the database lacks"
+    }
+    incr again [tex_unroute [$iterm getNet]]
+  }
+  if {$again == 0} {
+    error "eco: the router found pins without access point ($pins), but no routed net to route again"
+  }
+  lappend no_access {*}$pins
+  puts "eco: route attempt $attempt stopped on pins without access point: $pins; $again nets routed again"
+}
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }

@@ -7,13 +7,14 @@ BIST and scan. It is built in ASAP7 at 1.0 GHz as two levels: the bank
 partition `tex_bank`, hardened once and placed four times, and the top
 `tex_l1`.
 
-![routed top, run top-25](runs/img/tex_l1_route_top25.png)
+![routed top, run top-31](runs/img/tex_l1_route_top31.png)
 
-The routed top of run top-25 before its ECO round (M7 shown): the four
-banks with the channels between them, the descriptor register files in the
-west strip, and the texel and fill columns over the banks among the supply
-straps; M7 stays clear along the west banks' outer edge. The routed bank of
-run bank-11 is in runs/img/tex_bank_route.png.
+The routed top of run top-31 before its ECO round (M7 shown; drawn by
+flow/lib/picture.py): the four banks with the channels between them, the
+descriptor register files in the west strip, and the texel and fill
+columns over the banks among the supply straps; M7 stays clear along the
+west banks' outer edge. The routed bank of run bank-11 is in
+runs/img/tex_bank_route.png.
 
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -26,19 +27,17 @@ cells against 133,119 at 16 slots, run size-1), so a quad is read in two
 halves and hits return one quad per two clocks. The bank is **signed off**
 at that size (`SIGNOFF PASS tex_bank`, run bank-11); the top is **not**,
 and the design as a whole is not signed off. The top's latest run,
-top-30, keeps top-29's clock tree (far branches re-hung, register files on
-near taps, the one long detour of a clock net buffered after global
-routing) and passes the route gate with setup +0.2 ps, hold +29.3 ps (SS)
-and -3.4 ps (FF) and 6.57% hold buffers in the flow's timing on the global
-routes; with the grid's M2 rails cut back to pads under its via stacks, its
-detailed route fell to 12 violations by the 48th iteration but did not end
-(passes of up to 50 minutes; stopped in the 51st), so the top has no
-routed database of the present scripts, and the last routed one (top-25,
-an older tree) misses setup by 56.9 ps. This section was last
-changed with the commit that records top-30 and ci-19; each figure names
-the run behind it, recorded in [runs/README.rst](runs/README.rst). SRAM
-timing rests on the kit's typical-only SRAM views, so every SRAM timing
-figure is an estimate.
+top-31, is the first of the present scripts whose detailed route ends:
+6 violations after 20 iterations and 1 from the 22nd to the 64th, where
+top-30 stalled at 12. On copies of its final files, before the ECO round,
+the sign-off tool finds no DRC violation in the sampled windows, LVS
+passes, and the top misses on setup by 33.2 ps (SS), on clock port skew
+by 7.0 ps (FF), on slew at 76 pins and on static drop (2.72% against 2%,
+at one row of the vertical channel). This section was last changed with
+the commit that records top-31; each figure names the run behind it,
+recorded in [runs/README.rst](runs/README.rst). SRAM timing rests on the
+kit's typical-only SRAM views, so every SRAM timing figure is an
+estimate.
 
 Closed:
 - The RTL of both levels passes the testbench (hit latency 10 clocks,
@@ -53,29 +52,25 @@ Closed:
   IR drop 0.744% against 1%, reserved M6 tracks free, port skew 33.5 ps
   (bank-11). Its 16 chains of 319 and 320 flops shift on the routed
   netlist (scan-4).
-- Top floorplan and global routing: the horizontal channel's west mouth
-  no longer overflows at global route (M7 closed along the west banks'
-  outer edge, lower reserve on the horizontal layers, register files 5 um
-  from the edge; top-25 to top-30). On top-25's grid (M1 rails only)
-  detailed routing converged to 3 markers in 64 iterations (top-22: 104
-  after a capped 20), and the top's LVS passed in sign-off (top-25's
-  first sign-off run, from a copy of its files); with the M2 rail pads
-  of the present grid it stalls at 12 (top-30, Open).
+- Top floorplan and routing: the horizontal channel's west mouth no longer
+  overflows at global route (top-25 to top-30), and the detailed route
+  ends (top-31): the grid's M2 rails are cut back to pads under its via
+  stacks, the stacks in the vertical channel that stood on the bank texel
+  pins' tracks are left out, and the cells that the fence step moves into
+  the west strip are spread. The one violation left (an M4 spacing marker
+  at bank 2's west edge) is the ECO round's to route again. DRC passes in
+  the sampled windows and LVS passes (top-31's final files, before the
+  ECO round).
 - Outer texel columns have a repeater in the horizontal channel; the
   slew violators fell from 121 to 68 (top-25 final).
 - The top's clock tree is LVT, the macros are hung before the balance
   with their buffers at their taps, and the L2 request register meets
   setup after the tree (+0.1 ps, top-25; -58.4 ps in top-22).
-- The top's tree holds on the global routes (top-29): a tree buffer more
-  than 100 um from its driver moves to a nearer tap before the balance
-  (the north strip's branch had hung on 560 um of clock wire from the
-  west strip), the register files take taps within 40 um (leads 50.0 and
-  55.6 ps at FF), and a clock net that the router takes the long way gets
-  a buffer halfway. The register groups' means on the routes span 532.6
-  to 588.7 ps (SS) against 492.0 to 684.9 ps before (top-28), and the
-  global route's repair ends at setup +0.1 ps and hold +17.1 ps (top-25:
-  -19.2 and -17.7 ps), with hold buffers at 6.31% (9.71%).
-- The top's static drop is 1.51% against 2% (top-22 sign-off, ir-21).
+- The top's tree holds on the routes: clock port skew is 26.9 ps at SS
+  and 43.7 ps at TT (top-31, sign-off on the final files before the ECO
+  round; 124.0 ps at SS on top-30's capped diagnostic route, top-30c),
+  with the far branches re-hung, the register files on near taps and the
+  macros' leads kept; hold buffers 6.59% (top-31 at global route).
 - Flat timing across both levels: -52.3 ps setup and -31.2 ps hold on
   top-22 (flat-4); all 80 scan chains shift on the routed netlists
   (scan-5).
@@ -86,30 +81,27 @@ Closed:
   clone (ci-17).
 
 Open (each top miss stands in [signoff/pending](signoff/pending)):
-- Detailed routing of the top does not end: top-30 (M2 rails cut back to
-  pads, post_pdn.tcl) reached 132 violations after 16 iterations (top-29,
-  whole M2 rails: 306) and 12 after 48, then stalled in passes of up to 50
-  minutes and was stopped in its 51st iteration. The 12 stand at the east
-  bank's texel pin `out_texel[8]` (6 M6 shorts of one net; the bank's texel
-  pins stand every 0.288 um on M4, and their global-route cells are the 7
-  that overflow on pin access) and beside the west banks' west edge (6 on
-  M2 to M4). The ECO round now routes the nets of the route's leftover
-  violations again (route_markers.tcl); it has not run on a routed top.
-- No sign-off of the present scripts' top: top-25's first sign-off run
-  (older tree, register files on `fclk`) failed equivalence, gate-level
-  runs, crossings, power and drop on the register files' clock, and its
-  timing checks did not run; LVS passed. Port skew was last measured at
-  90.7 ps in top-22's sign-off.
-- Routed timing: setup -56.9 ps and hold -24.2 ps (top-25 final, older
-  tree); 68 slew violators in the flow's count (top-25).
-- DRC: 54 V1.S.3 markers in the sampled windows of top-25 (M1 rails
-  only, a 2 nm M2 cap on the grid's V1 arrays); the grid's V1 cuts now sit
-  under M2 pads with a 105 nm cap (top-30), not yet measured on a routed
-  top.
-- The ECO round (`make l1-eco`) now repairs on the extracted parasitics
-  with placement estimates for the nets that it changes, runs no
-  repair_design and stops on a macro off the core clock's tree; it has
-  not been run since that change and is not part of the build.
+- Static drop at the top: 2.716% on VDD and 2.808% on VSS against 2%
+  (top-31, sign-off on the final files before the ECO round), at the east
+  end of one row of the vertical channel. The rows whose channel stack was
+  left out beside a texel pin are fed from the other strap pair, up to
+  8 um away, and a strong repair buffer at the end of one drew its
+  current along that rail. Outside the channel the drop is at most 1.95%.
+  Next: keep cells off the fed-once rail segments east of the kept stack,
+  or place the bank's texel pins at heights clear of the top's rails.
+- Routed timing: setup -33.2 ps at SS (26 endpoints, the front end's
+  input registers to the bank request slots); hold +0.6 ps; clock port
+  skew 57.0 ps at FF (the `input_v` group early); 76 pins over the slew
+  limit at SS, most at the fill bus's drop buffers and in the miss path
+  (top-31 sign-off, before the ECO round).
+- The ECO round (`make l1-eco`: slew, setup and hold repair on the
+  extracted parasitics, then the nets that it touches and the route's last
+  violations routed again) has not completed on a routed top, so it is
+  not part of the build. On top-31 its repairs ran (62 slew violations
+  given 57 buffers, setup to +0.4 ps on the repair's own estimate), and
+  its detailed route stopped twice on block pins that the router gave no
+  access point (DRT-1231, bank 0's `fill_data` pins beside nets that the
+  round routed again); see runs/top.rst, top-31.
 - The bank's and top's timing views leave out on-chip derates and early
   arcs (doc/integration.rst, Open), so flat timing is the reference at the
   bank boundary.
@@ -141,15 +133,15 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 | Bank port skew | at most 50 ps | 33.5 ps | bank-11 sign-off |
 | Bank global route overflow | 0 | 0 | bank-11 |
 | Bank scan chains | at most 350 flops | 16 chains of 319 to 320, all shift (routed) | scan-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (register files on the wrong clock; timing checks not run), 13 pass | top-25 first sign-off run |
+| Top sign-off | SIGNOFF PASS | not run whole on a top of the present scripts; on top-31's final files before the ECO round: placement, macros, grid, parasitics, corners, power, LVS and DRC pass; routing (1), slack, clocks, electrical open; ir fails | top-31 partial sign-off runs |
 | Top placed worst slack, slow corner | at least -50 ps | -2.62 ps (after the tree +0.1 ps) | top-25 |
-| Top global route overflow | 0 | 7 gcells, all pin access at the east banks' texel pins, open | top-30 |
-| Top routed worst slack, all corners and modes | 0 | setup -56.9 ps, hold -24.2 ps (flow's timing, older tree), open; +0.2 ps and -3.4 ps (FF) at global route (top-30) | top-25 final |
-| Top hold buffers | under 10% of cell area | 6.57% at global route (9.71% routed, top-25) | top-30 |
-| Top clock port skew | at most 50 ps | 90.7 ps, open (not measured on top-25) | top-22 sign-off |
-| Top slew | at most 320 ps | 68 pins over (flow's count), open | top-25 final |
-| Top static IR drop | at most 2% | 1.51% | top-22 sign-off |
-| Top DRC and LVS | 0 | 3 router markers, 54 V1.S.3 in the sampled windows, LVS passes; open | top-25 first sign-off run |
+| Top global route overflow | 0 | 4 gcells, all pin access at the east banks' texel pins, open | top-31 |
+| Top routed worst slack, all corners and modes | 0 | setup -33.2 ps (SS), hold +0.6 ps (FF), open | top-31 sign-off, before the ECO round |
+| Top hold buffers | under 10% of cell area | 6.59% | top-31 (global route and final report) |
+| Top clock port skew | at most 50 ps | 26.9 ps (SS), 43.7 ps (TT), 57.0 ps (FF), open | top-31 sign-off, before the ECO round |
+| Top slew | at most 320 ps | 76 pins over at SS, open | top-31 sign-off, before the ECO round |
+| Top static IR drop | at most 2% | 2.716% (VDD), 2.808% (VSS), open | top-31 sign-off, before the ECO round |
+| Top DRC and LVS | 0 | DRC 0 in 174 of 868 windows, LVS passes; 1 routing violation, open | top-31 sign-off, before the ECO round |
 | Top scan chains | at most 350 flops | 80 chains of 51 to 320 flops shift on the routed netlists | scan-5 |
 | Flat timing, both levels, three modes | 0 | -52.3 ps setup, -31.2 ps hold, open | flat-4 |
 | Control outputs known after reset (four-state) | none unknown | none unknown | ci-14 (`make xcheck`) |

@@ -666,6 +666,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 4, all at the east banks' texel pins (pin access)
      - detailed route converged: 6 after 20 iterations, 1 from the 22nd to the 64th (77 minutes); sign-off on the final files: DRC passes (174 of 868 windows), LVS passes, routing 1 (``fill_data[5]`` at bank 2's west edge)
      - hold buffers 6.59%; insertion 540.4 ps mean, 586.9 max (SS, final report); 76 slew, capacitance and fanout violators (final report)
+   * - top-31 ECO
+     - tex_l1
+     - ECO round on top-31's routed database (flow/tex_l1/eco.tcl), four attempts, each changing the script; not completed, no database
+     - +0.4 on the repair's estimate (from -33.2)
+     - 
+     - one hold buffer
+     - 
+     - last attempt: 15 violations from the 13th pass, stopped in the 17th
+     - slew repair: 62 violations, 57 buffers; stops on GRT-0703 (incremental route), 1,019 M1 markers (clock nets' non-default rule), DRT-1231 (block pins without access point)
    * - ci-19
      - both
      - CI on a clean clone of 5df3fa6 (M2 rail pads), 14.2 minutes, exit 0

@@ -99,9 +99,11 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
   violations routed again) has not completed on a routed top, so it is
   not part of the build. On top-31 its repairs ran (62 slew violations
   given 57 buffers, setup to +0.4 ps on the repair's own estimate), and
-  its detailed route stopped twice on block pins that the router gave no
+  its detailed route first stopped on block pins that the router gave no
   access point (DRT-1231, bank 0's `fill_data` pins beside nets that the
-  round routed again); see runs/top.rst, top-31.
+  round routed again), and with those nets routed again too it stood at
+  15 violations from its 13th pass and was stopped in the 17th; see
+  runs/top.rst, top-31.
 - The bank's and top's timing views leave out on-chip derates and early
   arcs (doc/integration.rst, Open), so flat timing is the reference at the
   bank boundary.

@@ -19,6 +19,16 @@ set ::tex_figures $::env(REPORTS_DIR)/6_0_eco_figures.txt
 file delete $::tex_figures
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# The pins of the macros (banks and register files)
+proc tex_block_iterms {block} {
+  set iterms {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend iterms {*}[$inst getITerms]
+    }
+  }
+  return $iterms
+}
 
 # Constraints from the routed tree, with the parasitics read before and
 # again after them. The placement estimate goes first: the nets that the
@@ -50,20 +60,15 @@ foreach tap [tex_core_taps] {
   dict set core_nets [[lindex $tap 0] getName] 1
 }
 set off_tree {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+foreach iterm [tex_block_iterms $block] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![string match "macro_clock_*" [$net getName]]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match "macro_clock_*" [$net getName]]} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] &&
-          ![dict exists $core_nets [[[[$driver getInst] findITerm A] getNet] getName]]} {
-        lappend off_tree [$inst getName]
-      }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] &&
+        ![dict exists $core_nets [[[[$driver getInst] findITerm A] getNet] getName]]} {
+      lappend off_tree [[$iterm getInst] getName]
     }
   }
 }
@@ -232,34 +237,24 @@ puts "eco: $markers violations left by the route, $marker_unrouted of their\
 # again is routed again too.
 set block_reach [expr {round(10.0 * $dbu)}]
 set open_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
-      lappend open_pins [$iterm getBBox]
-    }
+foreach iterm [tex_block_iterms $block] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+    lappend open_pins [$iterm getBBox]
   }
 }
 set beside 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+foreach iterm [tex_block_iterms $block] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pin [$iterm getBBox]
-    foreach open $open_pins {
-      if {[$pin xMin] <= [$open xMax] + $block_reach && [$pin xMax] >= [$open xMin] - $block_reach &&
-          [$pin yMin] <= [$open yMax] + $block_reach && [$pin yMax] >= [$open yMin] - $block_reach} {
-        incr beside [tex_unroute $net]
-        break
-      }
+  set pin [$iterm getBBox]
+  foreach open $open_pins {
+    if {[$pin xMin] <= [$open xMax] + $block_reach && [$pin xMax] >= [$open xMin] - $block_reach &&
+        [$pin yMin] <= [$open yMax] + $block_reach && [$pin yMax] >= [$open yMin] - $block_reach} {
+      incr beside [tex_unroute $net]
+      break
     }
   }
 }

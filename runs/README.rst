@@ -664,7 +664,7 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - -320.9 (final report)
      - +29.3 (SS), +17.0 (FF) at global route; +23.3 (SS), +0.6 (FF) final report
      - 4, all at the east banks' texel pins (pin access)
-     - detailed route converged: 6 after 20 iterations, 1 from the 22nd to the 64th (77 minutes); sign-off on the final files: DRC passes (174 of 868 windows), LVS passes, routing 1 (``fill_data[5]`` at bank 2's west edge)
+     - detailed route converged: 6 after 20 iterations, 1 from the 22nd to the 64th (77 minutes); sign-off on the final files (partial runs): DRC passes (174 of 868 windows), LVS, equivalence, gate-level runs, crossings and SDC checks pass, routing 1 (``fill_data[5]`` at bank 2's west edge); setup -33.2 ps, port skew 57.0 ps (FF), 76 slew pins, IR 2.716% / 2.808%
      - hold buffers 6.59%; insertion 540.4 ps mean, 586.9 max (SS, final report); 76 slew, capacitance and fanout violators (final report)
    * - top-31 ECO
      - tex_l1

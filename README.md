@@ -30,8 +30,9 @@ and the design as a whole is not signed off. The top's latest run,
 top-31, is the first of the present scripts whose detailed route ends:
 6 violations after 20 iterations and 1 from the 22nd to the 64th, where
 top-30 stalled at 12. On copies of its final files, before the ECO round,
-the sign-off tool finds no DRC violation in the sampled windows, LVS
-passes, and the top misses on setup by 33.2 ps (SS), on clock port skew
+the sign-off tool finds no DRC violation in the sampled windows, LVS,
+equivalence, the gate-level runs and the crossing and constraint checks
+pass, and the top misses on setup by 33.2 ps (SS), on clock port skew
 by 7.0 ps (FF), on slew at 76 pins and on static drop (2.72% against 2%,
 at one row of the vertical channel). This section was last changed with
 the commit that records top-31; each figure names the run behind it,
@@ -135,7 +136,7 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 | Bank port skew | at most 50 ps | 33.5 ps | bank-11 sign-off |
 | Bank global route overflow | 0 | 0 | bank-11 |
 | Bank scan chains | at most 350 flops | 16 chains of 319 to 320, all shift (routed) | scan-4 |
-| Top sign-off | SIGNOFF PASS | not run whole on a top of the present scripts; on top-31's final files before the ECO round: placement, macros, grid, parasitics, corners, power, LVS and DRC pass; routing (1), slack, clocks, electrical open; ir fails | top-31 partial sign-off runs |
+| Top sign-off | SIGNOFF PASS | not run whole on a top of the present scripts; on top-31's final files before the ECO round: placement, macros, grid, parasitics, corners, power, LVS, DRC, equivalence, RTL match, gate-level runs, structure, crossings and the SDC checks pass; routing (1), slack, clocks, electrical open; ir fails | top-31 partial sign-off runs |
 | Top placed worst slack, slow corner | at least -50 ps | -2.62 ps (after the tree +0.1 ps) | top-25 |
 | Top global route overflow | 0 | 4 gcells, all pin access at the east banks' texel pins, open | top-31 |
 | Top routed worst slack, all corners and modes | 0 | setup -33.2 ps (SS), hold +0.6 ps (FF), open | top-31 sign-off, before the ECO round |

@@ -675,6 +675,24 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - last attempt: 15 violations from the 13th pass, stopped in the 17th
      - slew repair: 62 violations, 57 buffers; stops on GRT-0703 (incremental route), 1,019 M1 markers (clock nets' non-default rule), DRT-1231 (block pins without access point)
+   * - flat-5
+     - both
+     - flat timing, top-31's final files (before the ECO round) with bank-11, three modes, two corners
+     - -43.8 (func, SS)
+     - -386.0
+     - +28.5 (SS), +0.6 (FF)
+     - 
+     - 
+     - 27 setup misses at SS: bank 0's queue control into the top's credit count (-43.8 ps), then the top's own front-end paths (-33.2 ps); no hold miss; shift met
+   * - ci-21
+     - both
+     - CI on a clean clone of 9e3a98c (records of top-31 and its ECO round), 12.6 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as ci-17
    * - ci-19
      - both
      - CI on a clean clone of 5df3fa6 (M2 rail pads), 14.2 minutes, exit 0
@@ -714,7 +732,7 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
 
 Records of the runs that decided something: `bank-1 to bank-10 <bank.rst>`_,
 `top-1 to top-31 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
-<signoff.rst>`_, `cov-1, scan-1 to scan-3, flat-1 to flat-3 and xcheck-1 <checks.rst>`_.
+<signoff.rst>`_, `cov-1, scan-1 to scan-3, flat-1 to flat-5 and xcheck-1 <checks.rst>`_.
 
 RTL freeze
 ----------

@@ -192,3 +192,30 @@ against the project's 20 ps, ``u_bank3`` latest (296.6 ps against a
 wanted 228.4), since post_cts.tcl sets each bank's lead on placement
 parasitics; and 46 signal shapes of the top lie on M6 over the banks, in
 the capped route's markers.
+
+flat-5: flat timing of top-31's final files (before its ECO round) with
+bank-11 (``make flat-timing``, both final netlists and their SPEF, three
+modes at two corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS, misses
+     - Hold WNS, misses
+   * - func and mbist, slow
+     - -43.8 ps, 27
+     - +28.5 ps, 0
+   * - func and mbist, fast
+     - +181.7 ps, 0
+     - +0.6 ps, 0
+   * - shift, slow and fast
+     - met
+     - +33.0 and +0.6 ps, 0
+
+against flat-4's -52.3 ps setup (113 misses) and -31.2 ps hold (top-22).
+The worst setup path leaves bank 0 (``u_bank0/u_queue_control.next[66]``)
+for the top's credit count (``u_back.credit_count[3]``, -43.8 ps); the
+next are the top's own, the front end's input registers to the bank
+request slots (-33.2 ps, as in the top's sign-off). Hold is met at both
+corners in every mode.

@@ -684,6 +684,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - 27 setup misses at SS: bank 0's queue control into the top's credit count (-43.8 ps), then the top's own front-end paths (-33.2 ps); no hold miss; shift met
+   * - targets-4
+     - both
+     - ``make check-targets`` on bank-11 and top-31's final files (before the ECO round)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bank and top layout targets pass (top: SLVT 0.60%, hold buffers 6.62%, channels under 12 um, no M6 over the banks); clock part 15 failures: bank clock pins 44.2 ps apart (SS) against 20, six tree drivers without parasitics in the flow's SPEF
    * - ci-21
      - both
      - CI on a clean clone of 9e3a98c (records of top-31 and its ECO round), 12.6 minutes, exit 0
@@ -732,7 +741,7 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
 
 Records of the runs that decided something: `bank-1 to bank-10 <bank.rst>`_,
 `top-1 to top-31 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
-<signoff.rst>`_, `cov-1, scan-1 to scan-3, flat-1 to flat-5 and xcheck-1 <checks.rst>`_.
+<signoff.rst>`_, `cov-1, scan-1 to scan-3, flat-1 to flat-5, targets-3 and targets-4 and xcheck-1 <checks.rst>`_.
 
 RTL freeze
 ----------

@@ -219,3 +219,21 @@ for the top's credit count (``u_back.credit_count[3]``, -43.8 ps); the
 next are the top's own, the front end's input registers to the bank
 request slots (-33.2 ps, as in the top's sign-off). Hold is met at both
 corners in every mode.
+
+targets-4: ``make check-targets`` on bank-11 and top-31's final files
+(before its ECO round): the bank passes every target, and so do the top's
+layout targets (SLVT 0.60% of cells, hold buffers 6.62% of cell area,
+utilization 14.09%, channels 11.892 and 11.496 um against 12, no signal
+or supply shape of the top on M6 over the banks). The clock part fails 5
+items in each of the three modes, of two causes:
+
+* the banks' clock pins stand 44.2 ps apart at the slow corner and
+  26.7 ps at the fast one, against the project's 20 ps (targets-3: 88.2
+  and 64.2 ps); ``u_bank0`` is the late one (215.3 ps against a wanted
+  191.1 at the slow corner, 125.6 against 118.8 at the fast);
+* six clock-network drivers (``clkbuf_5_19_0_clk``, ``clkbuf_5_29_0_clk``,
+  ``clkbuf_5_30_0_clk`` and three more) have no parasitics in the flow's
+  SPEF of the top, which the check refuses to time around; sign-off's own
+  extraction of the same database has parasitics on every loaded net
+  (its parasitics check passes), so the gap is in the flow's extraction
+  and is not yet traced.

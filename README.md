@@ -108,6 +108,10 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
   round routed again), and with those nets routed again too it stood at
   15 violations from its 13th pass and was stopped in the 17th; see
   runs/top.rst, top-31.
+- The banks' clock pins stand 44.2 ps apart at the slow corner against
+  the project's 20 ps (`u_bank0` late), and the flow's SPEF of the top
+  leaves six tree drivers without parasitics, so the targets check's clock
+  part fails (targets-4 on top-31; its layout part passes).
 - The bank's and top's timing views leave out on-chip derates and early
   arcs (doc/integration.rst, Open), so flat timing is the reference at the
   bank boundary.

@@ -741,7 +741,7 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
 
 Records of the runs that decided something: `bank-1 to bank-10 <bank.rst>`_,
 `top-1 to top-31 <top.rst>`_, `bench-1, early-1 and the bank's sign-off run
-<signoff.rst>`_, `cov-1, scan-1 to scan-3, flat-1 to flat-5, targets-3 and targets-4 and xcheck-1 <checks.rst>`_.
+<signoff.rst>`_, `cov-1, scan-1 to scan-3, flat-1 to flat-5, targets-3, targets-4 and xcheck-1 <checks.rst>`_.
 
 RTL freeze
 ----------

@@ -35,8 +35,10 @@ equivalence, the gate-level runs and the crossing and constraint checks
 pass, and the top misses on setup by 33.2 ps (SS), on clock port skew
 by 7.0 ps (FF), on slew at 76 pins and on static drop (2.72% against 2%,
 at one row of the vertical channel). This section was last changed with
-the commit that records top-31; each figure names the run behind it,
-recorded in [runs/README.rst](runs/README.rst). SRAM timing rests on the
+the commits that record top-31 (whose flow is that of commit 6602639;
+the later commits change the ECO round, which is not part of the build,
+and the records); each figure names the run behind it, recorded in
+[runs/README.rst](runs/README.rst). SRAM timing rests on the
 kit's typical-only SRAM views, so every SRAM timing figure is an
 estimate.
 
@@ -67,20 +69,21 @@ Closed:
 - The top's clock tree is LVT, the macros are hung before the balance
   with their buffers at their taps, and the L2 request register meets
   setup after the tree (+0.1 ps, top-25; -58.4 ps in top-22).
-- The top's tree holds on the routes: clock port skew is 26.9 ps at SS
-  and 43.7 ps at TT (top-31, sign-off on the final files before the ECO
-  round; 124.0 ps at SS on top-30's capped diagnostic route, top-30c),
+- The top's tree holds on the routes at the slow and typical corners:
+  clock port skew is 26.9 ps at SS and 43.7 ps at TT (top-31, sign-off on
+  the final files before the ECO round; 57.0 ps at FF, Open; 124.0 ps at
+  SS on top-30's capped diagnostic route, top-30c),
   with the far branches re-hung, the register files on near taps and the
   macros' leads kept; hold buffers 6.59% (top-31 at global route).
-- Flat timing across both levels holds at both corners in every mode
-  (+0.6 ps at FF, flat-5 on top-31 before its ECO round; -31.2 ps in
-  flat-4 on top-22); all 80 scan chains shift on the routed netlists
-  (scan-5, top-22).
+- Hold in flat timing across both levels is met at both corners in every
+  mode (+0.6 ps at FF, flat-5 on top-31 before its ECO round; -31.2 ps in
+  flat-4 on top-22; flat setup is open); all 80 scan chains shift on the
+  routed netlists (scan-5, top-22).
 - Hand-off: `make handoff` writes and checks the views of both levels;
   sign-off, flat timing, the targets and the hand-off now depend on the
   final databases in make (the bank's after its threshold-voltage round,
   which bank sign-off did not wait for before). CI passes on a clean
-  clone (ci-17).
+  clone (ci-21).
 
 Open (each top miss stands in [signoff/pending](signoff/pending)):
 - Static drop at the top: 2.716% on VDD and 2.808% on VSS against 2%
@@ -94,8 +97,7 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 - Routed timing: setup -33.2 ps at SS (26 endpoints, the front end's
   input registers to the bank request slots; -43.8 ps in flat timing,
   bank 0's queue control into the top's credit count, flat-5); hold
-  +0.6 ps; clock port
-  skew 57.0 ps at FF (the `input_v` group early); 76 pins over the slew
+  +0.6 ps; clock port skew 57.0 ps at FF (the `input_v` group early); 76 pins over the slew
   limit at SS, most at the fill bus's drop buffers and in the miss path
   (top-31 sign-off, before the ECO round).
 - The ECO round (`make l1-eco`: slew, setup and hold repair on the

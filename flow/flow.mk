@@ -324,7 +324,7 @@ L1_CTS_SCRIPTS = $(addprefix $(TEX_ROOT)/flow/tex_l1/,cts.tcl post_cts.tcl clock
   $(addprefix $(TEX_ROOT)/flow/lib/,macro_clocks.tcl repair_clocked.tcl reports.tcl)
 $(eval $(call tex_sum_rule,l1_cts,$(L1_CTS_SCRIPTS)))
 $(eval $(call tex_sum_rule,l1_route_gate,$(addprefix $(TEX_ROOT)/flow/lib/,route_gate.tcl grt_sdc.tcl \
-  global_route_dirty.tcl) $(addprefix $(TEX_ROOT)/flow/tex_l1/,grt_pre.tcl grt_post.tcl \
+  global_route_dirty.tcl closed_guides.tcl) $(addprefix $(TEX_ROOT)/flow/tex_l1/,grt_pre.tcl grt_post.tcl \
   clock_detours.tcl)))
 $(eval $(call tex_sum_rule,l1_final,$(BANK_FINAL_SCRIPTS)))
 

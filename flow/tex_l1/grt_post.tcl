@@ -75,6 +75,15 @@ if {$overflows > 0} {
     error "route gate: $overflows overflowing gcells at global route"
   }
 }
+# Guides on layers that the banks close, wholly inside a bank
+# (flow/lib/closed_guides.tcl): none may stand, whatever the overflow.
+source $::env(TEX_ROOT)/flow/lib/closed_guides.tcl
+set closed [tex_closed_guides $block tex_bank {M2 M3 M4 M5 M6}]
+if {$closed} {
+  error "route gate: $closed route guides on M2 to M6 wholly inside a bank"
+}
+puts "route gate: no route guide on M2 to M6 wholly inside a bank"
+
 # Hold at global route is repaired on estimated parasitics, which the
 # routes move by 20 ps and more (top-22: -9.6 ps here, -31.2 ps routed),
 # so the gate lets hold misses of up to 30 ps through, in place of

@@ -274,6 +274,39 @@ proc tex_retap_macros {hung corner leads default_lead feeding_name {estimate 1} 
 # core clock's tap nearest it, if that tap is at least $gain um nearer,
 # arrives no later than its present driver, and is not below the buffer
 # itself; the balance that follows delays the branch back to the rest.
+#
+# The distance counts through the tree builder's long-wire repeaters
+# (wire*): in top-32's tree clkbuf_leaf_17_clk at (32.8, 89.1) stood
+# 92 um from its driver wire6393, which stood 93 um from its own,
+# clkbuf_5_19_0_clk in the vertical channel; neither step passed 100 um,
+# and the leaf's two fill registers came 63 ps after the port registers'
+# mean on the routed parasitics (port skew 63.3 ps at the slow corner).
+
+# Wire from a net's driver back through long-wire repeaters to the tree
+# buffer that feeds them, in database units
+proc tex_repeater_reach {net} {
+  set reach 0
+  for {set step 0} {$step < 8} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^wire\d+$} [$driver getName]]} {
+      return $reach
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $reach
+    }
+    lassign [$driver getLocation] x y
+    lassign [tex_tap_location $input] ux uy
+    set reach [expr {$reach + abs($x - $ux) + abs($y - $uy)}]
+    set net $input
+  }
+  error "clock branches: more than 8 long-wire repeaters in a row above [$net getName]"
+}
 proc tex_rehang_far_branches {corner {far 100} {gain 50}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -285,11 +318,11 @@ proc tex_rehang_far_branches {corner {far 100} {gain 50}} {
     if {$time eq ""} {
       set time 0.0
     }
-    lappend taps [list $net [tex_tap_location $net] $time]
+    lappend taps [list $net [tex_tap_location $net] $time [tex_repeater_reach $net]]
   }
   set moved 0
   foreach tap $taps {
-    lassign $tap net location time
+    lassign $tap net location time reach
     lassign $location dx dy
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -301,7 +334,7 @@ proc tex_rehang_far_branches {corner {far 100} {gain 50}} {
         continue
       }
       lassign [$inst getLocation] bx by
-      set distance [expr {abs($bx - $dx) + abs($by - $dy)}]
+      set distance [expr {$reach + abs($bx - $dx) + abs($by - $dy)}]
       if {$distance <= $far * $dbu} {
         continue
       }
@@ -333,12 +366,12 @@ proc tex_rehang_far_branches {corner {far 100} {gain 50}} {
       }
       set best ""
       foreach other $taps {
-        lassign $other other_net other_location other_time
+        lassign $other other_net other_location other_time other_reach
         if {$other_net eq $net || [dict exists $below [$other_net getName]] || $other_time > $time} {
           continue
         }
         lassign $other_location ox oy
-        set d [expr {abs($bx - $ox) + abs($by - $oy)}]
+        set d [expr {$other_reach + abs($bx - $ox) + abs($by - $oy)}]
         if {$d <= $distance - $gain * $dbu && ($best eq "" || $d < [lindex $best 1])} {
           set best [list $other_net $d]
         }

@@ -81,14 +81,23 @@ dict for {name leads} $::tex_macro_leads {
 # Moving branches and macros to other taps above can leave a buffer of the
 # tree's upper levels whose net reaches no register (five in top-31),
 # which the flow's extraction then leaves without parasitics. They are
-# removed, and so is a driver that this leaves without loads.
+# removed, and so is a driver that this leaves without loads. The tree
+# builder's long-wire repeaters (wire*, on a clock net) count too: in
+# top-32 two of them, wire6390 and wire6392, were left so, and sign-off's
+# targets check found them without parasitics.
 set block [ord::get_db_block]
 set removed {}
 while {1} {
   set found {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
-      continue
+      if {![regexp {^wire\d+$} [$inst getName]]} {
+        continue
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
     }
     set output [$inst findITerm Y]
     set net [$output getNet]

@@ -300,4 +300,81 @@ puts "post_pdn.tcl: $rails_removed M2 rails and $arrays_removed V1 rail arrays r
 puts "post_pdn.tcl: $stacks_left_out stacks in the vertical channel left out beside bank pins;\
   $rails_fed_once rail segments there keep the westmost stack though it stands beside a pin"
 
+# M7 along each bank's pin edge
+# The banks close M1 to M6 to the top, and their pins stand on M4 at the
+# edge that faces the vertical channel. The routing cell that holds such a
+# pin lies almost wholly inside the bank (east banks: x 176.70 to 177.27
+# um against the edge at 176.598), and the global router took about 100
+# nets a bank from there up through M5 and M6 to M7 over the bank (guides
+# of top-32); detailed routing must then drop onto the pin through the
+# closed M6, and 5 nets were left shorted there (18 M6 shorts). With M7
+# closed over a band of 1.4 um inside each bank's pin edge, a trial global
+# route of top-32's tree database (ana: grt_trial, band 1.4 um) ended with
+# no overflow and took every such net west on M4 into the channel: no
+# guide on M5 to M7 in the east banks' pin column. The band is made after
+# the grid, round its M7 straps (with the layer's spacing), since a
+# blockage over a strap only makes markers.
+set m7_band 1.4
+set m7 [$tech findLayer M7]
+set m7_spacing [$m7 getSpacing]
+set m7_straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m7} {
+        lappend m7_straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+}
+set die [$block getDieArea]
+set band_boxes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "tex_bank"} {
+    continue
+  }
+  set outline [$inst getBBox]
+  set centre [expr {([$outline xMin] + [$outline xMax]) / 2}]
+  if {$centre < ([$die xMin] + [$die xMax]) / 2} {
+    set pieces [list [list [expr {[$outline xMax] - [tex_dbu $m7_band]}] [$outline xMax]]]
+  } else {
+    set pieces [list [list [$outline xMin] [expr {[$outline xMin] + [tex_dbu $m7_band]}]]]
+  }
+  foreach strap $m7_straps {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {$sy1 <= [$outline yMin] || $sy0 >= [$outline yMax]} {
+      continue
+    }
+    set cut_low [expr {$sx0 - $m7_spacing}]
+    set cut_high [expr {$sx1 + $m7_spacing}]
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece low high
+      if {$cut_high <= $low || $cut_low >= $high} {
+        lappend kept $piece
+        continue
+      }
+      if {$cut_low > $low} {
+        lappend kept [list $low $cut_low]
+      }
+      if {$cut_high < $high} {
+        lappend kept [list $cut_high $high]
+      }
+    }
+    set pieces $kept
+  }
+  foreach piece $pieces {
+    lassign $piece low high
+    odb::dbObstruction_create $block $m7 $low [$outline yMin] $high [$outline yMax]
+    incr band_boxes
+  }
+}
+if {$band_boxes < 4} {
+  error "post_pdn.tcl: M7 bands along the banks' pin edges: $band_boxes boxes, at least 4 expected"
+}
+puts "post_pdn.tcl: M7 closed over $band_boxes boxes along the banks' pin edges ([format %.1f $m7_band] um, round the straps)"
+
 source $::env(TEX_ROOT)/flow/lib/check_grid.tcl

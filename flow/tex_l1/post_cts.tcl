@@ -34,6 +34,72 @@ detailed_placement
 estimate_parasitics -placement
 tex_macro_lead_update $hung feeding
 
+# Repeaters on the banks' clock wires
+# Each bank's clock buffer stands at its tap (macro_taps.tcl), up to
+# 136 um from the bank's clock pin at the die's centre, and on top-32's
+# routed parasitics that one wire reached u_bank1/clk with a 298 ps slew
+# at the slow corner. The bank's timing view has no input-slew axis (its
+# arcs follow the output load only), so the top timed the bank as if its
+# clock edge were sharp, while flat timing, through the bank's own first
+# clock buffer, came out 72.6 ps worse on the same path (flat-6: -44.1 ps
+# from u_bank1's queue control into u_back.credit_count[3]; +28.5 ps at
+# the top, from u_bank1/next_ready). Each bank's clock wire therefore gets
+# a buffer 1 um outside the bank beside its pin and repeaters at most
+# clock_segment um apart on the way from its clock buffer, all of the
+# clock buffer's cell; the leads are measured again before the delays
+# below.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_segment 50.0
+set repeaters 0
+dict for {name pins} $hung {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne "tex_bank"} {
+    continue
+  }
+  set tag [regsub -all {\W} $name _]
+  set pin [get_pins "$name/[lindex $pins 0]"]
+  set box [[$inst findITerm [lindex $pins 0]] getBBox]
+  set outline [$inst getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$px - [$outline xMin] / double($dbu) < 1.0} {
+    set px [expr {[$outline xMin] / double($dbu) - 1.0}]
+  } elseif {[$outline xMax] / double($dbu) - $px < 1.0} {
+    set px [expr {[$outline xMax] / double($dbu) + 1.0}]
+  } else {
+    error "bank clock: $name's clock pin is not on its east or west edge"
+  }
+  set buffer [$block findInst "macro_clock_$tag"]
+  lassign [$buffer getLocation] bx by
+  set bx [expr {$bx / double($dbu)}]
+  set by [expr {$by / double($dbu)}]
+  set distance [expr {abs($px - $bx) + abs($py - $by)}]
+  set segments [expr {max(1, int(ceil($distance / $clock_segment)))}]
+  set load $pin
+  for {set k $segments} {$k >= 1} {incr k -1} {
+    set f [expr {double($k) / $segments}]
+    set repeater "macro_clock_${tag}_repeater_$k"
+    insert_buffer -buffer_cell $macro_buffer -net [get_nets -of_objects $load] -load_pins [list $load] \
+      -location [list [expr {$bx + $f * ($px - $bx)}] [expr {$by + $f * ($py - $by)}]] \
+      -buffer_name $repeater -net_name ${repeater}_net
+    set load [get_pins "$repeater/A"]
+    incr repeaters
+  }
+  puts [format "bank clock: %s's clock wire of %.1f um in %d segments" $name $distance $segments]
+}
+puts "bank clock: $repeaters repeaters on the banks' clock wires"
+detailed_placement
+estimate_parasitics -placement
+tex_macro_lead_update $hung feeding
+dict for {name leads} $::tex_macro_leads {
+  set text "macro clocks: $name lead with repeaters"
+  dict for {corner lead} $leads {
+    append text [format " %s %.1f ps" $corner $lead]
+  }
+  puts $text
+}
+
 # A bank that its tap leaves more than 10 ps early gets buffers ahead of
 # its clock buffer. In top-20 bank 3 stood 40 ps early at the fast corner,
 # and the texel registers behind it took 150 more hold buffers. They are

@@ -738,6 +738,33 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - hold met in every mode
+   * - grt-trial-33
+     - tex_l1
+     - diagnostic: the first global route of top-32's tree database with M7 closed over 1.4 um inside each bank's pin edge (4 threads)
+     - 
+     - 
+     - 
+     - 0 (top-32: 6 block pin access gcells)
+     - 
+     - no guide on M2 to M6 wholly inside a bank (top-32's routes: 546); decided the band in post_pdn.tcl
+   * - top-33
+     - tex_l1
+     - M7 band along the banks' pin edges, guide gate, clock branches measured through long-wire repeaters, repeaters on the banks' clock wires (commits 2c7daaa, 45549b4); floorplan to detailed route (12 threads)
+     - +25.3 at global route
+     - 0 at global route
+     - +28.8 (SS), +20.0 (FF) at global route
+     - 0 beyond 6 block pin access gcells
+     - detailed route: 16 after the 20th iteration (top-32: 24), 5 after the 28th, 4 from the 35th, all at bank 2's north-west corner; still routing at 05:40 (46th iteration)
+     - hold buffers 6.81% at global route; bank leads 193.0 to 216.9 ps (fast, wanted 209)
+   * - ci-26
+     - both
+     - CI on a clean clone of 45549b4 (the flow of top-33), beside top-33's detailed route at low priority, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as ci-17
    * - ci-25
      - both
      - CI on a clean clone of 8b4fdc7 (records of bank-12 and top-32), 13.8 minutes, exit 0

@@ -76,14 +76,31 @@ dict for {name pins} $hung {
   set by [expr {$by / double($dbu)}]
   set distance [expr {abs($px - $bx) + abs($py - $by)}]
   set segments [expr {max(1, int(ceil($distance / $clock_segment)))}]
+  # insert_buffer appends a number to the names given (top-33 took the
+  # first repeater's input by the name given, found no such pin and
+  # inserted one buffer a bank), so each new buffer is found as the
+  # driver of its load's net.
   set load $pin
   for {set k $segments} {$k >= 1} {incr k -1} {
     set f [expr {double($k) / $segments}]
     set repeater "macro_clock_${tag}_repeater_$k"
-    insert_buffer -buffer_cell $macro_buffer -net [get_nets -of_objects $load] -load_pins [list $load] \
+    set net [get_nets -of_objects $load]
+    if {[llength $load] != 1 || [llength $net] != 1} {
+      error "bank clock: no single load pin and net for $repeater"
+    }
+    insert_buffer -buffer_cell $macro_buffer -net $net -load_pins [list $load] \
       -location [list [expr {$bx + $f * ($px - $bx)}] [expr {$by + $f * ($py - $by)}]] \
       -buffer_name $repeater -net_name ${repeater}_net
-    set load [get_pins "$repeater/A"]
+    set driver ""
+    foreach iterm [[[sta::sta_to_db_pin $load] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "${repeater}*" [$driver getName]]} {
+      error "bank clock: $repeater not found driving [get_full_name $load]"
+    }
+    set load [get_pins "[$driver getName]/A"]
     incr repeaters
   }
   puts [format "bank clock: %s's clock wire of %.1f um in %d segments" $name $distance $segments]

@@ -749,16 +749,43 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - no guide on M2 to M6 wholly inside a bank (top-32's routes: 546); decided the band in post_pdn.tcl
    * - top-33
      - tex_l1
-     - M7 band along the banks' pin edges, guide gate, clock branches measured through long-wire repeaters, repeaters on the banks' clock wires (commits 2c7daaa, 45549b4); floorplan to detailed route (12 threads)
-     - +25.3 at global route
-     - 0 at global route
-     - +28.8 (SS), +20.0 (FF) at global route
+     - M7 band along the banks' pin edges, guide gate, clock branches measured through long-wire repeaters, a buffer beside each bank's clock pin (commits 2c7daaa, 45549b4); floorplan to final files (12 threads)
+     - -17.9 (sign-off -17.9); +25.3 at global route
+     - -48.6 (final report)
+     - +18.5 (SS), +10.5 (FF); sign-off +10.8
      - 0 beyond 6 block pin access gcells
-     - detailed route: 16 after the 20th iteration (top-32: 24), 5 after the 28th, 4 from the 35th, all at bank 2's north-west corner; still routing at 05:40 (46th iteration)
-     - hold buffers 6.81% at global route; bank leads 193.0 to 216.9 ps (fast, wanted 209)
+     - 2 after 64 iterations (179 minutes; M3/M4 spacing at bank 2's edge by the west mouth); sign-off 2, no short
+     - port skew 37.8 ps (passes); IR 1.47% / 1.61%; 18 slew pins; hold buffers 6.81%
+   * - top-33 sign-off
+     - tex_l1
+     - whole sign-off run (every check, -j 10) on the machine's build folder with top-33's final files
+     - -17.9
+     - 
+     - +10.8 (FF)
+     - 
+     - routing 2; DRC 0 in 174 of 868 windows; LVS clean
+     - SIGNOFF FAIL tex_l1, 24 checks pass (clocks and ir among them); failed lvs and clocks only on stale pending rows (removed), record (power figure, recorded again); open routing, slack, electrical
+   * - flat-7
+     - both
+     - flat timing, top-33's final files with bank-12, three modes, two corners
+     - -18.3 (34 endpoints, the top's own paths)
+     - -266.0
+     - +18.5 (SS), +10.9 (FF)
+     - 
+     - 
+     - the banks' queue control into the credit count meets; flat and top within 0.4 ps
+   * - targets-6
+     - both
+     - ``make check-targets TARGETS_DEPS=`` on bank-12 and top-33's final files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bank and top layout targets pass (0 M6 shapes over the banks); clock part: bank clock pins 40.4 ps apart (SS), 22.7 (FF) against 20; no tree driver without parasitics
    * - ci-26
      - both
-     - CI on a clean clone of 45549b4 (the flow of top-33), beside top-33's detailed route at low priority, exit 0
+     - CI on a clean clone of 45549b4 (the flow of top-33), beside top-33's detailed route at low priority, 15.1 minutes, exit 0
      - 
      - 
      - 

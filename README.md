@@ -7,13 +7,14 @@ BIST and scan. It is built in ASAP7 at 1.0 GHz as two levels: the bank
 partition `tex_bank`, hardened once and placed four times, and the top
 `tex_l1`.
 
-![routed top, run top-32](runs/img/tex_l1_route_top32.png)
+![routed top, run top-33](runs/img/tex_l1_route_top33.png)
 
-The routed top of run top-32 before its ECO round (M7 shown; drawn by
+The routed top of run top-33 (M7 shown; drawn by
 flow/lib/picture.py from its final DEF): the four banks with the channels between them, the
 descriptor register files in the west strip, and the texel and fill
 columns over the banks among the supply straps; M7 stays clear along the
-west banks' outer edge. The routed bank of run bank-12 is in
+west banks' outer edge and over a 1.4 um band inside each bank's pin
+edge. The routed bank of run bank-12 is in
 runs/img/tex_bank_route.png.
 
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and
@@ -27,20 +28,21 @@ cells against 133,119 at 16 slots, run size-1), so a quad is read in two
 halves and hits return one quad per two clocks. The bank is **signed off**
 at that size (`SIGNOFF PASS tex_bank`, run bank-12); the top is **not**,
 and the design as a whole is not signed off. The top's latest run,
-top-32, was built on bank-12 from synthesis to its final files. On copies
-of those files, before its ECO round, the sign-off tool's supply, grid,
-power and parasitics checks pass, with the static drop now within its 2%
-(1.85% VDD, 1.78% VSS), and the top misses on setup by 0.7 ps (SS, one
-endpoint), on slew at 20 pins, on clock port skew by 13.3 ps (two late
-registers) and on routing with 18 M6 shorts of 5 nets at the east banks'
-edge, and LVS fails on those shorts; its first whole sign-off run passes
-22 checks, DRC among them. This section was last changed with the commits that record top-32
-(whose flow is that of commit fd8054f; the later commits change the ECO
-round and the placement-stage global route, on neither of which its
-final files depend, and the records); each figure
-names the run behind it, recorded in [runs/README.rst](runs/README.rst).
-SRAM timing rests on the kit's typical-only SRAM views, so every SRAM
-timing figure is an estimate.
+top-33, was built on bank-12 from the floorplan to its final files, and
+its whole sign-off run passes 24 checks, among them clocks (port skew
+37.8 ps against 50), ir (1.47% VDD, 1.61% VSS against 2%), drc, equiv,
+gatesim, bench and mutants, with LVS clean; it misses on setup by
+17.9 ps (SS, 6 endpoints), on slew at 18 pins (SS) and on routing with 2
+spacing violations at bank 2's edge. Flat timing of the same files
+agrees with the top within 0.4 ps (-18.3 ps, flat-7). This section was
+last changed with the commits that record top-33, whose files were built
+with the flow of commit 45549b4. Commit e119724 then changed the tree
+stage so that each bank's clock wire gets all its repeaters (top-33 got
+only the one beside each pin), so a rebuild at the head differs from
+top-33 there and has not been run; each
+figure names the run behind it, recorded in
+[runs/README.rst](runs/README.rst). SRAM timing rests on the kit's
+typical-only SRAM views, so every SRAM timing figure is an estimate.
 
 Closed:
 - The RTL of both levels passes the testbench (hit latency 10 clocks,
@@ -56,9 +58,20 @@ Closed:
   (bank-12). Its east-edge pins stand on heights that keep every rail
   stack of the top clear of their tracks in both bank rows. Its 16 chains
   of 319 and 320 flops shift on the routed netlist (scan-4, bank-11).
-- Top supply: static drop 1.85% (VDD) and 1.78% (VSS) against 2%, with
-  every via stack of the vertical channel in place (top-32; 2.72% and
-  2.81% in top-31, where 454 stacks beside the bank pins were left out).
+- Top supply: static drop 1.47% (VDD) and 1.61% (VSS) against 2%, with
+  every via stack of the vertical channel in place (top-33 sign-off;
+  1.85% and 1.78% in top-32; 2.72% and 2.81% in top-31, where 454 stacks
+  beside the bank pins were left out).
+- Top clocks: the sign-off tool's clocks check passes in every mode and
+  corner, port skew 37.8 ps against 50 (top-33; 63.3 ps in top-32). A tree
+  branch is now hung on a nearer tap when its wire through the tree
+  builder's long-wire repeaters is long, and tree buffers left without
+  loads, such repeaters among them, are removed.
+- Top routing at the banks' pin edges: M7 is closed over 1.4 um inside
+  each bank's pin edge, and the route gate refuses any global guide on M2
+  to M6 wholly inside a bank that is not pin access; top-33 routed no net
+  over a bank's edge (top-32: 18 M6 shorts on 5 nets), its LVS is clean
+  and no M6 shape lies over the banks (targets-6).
 - Top floorplan and routing: the horizontal channel's west mouth no longer
   overflows at global route (top-25 to top-30); the grid's M2 rails are
   cut back to pads under its via stacks, the cells that the fence step
@@ -69,37 +82,43 @@ Closed:
   pin is over the slew limit, where the drop buffers reached 525 ps
   (top-32; top-31). Outer texel columns have a repeater in the
   horizontal channel.
-- Hold at the top is met on the routes at both corners (+13.2 ps at FF,
-  top-32 sign-off) with hold buffers at 6.18% of cell area.
+- Hold at the top is met on the routes at both corners (+10.8 ps at FF,
+  top-33 sign-off) with hold buffers at 6.81% of cell area.
 - Hold in flat timing across both levels is met at both corners in every
-  mode (+1.4 ps at FF, flat-6 on top-32 before its ECO round; flat setup
-  is open); all 80 scan chains shift on the routed netlists (scan-5,
-  top-22).
+  mode (+10.9 ps at FF, flat-7 on top-33; flat setup is open), and flat
+  setup now agrees with the top alone within 0.4 ps: a buffer beside
+  each bank's clock pin gives the bank a sharp clock edge, which its
+  timing view assumes (flat-6 was 44 ps worse than the top on the banks'
+  paths into the credit count); all 80 scan chains shift on the routed
+  netlists (scan-5, top-22).
 - Hand-off: `make handoff` writes and checks the views of both levels;
   sign-off, flat timing, the targets and the hand-off depend on the final
-  databases in make. CI passes on a clean clone (ci-25, commit 8b4fdc7).
+  databases in make. CI passes on a clean clone (ci-26, commit 45549b4).
 
 Open (each top miss stands in [signoff/pending](signoff/pending)):
-- Routing: top-32's detailed route left 21 violations from its 23rd
-  iteration to its 64th, 7 M6 shorts of 5 nets that reach an east bank's
-  pin from M7 over the bank's edge. Two of the nets belong to the routing
-  cells that the global route's gate passes as block pin access. Next:
-  no overflow in the banks' edge cells, or the bank's M6 obstruction in
-  front of the global router along the banks' edges.
-- Routed timing: setup -0.7 ps at SS (one endpoint, the front end's input
-  registers to the bank request slots); flat timing -44.1 ps at SS (51
-  endpoints, the banks' queue control into the top's credit count,
-  flat-6); 20 pins over the slew limit at SS, in the descriptor path and
-  the miss path's placement buffers (top-32 sign-off, before its ECO
-  round).
-- Clock port skew 63.3 ps at SS against 50: two fill registers on a west
-  strip leaf that the tree drives from the vertical channel through
-  170 um of wire come 63 ps after the mean (top-32). The banks' clock pins
-  stand 30.1 ps apart at SS and 35.5 ps at FF against the project's 20 ps,
-  and two repair buffers on the tree have no parasitics in the flow's
-  SPEF (targets-5).
+- Routing: top-33's detailed route ended with 2 spacing violations
+  between a wire and bank 2's edge by the horizontal channel's west mouth
+  (net9844 on M3, net9842 on M4), where top-31's one violation also stood;
+  its 64 iterations took 179 minutes, most of them stubborn-tile passes
+  round these markers.
+- Routed timing: setup -17.9 ps at SS (6 endpoints, the front end's input
+  registers into the bank request slots, whose last wire arrives with a
+  160 ps slew); flat timing -18.3 ps (34 endpoints, the top's own paths,
+  flat-7); 18 pins over the slew limit at SS, the miss path's placement
+  buffers behind one driver (top-33 sign-off).
+- Slew at the banks' input pins is not budgeted: on top-32's routed
+  parasitics 1,012 of the banks' 1,624 input pins were over 100 ps and
+  the worst over the 320 ps limit (`u_bank3/miss_credit` 902.9 ps), and
+  neither the sign-off tool nor the targets check flags them, since the
+  bank's view gives its inputs no limit and has no input-slew axis. Flat
+  timing on top-33's global-route estimate shows the cost (-52.4 ps into
+  bank 0's status registers against +62.6 ps at the top alone). Next: a
+  slew budget at the bank's inputs, written into its view as each input
+  pin's limit and used in the bank's own SDC, then both levels again.
+- The banks' clock pins stand 40.4 ps apart at SS and 22.7 ps at FF
+  against the project's 20 ps (targets-6).
 - The ECO round (`make l1-eco`) has not completed on a routed top, so it
-  is not part of the build (runs/top.rst, top-31 and top-32).
+  is not part of the build (runs/top.rst, top-31 to top-33).
 - The bank's and top's timing views leave out on-chip derates and early
   arcs (doc/integration.rst, Open), so flat timing is the reference at the
   bank boundary.
@@ -131,20 +150,20 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 | Bank port skew | at most 50 ps | 49.4 ps | bank-12 sign-off |
 | Bank global route overflow | 0 | 0 | bank-12 |
 | Bank scan chains | at most 350 flops | 16 chains of 319 to 320, all shift (routed) | scan-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass (among them ir, drc, equiv, gatesim, bench, mutants); lvs fails on the 5 shorted nets; routing (18), slack, clocks, electrical open | top-32 whole sign-off run, before its ECO round |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass (among them clocks, ir, drc, equiv, gatesim, bench, mutants); LVS clean; routing (2), slack, electrical open | top-33 whole sign-off run |
 | Top placed worst slack, slow corner | at least -50 ps | -2.62 ps (after the tree +0.1 ps) | top-25 |
-| Top global route overflow | 0 | 6 gcells, all pin access at the east banks' pins, open | top-32 |
-| Top routed worst slack, all corners and modes | 0 | setup -0.7 ps (SS), hold +13.2 ps (FF), open | top-32 sign-off, before its ECO round |
-| Top hold buffers | under 10% of cell area | 6.18% | top-32 (global route and final report) |
-| Top clock port skew | at most 50 ps | 63.3 ps (SS), 64.5 ps (TT), 64.2 ps (FF), two late registers, open | top-32 sign-off, before its ECO round |
-| Top slew | at most 320 ps | 20 pins over at SS, open | top-32 sign-off, before its ECO round |
-| Top static IR drop | at most 2% | 1.85% (VDD), 1.78% (VSS) | top-32 sign-off, before its ECO round |
-| Top DRC and LVS | 0 | DRC 0 in 174 of 868 windows; LVS 2 shorts and 18 routing violations (M6 shorts of 5 nets), open | top-32 sign-off, before its ECO round |
+| Top global route overflow | 0 | 6 gcells, all pin access at the east banks' pins; no guide through a bank's closed layers, open | top-33 |
+| Top routed worst slack, all corners and modes | 0 | setup -17.9 ps (SS), hold +10.8 ps (FF), open | top-33 sign-off |
+| Top hold buffers | under 10% of cell area | 6.81% | top-33 (global route and final report) |
+| Top clock port skew | at most 50 ps | 37.8 ps | top-33 sign-off |
+| Top slew | at most 320 ps | 18 pins over at SS, open; the banks' input pins are not judged (see Open) | top-33 sign-off |
+| Top static IR drop | at most 2% | 1.47% (VDD), 1.61% (VSS) | top-33 sign-off |
+| Top DRC and LVS | 0 | DRC 0 in 174 of 868 windows; LVS clean; 2 routing spacing violations at bank 2's edge, open | top-33 sign-off |
 | Top scan chains | at most 350 flops | 80 chains of 51 to 320 flops shift on the routed netlists | scan-5 |
-| Flat timing, both levels, three modes | 0 | -44.1 ps setup (SS, 51 misses), hold met (+1.4 ps FF), open | flat-6 (top-32 before its ECO round) |
+| Flat timing, both levels, three modes | 0 | -18.3 ps setup (SS, 34 misses, the top's own paths), hold met (+10.9 ps FF), open | flat-7 (top-33) |
 | Control outputs known after reset (four-state) | none unknown | none unknown | ci-14 (`make xcheck`) |
 | Gate-level runs on final netlists | all pass | 24 of 24 (bank) | bank-12 sign-off |
-| CI on a clean clone | passes, about 20 minutes | exit 0 in 13.8 minutes | ci-25 |
+| CI on a clean clone | passes, about 20 minutes | exit 0 in 15.1 minutes (at low priority beside a detailed route) | ci-26 |
 
 ## Using the repository
 

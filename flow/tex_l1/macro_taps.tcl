@@ -133,6 +133,17 @@ proc tex_macro_lead_update {hung feeding_name} {
   }
 }
 
+# The leads of tex_macro_lead_update, one line a macro
+proc tex_print_macro_leads {label} {
+  dict for {name leads} $::tex_macro_leads {
+    set text "macro clocks: $name $label"
+    dict for {corner lead} $leads {
+      append text [format " %s %.1f ps" $corner $lead]
+    }
+    puts $text
+  }
+}
+
 # Each macro's buffer moved to the tap whose arrival, with the stub's
 # delay as measured, comes nearest its wanted lead over its feeding
 # registers. The macros' own buffers and the delays ahead of them are no

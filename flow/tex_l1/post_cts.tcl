@@ -109,13 +109,7 @@ puts "bank clock: $repeaters repeaters on the banks' clock wires"
 detailed_placement
 estimate_parasitics -placement
 tex_macro_lead_update $hung feeding
-dict for {name leads} $::tex_macro_leads {
-  set text "macro clocks: $name lead with repeaters"
-  dict for {corner lead} $leads {
-    append text [format " %s %.1f ps" $corner $lead]
-  }
-  puts $text
-}
+tex_print_macro_leads "lead with repeaters"
 
 # A bank that its tap leaves more than 10 ps early gets buffers ahead of
 # its clock buffer. In top-20 bank 3 stood 40 ps early at the fast corner,
@@ -152,13 +146,7 @@ dict for {name leads} $::tex_macro_leads {
 detailed_placement
 estimate_parasitics -placement
 tex_macro_lead_update $hung feeding
-dict for {name leads} $::tex_macro_leads {
-  set text "macro clocks: $name final lead"
-  dict for {corner lead} $leads {
-    append text [format " %s %.1f ps" $corner $lead]
-  }
-  puts $text
-}
+tex_print_macro_leads "final lead"
 
 # Tree buffers without loads
 # Moving branches and macros to other taps above can leave a buffer of the

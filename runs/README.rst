@@ -783,6 +783,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - bank and top layout targets pass (0 M6 shapes over the banks); clock part: bank clock pins 40.4 ps apart (SS), 22.7 (FF) against 20; no tree driver without parasitics
+   * - top-33 ECO
+     - tex_l1
+     - ECO round on a copy of top-33's routed database (partial reroute, 4 threads): 19 buffers for 20 slew violations, 3 cells to LVT for setup; 550 nets routed again, 483 of them beside block pins
+     - +1.1 est. (repair, from -17.9)
+     - 
+     - 
+     - 
+     - 7,044 after the 0th pass (30 minutes); stopped in the 1st, no database
+     - not part of the build; the bank's eco_vt.tcl tried on the same copy stopped at once (15 of the 18 slew pins are driven straight from the east banks' miss outputs)
    * - ci-26
      - both
      - CI on a clean clone of 45549b4 (the flow of top-33), beside top-33's detailed route at low priority, 15.1 minutes, exit 0

@@ -106,19 +106,27 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
   160 ps slew); flat timing -18.3 ps (34 endpoints, the top's own paths,
   flat-7); 18 pins over the slew limit at SS, the miss path's placement
   buffers behind one driver (top-33 sign-off).
-- Slew at the banks' input pins is not budgeted: on top-32's routed
+- The banks' boundary is not budgeted on either side. Outputs: 15 of the
+  18 slew pins of top-33 are the miss path's buffers driven straight from
+  the east banks' `miss_tag` and `miss_line` outputs across the die (the
+  bank is timed with a 10 fF load on each output). Inputs: on top-32's routed
   parasitics 1,012 of the banks' 1,624 input pins were over 100 ps and
   the worst over the 320 ps limit (`u_bank3/miss_credit` 902.9 ps), and
   neither the sign-off tool nor the targets check flags them, since the
   bank's view gives its inputs no limit and has no input-slew axis. Flat
   timing on top-33's global-route estimate shows the cost (-52.4 ps into
   bank 0's status registers against +62.6 ps at the top alone). Next: a
-  slew budget at the bank's inputs, written into its view as each input
-  pin's limit and used in the bank's own SDC, then both levels again.
+  slew budget at the bank's inputs and a load budget at its outputs,
+  written into its view as each pin's limit (so that the top's repair
+  buffers those wires and sign-off judges them) and used in the bank's
+  own SDC, then both levels again.
 - The banks' clock pins stand 40.4 ps apart at SS and 22.7 ps at FF
   against the project's 20 ps (targets-6).
 - The ECO round (`make l1-eco`) has not completed on a routed top, so it
-  is not part of the build (runs/top.rst, top-31 to top-33).
+  is not part of the build: on top-33 its repairs closed setup on their
+  estimate (+1.1 ps) but its partial reroute (550 nets, 483 of them
+  beside block pins) took 30 minutes for its first pass and was stopped
+  (runs/top.rst, top-31 to top-33).
 - The bank's and top's timing views leave out on-chip derates and early
   arcs (doc/integration.rst, Open), so flat timing is the reference at the
   bank boundary.

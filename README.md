@@ -104,8 +104,8 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 - Routed timing: setup -17.9 ps at SS (6 endpoints, the front end's input
   registers into the bank request slots, whose last wire arrives with a
   160 ps slew); flat timing -18.3 ps (34 endpoints, the top's own paths,
-  flat-7); 18 pins over the slew limit at SS, the miss path's placement
-  buffers behind one driver (top-33 sign-off).
+  flat-7); 18 pins over the slew limit at SS, 15 of them the miss path's
+  buffers driven from the east banks' miss outputs (top-33 sign-off).
 - The banks' boundary is not budgeted on either side. Outputs: 15 of the
   18 slew pins of top-33 are the miss path's buffers driven straight from
   the east banks' `miss_tag` and `miss_line` outputs across the die (the

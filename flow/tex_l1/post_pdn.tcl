@@ -309,7 +309,7 @@ puts "post_pdn.tcl: $stacks_left_out stacks in the vertical channel left out bes
 # of top-32); detailed routing must then drop onto the pin through the
 # closed M6, and 5 nets were left shorted there (18 M6 shorts). With M7
 # closed over a band of 1.4 um inside each bank's pin edge, a trial global
-# route of top-32's tree database (ana: grt_trial, band 1.4 um) ended with
+# route of top-32's tree database (runs/top.rst, top-33) ended with
 # no overflow and took every such net west on M4 into the channel: no
 # guide on M5 to M7 in the east banks' pin column. The band is made after
 # the grid, round its M7 straps (with the layer's spacing), since a

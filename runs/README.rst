@@ -792,6 +792,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 7,044 after the 0th pass (30 minutes); stopped in the 1st, no database
      - not part of the build; the bank's eco_vt.tcl tried on the same copy stopped at once (15 of the 18 slew pins are driven straight from the east banks' miss outputs)
+   * - ci-27
+     - both
+     - CI on a clean clone of 162641c (top-33's records, the tree stage's repeater fix), 17.8 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as ci-17
    * - ci-26
      - both
      - CI on a clean clone of 45549b4 (the flow of top-33), beside top-33's detailed route at low priority, 15.1 minutes, exit 0

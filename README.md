@@ -93,7 +93,7 @@ Closed:
   netlists (scan-5, top-22).
 - Hand-off: `make handoff` writes and checks the views of both levels;
   sign-off, flat timing, the targets and the hand-off depend on the final
-  databases in make. CI passes on a clean clone (ci-26, commit 45549b4).
+  databases in make. CI passes on a clean clone (ci-27, commit 162641c).
 
 Open (each top miss stands in [signoff/pending](signoff/pending)):
 - Routing: top-33's detailed route ended with 2 spacing violations
@@ -171,7 +171,7 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 | Flat timing, both levels, three modes | 0 | -18.3 ps setup (SS, 34 misses, the top's own paths), hold met (+10.9 ps FF), open | flat-7 (top-33) |
 | Control outputs known after reset (four-state) | none unknown | none unknown | ci-14 (`make xcheck`) |
 | Gate-level runs on final netlists | all pass | 24 of 24 (bank) | bank-12 sign-off |
-| CI on a clean clone | passes, about 20 minutes | exit 0 in 15.1 minutes (at low priority beside a detailed route) | ci-26 |
+| CI on a clean clone | passes, about 20 minutes | exit 0 in 17.8 minutes | ci-27 |
 
 ## Using the repository
 

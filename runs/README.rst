@@ -792,6 +792,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 7,044 after the 0th pass (30 minutes); stopped in the 1st, no database
      - not part of the build; the bank's eco_vt.tcl tried on the same copy stopped at once (15 of the 18 slew pins are driven straight from the east banks' miss outputs)
+   * - top-33 VT trial
+     - tex_l1
+     - the setup part of flow/tex_bank/eco_vt.tcl (LVT swaps, no wire moved) as a trial on a copy of top-33's routed database, final steps, sign-off's slack, electrical, clocks, parasitics and corners checks
+     - +5.6 (sign-off)
+     - 0
+     - +10.8 (FF, sign-off)
+     - 
+     - as top-33 (no wire moved)
+     - 24 cells to LVT in 8 rounds; slack passes but for the pending row; clocks pass; 18 slew pins stay; not part of the build
    * - ci-27
      - both
      - CI on a clean clone of 162641c (top-33's records, the tree stage's repeater fix), 17.8 minutes, exit 0

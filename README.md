@@ -103,7 +103,9 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
   round these markers.
 - Routed timing: setup -17.9 ps at SS (6 endpoints, the front end's input
   registers into the bank request slots, whose last wire arrives with a
-  160 ps slew); flat timing -18.3 ps (34 endpoints, the top's own paths,
+  160 ps slew; a trial on a copy that swapped 24 cells on those paths to
+  LVT, with no wire moved, met setup at sign-off with +5.6 ps, but the
+  top's flow has no such stage yet, runs/top.rst, top-33); flat timing -18.3 ps (34 endpoints, the top's own paths,
   flat-7); 18 pins over the slew limit at SS, 15 of them the miss path's
   buffers driven from the east banks' miss outputs (top-33 sign-off).
 - The banks' boundary is not budgeted on either side. Outputs: 15 of the

@@ -205,12 +205,12 @@ $(BANK_STAMP)/eco.done: $(BANK_STAMP)/eco_vt.done $(call tex_sum,bank_eco)
 	touch $@
 
 # The databases that sign-off, flat timing, the targets and the hand-off
-# read: the bank's after its threshold-voltage round, the top's final one.
-# The top's ECO round (l1-eco; slew, setup and hold on the extracted
-# parasitics, and the route's last violations) is not part of the build
-# until it has completed on a routed top (runs/top.rst, top-31).
+# read: each level's after its threshold-voltage round. The top's ECO
+# round (l1-eco; slew, setup and hold on the extracted parasitics, and the
+# route's last violations) is not part of the build: its partial reroute
+# has not completed on a routed top (runs/top.rst, top-31 and top-33).
 BANK_FINAL_DONE = $(BANK_STAMP)/eco_vt.done
-L1_FINAL_DONE = $(L1_STAMP)/final.done
+L1_FINAL_DONE = $(L1_STAMP)/eco_vt.done
 
 # Threshold-voltage ECO on the routed bank: drivers of nets over the slew
 # limit take their SLVT twin, with no change to the wiring
@@ -368,11 +368,21 @@ $(L1_STAMP)/eco.done: $(L1_STAMP)/final.done $(call tex_sum,l1_eco)
 	$(l1_final)
 	touch $@
 
-.PHONY: l1-cts l1-route l1-final l1-eco
+# Threshold-voltage ECO on the routed top, as on the bank: slew drivers to
+# SLVT, the worst setup paths' cells to LVT, no change to the wiring
+$(eval $(call tex_sum_rule,l1_eco_vt,$(TEX_ROOT)/flow/tex_l1/eco_vt.tcl))
+$(L1_STAMP)/eco_vt.done: $(L1_STAMP)/final.done $(call tex_sum,l1_eco_vt)
+	$(l1_orfs) DONT_USE_CELLS="$(TEX_DONT_USE)" run \
+	  RUN_SCRIPT=$(TEX_ROOT)/flow/tex_l1/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$(l1_final)
+	touch $@
+
+.PHONY: l1-cts l1-route l1-final l1-eco l1-eco-vt
 l1-cts: $(L1_STAMP)/cts.done
 l1-route: $(L1_STAMP)/route.done
 l1-final: $(L1_STAMP)/final.done
 l1-eco: $(L1_STAMP)/eco.done
+l1-eco-vt: $(L1_STAMP)/eco_vt.done
 
 L1_LEFS = $(TEX_CELL_LEFS) $(PLATFORM_LEF)/fakeregfile_128x64.lef \
   $(call tex_results,tex_bank)/tex_bank.lef

@@ -7,6 +7,15 @@
 # may find no free row near one left over a macro beside it. Cells marked
 # tex_unfenced stand outside by design (the top's fill bus east stage).
 proc tex_fence_members {} {
+  # Cells that repair and the tree insert are named by their kind and a
+  # number (place, wire, rebuffer, load_slew, hold, ...), and inherit the
+  # unit of the net that they buffer. Such a cell joins a fence only where
+  # it stands, not by its unit: a buffer that repair put near a bank on a
+  # net between the bank and the fenced miss path, moved back into the
+  # fence, left the bank's pin to drive the whole width of the die (run
+  # top-33: 15 of its 18 slew pins, u_miss/place5850/A at 392.5 ps from
+  # u_bank1/miss_line[1]).
+  set inserted {^[a-z][a-z_]*[0-9]+$}
   set block [ord::get_db_block]
   foreach group [$block getGroups] {
     set region [$group getRegion]
@@ -23,8 +32,8 @@ proc tex_fence_members {} {
       if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
         continue
       }
-      set unit [lindex [split [$inst getName] /] 0]
-      if {[lsearch -exact $units $unit] >= 0 &&
+      lassign [split [$inst getName] /] unit leaf
+      if {[lsearch -exact $units $unit] >= 0 && ![regexp $inserted $leaf] &&
           [odb::dbBoolProperty_find $inst tex_unfenced] eq "NULL"} {
         $group addInst $inst
         incr joined

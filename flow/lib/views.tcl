@@ -45,6 +45,37 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner -cell_name $name \
   $out/${name}_$corner.lib
 
+# Slew limit at the block's input pins
+# The model gives its input pins no max_transition, so the level above
+# neither repairs nor checks the slew of the wires that it brings to them
+# (run top-32: 902.9 ps at a bank's miss_credit pin, unflagged). Each input
+# pin gets the cells' own limit, the default_max_transition of the kit's
+# standard-cell Liberty (320 ps), since each pin feeds such a cell inside.
+set input_slew_limit 320
+set lib_file $out/${name}_$corner.lib
+set in [open $lib_file]
+set lines [split [read $in] "\n"]
+close $in
+set limited 0
+set previous ""
+set out_lines {}
+foreach line $lines {
+  lappend out_lines $line
+  if {[regexp {^(\s*)direction : input;$} $line -> indent] &&
+      [regexp {^\s*pin\(} $previous]} {
+    lappend out_lines "${indent}max_transition : $input_slew_limit;"
+    incr limited
+  }
+  set previous $line
+}
+if {$limited == 0 || [regexp {max_transition} [join $lines "\n"]]} {
+  error "views: $lib_file: $limited input pins found to limit, or a max_transition already there"
+}
+set fh [open $lib_file w]
+puts -nonewline $fh [join $out_lines "\n"]
+close $fh
+puts "views: max_transition $input_slew_limit ps on $limited input pins of $lib_file"
+
 # Every layer the block uses is closed in the abstract. The top routes
 # over the bank on M7 alone, and the reserved M6 tracks stay closed at
 # the top as well.

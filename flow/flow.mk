@@ -95,7 +95,7 @@ $(BANK_STAMP)/place.done: $(BANK_STAMP)/floorplan.done $(call tex_sum,bank_place
 	cp $(BANK_RESULTS)/3_6_place_repair_timing.odb $(BANK_RESULTS)/3_place.odb
 	touch $@
 
-$(eval $(call tex_sum_rule,bank_grt,$(TEX_ROOT)/flow/lib/global_route.tcl))
+$(eval $(call tex_sum_rule,bank_grt,$(addprefix $(TEX_ROOT)/flow/lib/,global_route.tcl grt_overflow.tcl)))
 $(BANK_STAMP)/grt.done: $(BANK_STAMP)/place.done $(call tex_sum,bank_grt)
 	$(call tex_run,tex_bank,global_route,3_7_global_route)
 	touch $@
@@ -266,7 +266,7 @@ L1_PLACE_INPUTS = $(addprefix $(TEX_ROOT)/flow/lib/,repair_setup.tcl fence_membe
 $(eval $(call tex_sum_rule,l1_synth,$(TEX_RTL) $(L1_SETUP) $(TEX_ROOT)/flow/lib/top_abstract.py))
 $(eval $(call tex_sum_rule,l1_floorplan,$(L1_FLOORPLAN_INPUTS)))
 $(eval $(call tex_sum_rule,l1_place,$(L1_PLACE_INPUTS)))
-$(eval $(call tex_sum_rule,l1_grt,$(TEX_ROOT)/flow/lib/global_route.tcl))
+$(eval $(call tex_sum_rule,l1_grt,$(addprefix $(TEX_ROOT)/flow/lib/,global_route.tcl grt_overflow.tcl)))
 $(eval $(call tex_sum_rule,l1_check,$(addprefix $(TEX_ROOT)/flow/lib/,check_sdc.tcl check_layout.tcl)))
 
 $(L1_STAMP)/synth.done: $(call tex_sum,l1_synth) $(L1_BANK_DONE)
@@ -324,7 +324,7 @@ L1_CTS_SCRIPTS = $(addprefix $(TEX_ROOT)/flow/tex_l1/,cts.tcl post_cts.tcl clock
   $(addprefix $(TEX_ROOT)/flow/lib/,macro_clocks.tcl repair_clocked.tcl reports.tcl)
 $(eval $(call tex_sum_rule,l1_cts,$(L1_CTS_SCRIPTS)))
 $(eval $(call tex_sum_rule,l1_route_gate,$(addprefix $(TEX_ROOT)/flow/lib/,route_gate.tcl grt_sdc.tcl \
-  global_route_dirty.tcl closed_guides.tcl) $(addprefix $(TEX_ROOT)/flow/tex_l1/,grt_pre.tcl grt_post.tcl \
+  global_route_dirty.tcl closed_guides.tcl grt_overflow.tcl) $(addprefix $(TEX_ROOT)/flow/tex_l1/,grt_pre.tcl grt_post.tcl \
   clock_detours.tcl)))
 $(eval $(call tex_sum_rule,l1_final,$(BANK_FINAL_SCRIPTS)))
 

@@ -6,15 +6,51 @@
 # detailed placer can legalize no free cell inside an exclusive region and
 # may find no free row near one left over a macro beside it. Cells marked
 # tex_unfenced stand outside by design (the top's fill bus east stage).
+
+# Whether a cell has a net to a pin outside a fence: of a macro that
+# stands outside the fence's region, or of a cell of no fenced unit
+proc tex_leaves_fence {inst units region} {
+  set box [lindex [$region getBoundaries] 0]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst} {
+        continue
+      }
+      if {[[$cell getMaster] isBlock]} {
+        set pin [$other getBBox]
+        if {[$pin xMin] >= [$box xMax] || [$pin xMax] <= [$box xMin] ||
+            [$pin yMin] >= [$box yMax] || [$pin yMax] <= [$box yMin]} {
+          return 1
+        }
+      } elseif {[lsearch -exact $units [lindex [split [$cell getName] /] 0]] < 0 ||
+                [odb::dbBoolProperty_find $cell tex_unfenced] ne "NULL"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc tex_fence_members {} {
   # Cells that repair and the tree insert are named by their kind and a
   # number (place, wire, rebuffer, load_slew, hold, ...), and inherit the
-  # unit of the net that they buffer. Such a cell joins a fence only where
-  # it stands, not by its unit: a buffer that repair put near a bank on a
-  # net between the bank and the fenced miss path, moved back into the
-  # fence, left the bank's pin to drive the whole width of the die (run
-  # top-33: 15 of its 18 slew pins, u_miss/place5850/A at 392.5 ps from
-  # u_bank1/miss_line[1]).
+  # unit of the net that they buffer. Such a cell on a net that leaves the
+  # fence (a pin of a macro outside it, or of a cell of no fenced unit)
+  # joins the fence only where it stands: moved back into the fence, a
+  # buffer that repair put near a bank on a net between the bank and the
+  # miss path left the bank's pin to drive the whole width of the die (run
+  # top-33: 313 of u_miss's 605 repair cells moved in from the east; 15 of
+  # its 18 slew pins, u_miss/place5850/A at 392.5 ps from
+  # u_bank1/miss_line[1]). One on the unit's own nets still joins by name,
+  # since repair places it beside cells that the placer had left outside
+  # and that join the fence below (top-34's first tree database: 196 more
+  # nets across the west strip's edge when these stayed out, and the
+  # global route overflowed there).
   set inserted {^[a-z][a-z_]*[0-9]+$}
   set block [ord::get_db_block]
   foreach group [$block getGroups] {
@@ -33,8 +69,9 @@ proc tex_fence_members {} {
         continue
       }
       lassign [split [$inst getName] /] unit leaf
-      if {[lsearch -exact $units $unit] >= 0 && ![regexp $inserted $leaf] &&
-          [odb::dbBoolProperty_find $inst tex_unfenced] eq "NULL"} {
+      if {[lsearch -exact $units $unit] >= 0 &&
+          [odb::dbBoolProperty_find $inst tex_unfenced] eq "NULL" &&
+          (![regexp $inserted $leaf] || ![tex_leaves_fence $inst $units $region])} {
         $group addInst $inst
         incr joined
         continue

@@ -34,16 +34,8 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
-# The last overflow table of the router holds the final figures.
-set overflow ""
-foreach line [split $log "\n"] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
-    set overflow $total
-  }
-}
-if {$overflow eq ""} {
-  error "global route: no overflow figure in the router's report"
-}
+source $::env(TEX_ROOT)/flow/lib/grt_overflow.tcl
+set overflow [tex_grt_overflow $log]
 puts "global route: total overflow $overflow"
 if {$overflow > 0} {
   error "global route: $overflow gcell overflows, see $congestion"

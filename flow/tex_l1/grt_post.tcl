@@ -6,15 +6,31 @@ tex_routing_range
 # still writes its routes for reading; its congestion report lists every
 # overflowing gcell. Detailed routing starts only from a run with none,
 # unless TEX_ROUTE_ALLOW_OVERFLOW=1 is given for a first, dirty pass.
-set report $::global_route_congestion_report
-if {![file readable $report]} {
-  error "route gate: no congestion report $report"
+# The router writes its report only when overflow is left; the first
+# route's total comes from its own table (grt_pre.tcl).
+if {![info exists ::tex_grt_overflow]} {
+  error "route gate: no overflow figure from the first global route"
 }
-set file [open $report]
-set text [read $file]
-close $file
+set report $::global_route_congestion_report
+if {$::tex_grt_overflow == 0} {
+  if {[file exists $report]} {
+    error "route gate: the router reports no overflow, yet $report stands"
+  }
+  set text ""
+  puts "route gate: the router reports no overflow"
+} else {
+  if {![file readable $report]} {
+    error "route gate: overflow $::tex_grt_overflow and no congestion report $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+}
 set overflows [regexp -all -line {^violation type:} $text]
-puts "route gate: $overflows overflowing gcells in $report"
+if {$::tex_grt_overflow > 0 && $overflows == 0} {
+  error "route gate: overflow $::tex_grt_overflow and no gcell in $report"
+}
+puts "route gate: total overflow $::tex_grt_overflow, $overflows overflowing gcells"
 
 # A gcell over only by nets to bank pins in its column is pin access, not
 # congestion: where three of the east banks' texel pins (every sixth M4

@@ -12,15 +12,34 @@ source $::env(TEX_ROOT)/flow/lib/grt_sdc.tcl
 #
 # The first, full route is followed by the clock detour repair
 # (clock_detours.tcl), before the flow's repair on its parasitics.
+#
+# The first route's total overflow is read from the router's own table
+# (::tex_grt_overflow, for the gate in grt_post.tcl), and the congestion
+# reports of earlier runs are removed before it: the router writes its
+# report only when overflow is left, and top-34's gate read the report of
+# the run before it (16 gcells) after a route with none.
 source $::env(TEX_ROOT)/flow/tex_l1/clock_detours.tcl
+source $::env(TEX_ROOT)/flow/lib/grt_overflow.tcl
 if {[info commands ::tex_global_route] eq ""} {
   rename ::global_route ::tex_global_route
   proc ::global_route {args} {
     if {"-end_incremental" in $args} {
       lappend args -allow_congestion -congestion_iterations 5
     }
-    uplevel 1 [list ::tex_global_route {*}$args]
-    if {"-end_incremental" ni $args && "-start_incremental" ni $args} {
+    set full [expr {"-end_incremental" ni $args && "-start_incremental" ni $args}]
+    if {$full} {
+      file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt]
+      utl::teeStringBegin
+    }
+    set failed [catch {uplevel 1 [list ::tex_global_route {*}$args]} message options]
+    if {$full} {
+      set log [utl::teeStringEnd]
+    }
+    if {$failed} {
+      return -options $options $message
+    }
+    if {$full} {
+      set ::tex_grt_overflow [tex_grt_overflow $log]
       tex_clock_detours
     }
   }

@@ -753,7 +753,7 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - -17.9 (sign-off -17.9); +25.3 at global route
      - -48.6 (final report)
      - +18.5 (SS), +10.5 (FF); sign-off +10.8
-     - 0 beyond 6 block pin access gcells
+     - 0 (the router's table; the gate's 6 block pin access gcells were top-32's report, read stale)
      - 2 after 64 iterations (179 minutes; M3/M4 spacing at bank 2's edge by the west mouth); sign-off 2, no short
      - port skew 37.8 ps (passes); IR 1.47% / 1.61%; 18 slew pins; hold buffers 6.81%
    * - top-33 sign-off

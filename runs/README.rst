@@ -801,6 +801,51 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - as top-33 (no wire moved)
      - 24 cells to LVT in 8 rounds; slack passes but for the pending row; clocks pass; 18 slew pins stay; not part of the build
+   * - top-34 (first attempt)
+     - tex_l1
+     - the banks' input pins limited to 320 ps in their view, every inserted cell of a fenced unit left where repair put it, the top's VT stage (commit 53e7ea3); synthesis to global route (12 threads)
+     - 
+     - 
+     - 
+     - 16 gcells over at the west banks' outer edge (x 39.9 to 44.5 um)
+     - 
+     - 726 nets across the west strip's edge (top-33: 666); stopped at the route gate; decided the fence rule of f8df67b
+   * - top-34 (second attempt)
+     - tex_l1
+     - fence rule of f8df67b (only inserted cells on nets that leave the fence stay out); placement to global route
+     - 
+     - 
+     - 
+     - 0 (router's table)
+     - 
+     - 610 nets across the edge; the gate read the first attempt's report (16 gcells) and stopped it; decided the gate's change in f8df67b
+   * - top-34
+     - tex_l1
+     - commit f8df67b: from the global route (placement and tree of the second attempt), detailed route (12 threads)
+     - +17.3 at global route
+     - 0 at global route
+     - +23.6 (SS), +17.9 (FF) at global route
+     - 0 (router's table)
+     - 2 from the 28th iteration on (bank 2's north-west corner, as top-31 and top-33); the route was still in its tail passes at the time of this record
+     - hold buffers 6.71% at global route; bank clock pins 40.2 ps (SS) and 23.6 ps (FF) apart by the tree stage's estimate
+   * - ci-29
+     - both
+     - CI on a clean clone of 4fa9862 (the route gate's overflow from the router's table, the fence rule, the view's input slew limit), beside top-34's detailed route at low priority, 22.8 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as ci-17
+   * - ci-28
+     - both
+     - CI on a clean clone of 53e7ea3 (the view's input slew limit, the top's VT stage), beside top-34's tree stage at low priority, 16.6 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as ci-17
    * - ci-27
      - both
      - CI on a clean clone of 162641c (top-33's records, the tree stage's repeater fix), 17.8 minutes, exit 0

@@ -27,20 +27,23 @@ The build has 8 texel slots a bank, chosen by size (116,641 synthesized
 cells against 133,119 at 16 slots, run size-1), so a quad is read in two
 halves and hits return one quad per two clocks. The bank is **signed off**
 at that size (`SIGNOFF PASS tex_bank`, run bank-12); the top is **not**,
-and the design as a whole is not signed off. The top's latest run,
-top-33, was built on bank-12 from the floorplan to its final files, and
-its whole sign-off run passes 24 checks, among them clocks (port skew
-37.8 ps against 50), ir (1.47% VDD, 1.61% VSS against 2%), drc, equiv,
-gatesim, bench and mutants, with LVS clean; it misses on setup by
-17.9 ps (SS, 6 endpoints), on slew at 18 pins (SS) and on routing with 2
-spacing violations at bank 2's edge. Flat timing of the same files
-agrees with the top within 0.4 ps (-18.3 ps, flat-7). This section was
-last changed with the commits that record top-33, whose files were built
-with the flow of commit 45549b4. Commit e119724 then changed the tree
-stage so that each bank's clock wire gets all its repeaters (top-33 got
-only the one beside each pin), so a rebuild at the head differs from
-top-33 there and has not been run; each
-figure names the run behind it, recorded in
+and the design as a whole is not signed off. The top's latest complete
+run with a sign-off run, top-33 (flow of commit 45549b4), passes 24
+checks of the sign-off tool, among them clocks (port skew 37.8 ps against
+50), ir (1.47% VDD, 1.61% VSS against 2%), drc, equiv, gatesim, bench and
+mutants, with LVS clean; it misses on setup by 17.9 ps (SS, 6 endpoints),
+on slew at 18 pins (SS) and on routing with 2 spacing violations at bank
+2's edge. Flat timing of the same files agrees with the top within 0.4 ps
+(-18.3 ps, flat-7). The flow at the head (commit f8df67b) changes what
+those misses came from: the banks' views limit the slew at their input
+pins, repair cells on nets that leave the west strip stay where repair
+put them, the route gate reads the router's own overflow figure, and a
+threshold-voltage stage follows the top's final stage. Run top-34, built
+with it on bank-12, routed globally with no overflow (setup +17.3 ps,
+hold +17.9 ps at FF); its detailed route was in its last passes with 2
+violations, again at bank 2's north-west corner, when this section was
+last changed (commit ea7baad and the next), and has no sign-off run yet.
+Each figure names the run behind it, recorded in
 [runs/README.rst](runs/README.rst). SRAM timing rests on the kit's
 typical-only SRAM views, so every SRAM timing figure is an estimate.
 
@@ -93,37 +96,37 @@ Closed:
   netlists (scan-5, top-22).
 - Hand-off: `make handoff` writes and checks the views of both levels;
   sign-off, flat timing, the targets and the hand-off depend on the final
-  databases in make. CI passes on a clean clone (ci-27, commit 162641c).
+  databases in make. CI passes on a clean clone (ci-29, commit 4fa9862).
 
 Open (each top miss stands in [signoff/pending](signoff/pending)):
 - Routing: top-33's detailed route ended with 2 spacing violations
   between a wire and bank 2's edge by the horizontal channel's west mouth
-  (net9844 on M3, net9842 on M4), where top-31's one violation also stood;
-  its 64 iterations took 179 minutes, most of them stubborn-tile passes
-  round these markers.
-- Routed timing: setup -17.9 ps at SS (6 endpoints, the front end's input
-  registers into the bank request slots, whose last wire arrives with a
-  160 ps slew; a trial on a copy that swapped 24 cells on those paths to
-  LVT, with no wire moved, met setup at sign-off with +5.6 ps, but the
-  top's flow has no such stage yet, runs/top.rst, top-33); flat timing -18.3 ps (34 endpoints, the top's own paths,
-  flat-7); 18 pins over the slew limit at SS, 15 of them the miss path's
-  buffers driven from the east banks' miss outputs (top-33 sign-off).
-- The banks' boundary is not budgeted on either side. Outputs: 15 of the
-  18 slew pins of top-33 are the miss path's buffers driven straight from
-  the east banks' `miss_tag` and `miss_line` outputs across the die (the
-  bank is timed with a 10 fF load on each output). Inputs: on top-32's routed
-  parasitics 1,012 of the banks' 1,624 input pins were over 100 ps and
-  the worst over the 320 ps limit (`u_bank3/miss_credit` 902.9 ps), and
-  neither the sign-off tool nor the targets check flags them, since the
-  bank's view gives its inputs no limit and has no input-slew axis. Flat
-  timing on top-33's global-route estimate shows the cost (-52.4 ps into
-  bank 0's status registers against +62.6 ps at the top alone). Next: a
-  slew budget at the bank's inputs and a load budget at its outputs,
-  written into its view as each pin's limit (so that the top's repair
-  buffers those wires and sign-off judges them) and used in the bank's
-  own SDC, then both levels again.
+  (net9844 on M3, net9842 on M4), where top-31's one violation also stood,
+  and top-34's held 2 at the same corner from its 28th iteration. The
+  first M2 track outside the south banks' channel edge lies exactly the
+  minimum spacing from the outline (bank 0's mirror edge keeps 6 nm
+  more), so a via there cannot be placed clean; no pin stands within 36 um
+  of that corner, and closing the track there is the next change
+  (runs/top.rst, top-34).
+- Routed timing (top-33 sign-off): setup -17.9 ps at SS (6 endpoints, the
+  front end's input registers into the bank request slots); flat timing
+  -18.3 ps (34 endpoints, the top's own paths, flat-7); 18 pins over the
+  slew limit at SS, 15 of them the miss path's buffers driven from the
+  east banks' miss outputs. The flow now has the stage and the fence rule
+  aimed at these (a trial of the stage's setup part on a copy of top-33
+  met setup at sign-off with +5.6 ps); no run with them has reached
+  sign-off yet.
+- The banks' boundary: their views now give each input pin the cells'
+  320 ps slew limit, so that the top's repair buffers the wires into the
+  banks and sign-off judges them (top-32's routed parasitics had
+  `u_bank3/miss_credit` at 902.9 ps, unflagged). The bank's own analysis
+  still times its inputs behind a BUFx4 and its outputs into 10 fF, and
+  its view has no input-slew axis, so flat timing remains the reference
+  for paths across the boundary.
 - The banks' clock pins stand 40.4 ps apart at SS and 22.7 ps at FF
-  against the project's 20 ps (targets-6).
+  against the project's 20 ps (targets-6; top-34's tree stage estimates
+  40.2 and 23.6): the tree stage delays a bank only against the wanted
+  lead, not against the other banks.
 - The ECO round (`make l1-eco`) has not completed on a routed top, so it
   is not part of the build: on top-33 its repairs closed setup on their
   estimate (+1.1 ps) but its partial reroute (550 nets, 483 of them
@@ -162,18 +165,18 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 | Bank scan chains | at most 350 flops | 16 chains of 319 to 320, all shift (routed) | scan-4 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass (among them clocks, ir, drc, equiv, gatesim, bench, mutants); LVS clean; routing (2), slack, electrical open | top-33 whole sign-off run |
 | Top placed worst slack, slow corner | at least -50 ps | -2.62 ps (after the tree +0.1 ps) | top-25 |
-| Top global route overflow | 0 | 6 gcells, all pin access at the east banks' pins; no guide through a bank's closed layers, open | top-33 |
+| Top global route overflow | 0 | 0 (the router's table); no guide through a bank's closed layers | top-34 (top-33: 0; its gate's 6 gcells were top-32's report, read stale) |
 | Top routed worst slack, all corners and modes | 0 | setup -17.9 ps (SS), hold +10.8 ps (FF), open | top-33 sign-off |
 | Top hold buffers | under 10% of cell area | 6.81% | top-33 (global route and final report) |
 | Top clock port skew | at most 50 ps | 37.8 ps | top-33 sign-off |
-| Top slew | at most 320 ps | 18 pins over at SS, open; the banks' input pins are not judged (see Open) | top-33 sign-off |
+| Top slew | at most 320 ps | 18 pins over at SS, open; the banks' input pins were not judged then (their views now limit them) | top-33 sign-off |
 | Top static IR drop | at most 2% | 1.47% (VDD), 1.61% (VSS) | top-33 sign-off |
 | Top DRC and LVS | 0 | DRC 0 in 174 of 868 windows; LVS clean; 2 routing spacing violations at bank 2's edge, open | top-33 sign-off |
 | Top scan chains | at most 350 flops | 80 chains of 51 to 320 flops shift on the routed netlists | scan-5 |
 | Flat timing, both levels, three modes | 0 | -18.3 ps setup (SS, 34 misses, the top's own paths), hold met (+10.9 ps FF), open | flat-7 (top-33) |
 | Control outputs known after reset (four-state) | none unknown | none unknown | ci-14 (`make xcheck`) |
 | Gate-level runs on final netlists | all pass | 24 of 24 (bank) | bank-12 sign-off |
-| CI on a clean clone | passes, about 20 minutes | exit 0 in 17.8 minutes | ci-27 |
+| CI on a clean clone | passes, about 20 minutes | exit 0 in 16.6 minutes (22.8 beside a detailed route) | ci-28, ci-29 |
 
 ## Using the repository
 

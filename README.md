@@ -102,11 +102,11 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 - Routing: top-33's detailed route ended with 2 spacing violations
   between a wire and bank 2's edge by the horizontal channel's west mouth
   (net9844 on M3, net9842 on M4), where top-31's one violation also stood,
-  and top-34's held 2 at the same corner from its 28th iteration. The
-  first M2 track outside the south banks' channel edge lies exactly the
-  minimum spacing from the outline (bank 0's mirror edge keeps 6 nm
-  more), so a via there cannot be placed clean; no pin stands within 36 um
-  of that corner, and closing the track there is the next change
+  and top-34's held 2 at the same corner from its 28th iteration. Each is
+  a via on a track within one pitch of the bank's outline (an M2 track at
+  exactly the minimum spacing above bank 2's north edge; an M5 track along
+  its west edge whose via leaves M4 61 nm from the outline, where the
+  kit asks 72 nm beside wide metal), in the congested west mouth
   (runs/top.rst, top-34).
 - Routed timing (top-33 sign-off): setup -17.9 ps at SS (6 endpoints, the
   front end's input registers into the bank request slots); flat timing

@@ -352,3 +352,106 @@ rules as well (model/README.rst).
      - Both pins and flops of a bit stand under its column (Floorplan,
        Top).
      - the top's floorplan check of the merged bits
+
+Implementation findings
+-----------------------
+
+Findings from the top's physical runs that changed the flow or its
+checks, read from each run's files (runs/top.rst names the run). Rows
+I7 and I8 are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The top's wire from each bank's clock buffer at its tap reached
+       ``u_bank1/clk`` with a 298 ps slew. The bank's timing view has no
+       input-slew axis, so the top timed the bank's clock-to-output arc as
+       at a sharp edge, and flat timing came 72.6 ps worse than the top
+       alone on the bank's paths into the credit count (flat-6, -44.1 ps).
+     - high
+     - A buffer 1 um outside each bank's clock pin and repeaters at most
+       50 um apart on its clock wire (post_cts.tcl).
+     - flat-7 (flat within 0.4 ps of the top alone)
+   * - I2
+     - About 100 nets a bank climbed from the east banks' M4 pins through
+       M5 and M6 to M7 over the bank, through layers that the bank closes;
+       detailed routing left five of them shorted (top-32).
+     - high
+     - M7 closed over 1.4 um inside each bank's pin edge (post_pdn.tcl);
+       the route gate refuses any global guide on M2 to M6 wholly inside a
+       bank that is not pin access (flow/lib/closed_guides.tcl).
+     - top-33 (LVS clean; gate fails on top-32's guides, passes on top-33's)
+   * - I3
+     - A clock leaf stood 92 um behind a long-wire repeater that stood 93 um
+       from its tree buffer; neither step passed the 100 um at which a
+       branch is hung on a nearer tap, and the port skew was 63.3 ps
+       against 50 (top-32).
+     - medium
+     - The branch's distance counts through such repeaters, and tree
+       buffers left without loads are removed (macro_taps.tcl,
+       post_cts.tcl).
+     - top-33 sign-off (clocks pass, port skew 37.8 ps)
+   * - I4
+     - The bank's view gave its input pins no ``max_transition``, so the
+       top never buffered a wire into a bank for slew and sign-off never
+       judged one: ``u_bank3/miss_credit`` at 902.9 ps on top-32's routed
+       parasitics, unflagged.
+     - high
+     - views.tcl writes the cells' own 320 ps limit on each input pin of a
+       block's view, at every corner.
+     - top-34's global-route estimate (no bank input pin over 320 ps;
+       top-33: 15)
+   * - I5
+     - The fence step joined every cell named under a fenced unit, so it
+       pulled 313 repair buffers of ``u_miss`` from where repair had put
+       them back into the west strip, and the east banks' miss outputs
+       drove the die's width: 15 of top-33's 18 slew pins. Leaving every
+       such cell out instead put 196 more nets across the strip's edge,
+       and the global route overflowed there (top-34, first attempt).
+     - high
+     - A cell inserted by the flow joins its unit's fence by name only when
+       all its nets stay inside the fence (flow/lib/fence_members.tcl).
+     - top-34 (610 nets across the edge against top-33's 605; global
+       route without overflow); its sign-off is not yet run
+   * - I6
+     - The router writes its congestion report only when overflow is
+       left, and the route gate read whatever report stood: top-33's gate
+       counted top-32's 6 gcells, and top-34's second attempt, routed with
+       none, was stopped by its first attempt's 16.
+     - medium
+     - Old reports are removed before the first route, and the gate takes
+       the total overflow from the router's own table
+       (flow/lib/grt_overflow.tcl); no figure, or a figure that the report
+       contradicts, fails the gate.
+     - top-34 (gate passes on the router's 0); a text without the table is
+       refused
+   * - I7
+     - Detailed routing ends with 2 spacing violations at bank 2's
+       north-west corner, the horizontal channel's west mouth (top-31,
+       top-33, top-34): vias on tracks within one pitch of the bank's
+       outline, on an M2 track at exactly the minimum spacing and on an M5
+       track whose M4 via end stands 61 nm from the outline, where the kit
+       asks 72 nm beside wide metal.
+     - high
+     - Open. An obstruction drawn beside the outline would only move the
+       wide shape's edge; fewer nets along that corner, or no vias on the
+       tracks within one pitch of it, is the next step.
+     - sign-off routing check (open)
+   * - I8
+     - The banks' clock pins stand 40.4 ps apart at the slow corner and
+       22.7 ps at the fast one, against the specification's 20 ps: the tree
+       stage delays a bank only when its lead exceeds the bank's own
+       insertion, not against the other banks (targets-6; top-34's tree
+       stage 40.2 and 23.6).
+     - medium
+     - Open. Delaying the north banks to the south ones costs the banks'
+       output paths about as much setup, so those paths are to be read
+       first.
+     - project targets check, clock part (open)

@@ -451,7 +451,9 @@ I7 and I8 are open.
        insertion, not against the other banks (targets-6; top-34's tree
        stage 40.2 and 23.6).
      - medium
-     - Open. Delaying the north banks to the south ones costs the banks'
-       output paths about as much setup, so those paths are to be read
-       first.
+     - Open. On top-34's global-route database (placement estimate, SS),
+       bank 0, the earliest, has 2.5 ps of setup on paths into it and
+       52.2 ps on paths out of it, so delaying its clock by about 30 ps
+       would balance the two; bank 1 has 17.4 and 15.7 ps. The tree stage's
+       delay step is to trim against the other banks as well.
      - project targets check, clock part (open)

@@ -259,7 +259,7 @@ L1_FLOORPLAN_INPUTS = $(TEX_FLOORPLAN_LIB) $(TEX_ROOT)/flow/tex_l1/floorplan.tcl
   $(TEX_ROOT)/flow/tex_l1/texel_columns.tcl $(TEX_ROOT)/flow/tex_l1/post_tapcell.tcl \
   $(TEX_ROOT)/flow/tex_l1/top_row.tcl \
   $(TEX_ROOT)/flow/tex_l1/post_floorplan.tcl $(TEX_ROOT)/flow/tex_l1/pdn.tcl \
-  $(TEX_ROOT)/flow/tex_l1/post_pdn.tcl \
+  $(TEX_ROOT)/flow/tex_l1/post_pdn.tcl $(TEX_ROOT)/flow/tex_l1/edge_vias.tcl \
   $(TEX_ROOT)/constraints/tex_l1.sdc
 L1_PLACE_INPUTS = $(addprefix $(TEX_ROOT)/flow/lib/,repair_setup.tcl fence_members.tcl scan_stitch.tcl) \
   $(TEX_ROOT)/flow/tex_l1/texel_hold.tcl

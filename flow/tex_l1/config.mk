@@ -108,6 +108,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TEX_L1)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TEX_L1)/grt_post.tcl
 export TEX_ROUTE_SETUP_FLOOR = -20
 export TEX_ROUTE_HOLD_FLOOR = -5
+# Detailed routing stops after 30 passes, not the flow's 64. top-33 and
+# top-34 came down to their last 2 violations by the 28th pass and held
+# them to the end, at 5 to 40 minutes a pass.
+export DETAILED_ROUTE_END_ITERATION = 30
 # The kit has no antenna rules and no diode cell. The flow's antenna repair
 # after a congested global route left no routes behind, and the next
 # parasitics estimate stopped the stage (EST-0005, run top-22).

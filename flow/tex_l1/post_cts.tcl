@@ -145,6 +145,60 @@ dict for {name leads} $::tex_macro_leads {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Banks' clock pins within a band of each other
+# The wanted lead above is set at the fast corner alone, and the banks'
+# clock wires differ in length: in top-34 the pins stood 40.2 ps apart at
+# the slow corner and 23.6 ps at the fast one, bank 0 earliest at both,
+# against the 20 ps limit. The earliest bank at the corner that spreads
+# most takes one more delay at a time, until both corners stand within
+# bank_band ps or a delay no longer narrows the spread.
+proc tex_bank_clock_spread {banks} {
+  set spread 0.0
+  set earliest ""
+  foreach corner [sta::scenes] {
+    set arrivals {}
+    foreach bank $banks {
+      dict set arrivals $bank [tex_clock_arrival [get_pins $bank/clk] $corner]
+    }
+    set times [dict values $arrivals]
+    set width [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    puts [format "bank clocks: %s arrivals %s, spread %.1f ps" $corner \
+      [join [lmap {bank time} $arrivals {format "%s %.1f" $bank $time}] ", "] $width]
+    if {$width > $spread} {
+      set spread $width
+      set earliest [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
+    }
+  }
+  return [list $spread $earliest]
+}
+set bank_band 10.0
+set banks {}
+dict for {name pins} $hung {
+  if {[[[$block findInst $name] getMaster] getName] eq "tex_bank"} {
+    lappend banks $name
+  }
+}
+lassign [tex_bank_clock_spread $banks] spread earliest
+while {$spread > $bank_band && $delays < 40} {
+  set buffer [$block findInst "macro_clock_[regsub -all {\W} $earliest _]"]
+  set input [get_pins "[$buffer getName]/A"]
+  lassign [$buffer getLocation] x y
+  set delay_name clock_delay_$delays
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $input] \
+    -load_pins [list $input] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $delay_name -net_name ${delay_name}_net
+  incr delays
+  estimate_parasitics -placement
+  puts "bank clocks: delay ahead of $earliest"
+  set before $spread
+  lassign [tex_bank_clock_spread $banks] spread earliest
+  if {$spread >= $before} {
+    break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 tex_macro_lead_update $hung feeding
 tex_print_macro_leads "final lead"
 

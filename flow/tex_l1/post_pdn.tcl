@@ -377,4 +377,7 @@ if {$band_boxes < 4} {
 }
 puts "post_pdn.tcl: M7 closed over $band_boxes boxes along the banks' pin edges ([format %.1f $m7_band] um, round the straps)"
 
+source $::env(TEX_ROOT)/flow/tex_l1/edge_vias.tcl
+tex_edge_via_blockages
+
 source $::env(TEX_ROOT)/flow/lib/check_grid.tcl

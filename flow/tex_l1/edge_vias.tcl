@@ -1,0 +1,214 @@
+# Via blockages along the macros' edges
+#
+# A via on the first tracks outside a macro can have a landing pad closer
+# to the macro's obstruction than the kit allows, although a plain wire on
+# the same track is legal: a VIA23 on the M2 track 27 nm above the south
+# banks' north edge puts its M3 pad 13 nm from the outline (18 needed), and
+# a VIA45 on the M5 track 84 nm west of a bank's west edge puts its M4 pad
+# 61 nm from it (72 needed beside a wide shape). The detailed router left
+# exactly these two kinds at bank 2's north-west corner in top-31, top-33
+# and top-34, through its last thirty passes. Each such track gets a
+# blockage on the via's cut layer from the outline to just inside the
+# via's cut, so that the router never places the via there; the next
+# track out stays at least a pitch less 1 nm from the blockage, more
+# than the cut spacing. Pin access is left alone: an edge's blockage
+# stops pin_margin um short of every pin on that edge.
+proc tex_edge_via_blockages {{pin_margin 1.0}} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($pin_margin * $dbu)}]
+  set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+
+  # The kit's default single-cut vias between the signal layers
+  set vias {}
+  foreach via [$tech getVias] {
+    if {![$via isDefault]} {
+      continue
+    }
+    set bottom [$via getBottomLayer]
+    set top [$via getTopLayer]
+    if {[$bottom getRoutingLevel] < $lowest || [$top getRoutingLevel] > $highest} {
+      continue
+    }
+    set boxes [dict create]
+    foreach box [$via getBoxes] {
+      dict set boxes [[$box getTechLayer] getName] $box
+    }
+    if {[dict size $boxes] != 3} {
+      continue
+    }
+    lappend vias [list $via $bottom $top $boxes]
+  }
+  if {![llength $vias]} {
+    error "edge vias: no default vias between $::env(MIN_ROUTING_LAYER) and $::env(MAX_ROUTING_LAYER)"
+  }
+
+  set made 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set outline [$inst getBBox]
+
+    # Layers that the macro closes with its own obstructions
+    set own [dict create]
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        dict set own [$layer getName] 1
+      }
+    }
+
+    # Pins, in the top's coordinates
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[llength [[$iterm getMTerm] getMPins]]} {
+        set box [$iterm getBBox]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+
+    foreach side {north south east west} {
+      set horizontal [expr {$side in {north south}}]
+      switch $side {
+        north {set edge [$outline yMax]; set outward 1}
+        south {set edge [$outline yMin]; set outward -1}
+        east {set edge [$outline xMax]; set outward 1}
+        west {set edge [$outline xMin]; set outward -1}
+      }
+      if {$horizontal} {
+        set from [$outline xMin]
+        set to [$outline xMax]
+      } else {
+        set from [$outline yMin]
+        set to [$outline yMax]
+      }
+
+      # Layers closed along this edge: the macro's own, and the top's
+      # obstructions that hold the whole edge (M6 over the banks and M7
+      # along the west banks' outer edge, floorplan.tcl)
+      set closed $own
+      if {$horizontal} {
+        set edge_box [list $from $edge $to $edge]
+      } else {
+        set edge_box [list $edge $from $edge $to]
+      }
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set layer [$box getTechLayer]
+        lassign $edge_box x1 y1 x2 y2
+        if {[$layer getType] eq "ROUTING" && [$box xMin] <= $x1 && [$box yMin] <= $y1 &&
+            [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+          dict set closed [$layer getName] 1
+        }
+      }
+
+      # Stretches of the edge that keep pin_margin from its pins
+      set gaps {}
+      foreach pin $pins {
+        lassign $pin x1 y1 x2 y2
+        if {$horizontal} {
+          set near [expr {$y1 <= $edge + $margin && $y2 >= $edge - $margin}]
+          set low $x1
+          set high $x2
+        } else {
+          set near [expr {$x1 <= $edge + $margin && $x2 >= $edge - $margin}]
+          set low $y1
+          set high $y2
+        }
+        if {$near} {
+          lappend gaps [list [expr {$low - $margin}] [expr {$high + $margin}]]
+        }
+      }
+      set stretches {}
+      set start $from
+      foreach gap [lsort -integer -index 0 $gaps] {
+        lassign $gap low high
+        if {$low > $start} {
+          lappend stretches [list $start [expr {min($low, $to)}]]
+        }
+        set start [expr {max($start, $high)}]
+      }
+      if {$start < $to} {
+        lappend stretches [list $start $to]
+      }
+
+      foreach entry $vias {
+        lassign $entry via bottom top boxes
+        # The via's centre across the edge follows the tracks of its layer
+        # that runs along the edge.
+        set track_layer $bottom
+        if {[$bottom getDirection] ne [expr {$horizontal ? "HORIZONTAL" : "VERTICAL"}]} {
+          set track_layer $top
+        }
+        set grid [$block findTrackGrid $track_layer]
+        if {$grid eq "NULL"} {
+          error "edge vias: no tracks on [$track_layer getName]"
+        }
+        set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+        set cut_layer ""
+        dict for {name box} $boxes {
+          if {[[$box getTechLayer] getType] eq "CUT"} {
+            set cut_layer [$box getTechLayer]
+            set cut [tex_half_across $box $horizontal]
+          }
+        }
+
+        # Outer reach of the blockage: just inside the cut of the
+        # outermost track whose pad breaks its layer's spacing
+        set reach 0
+        foreach layer [list $bottom $top] {
+          if {![dict exists $closed [$layer getName]]} {
+            continue
+          }
+          set pad [dict get $boxes [$layer getName]]
+          set half [tex_half_across $pad $horizontal]
+          set along [expr {$horizontal ? [$pad getDX] : [$pad getDY]}]
+          set wide [expr {min([$outline getDX], [$outline getDY])}]
+          set spacing [$layer getSpacing]
+          if {[$layer hasV55SpacingRules]} {
+            set spacing [expr {max($spacing, [$layer findV55Spacing $wide $along])}]
+          }
+          foreach track $tracks {
+            set distance [expr {($track - $edge) * $outward}]
+            if {$distance > 0 && $distance < $half + $spacing} {
+              set reach [expr {max($reach, $distance - $cut + 1)}]
+            }
+          }
+        }
+        if {$reach <= 0} {
+          continue
+        }
+        set outer [expr {$edge + $outward * $reach}]
+        foreach stretch $stretches {
+          lassign $stretch low high
+          if {$horizontal} {
+            odb::dbObstruction_create $block $cut_layer $low [expr {min($edge, $outer)}] \
+              $high [expr {max($edge, $outer)}]
+          } else {
+            odb::dbObstruction_create $block $cut_layer [expr {min($edge, $outer)}] $low \
+              [expr {max($edge, $outer)}] $high
+          }
+          incr made
+        }
+        puts [format "edge vias: %s %s edge, %s within %d nm, %d stretches" \
+          [$inst getName] $side [$cut_layer getName] $reach [llength $stretches]]
+      }
+    }
+  }
+  if {!$made} {
+    error "edge vias: no blockage made"
+  }
+  puts "edge vias: $made blockages"
+}
+
+# Half extent of a via's box across an edge
+proc tex_half_across {box horizontal} {
+  if {$horizontal} {
+    return [expr {max(-[$box yMin], [$box yMax])}]
+  }
+  return [expr {max(-[$box xMin], [$box xMax])}]
+}

@@ -826,7 +826,7 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 0 at global route
      - +23.6 (SS), +17.9 (FF) at global route
      - 0 (router's table)
-     - 2 from the 28th iteration on (bank 2's north-west corner, as top-31 and top-33); the route was still in its tail passes at the time of this record
+     - 2 from the 28th iteration on (bank 2's north-west corner, as top-31 and top-33); stopped in its 53rd iteration by the session's end, no routed database
      - hold buffers 6.71% at global route; bank clock pins 40.2 ps (SS) and 23.6 ps (FF) apart by the tree stage's estimate
    * - ci-29
      - both

@@ -192,8 +192,31 @@ while {$spread > $bank_band && $delays < 40} {
   estimate_parasitics -placement
   puts "bank clocks: delay ahead of $earliest"
   set before $spread
+  set delayed $earliest
   lassign [tex_bank_clock_spread $banks] spread earliest
+  # A delay that widens the spread is taken out again: in the first form
+  # of this loop a second delay, ahead of bank 1, took the slow corner
+  # from 12.3 to 23.8 ps.
   if {$spread >= $before} {
+    set input [[$block findInst "macro_clock_[regsub -all {\W} $delayed _]"] findITerm A]
+    set middle [$input getNet]
+    set delay ""
+    foreach iterm [$middle getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set delay [$iterm getInst]
+      }
+    }
+    if {$delay eq "" || ![string match "clock_delay_*" [$delay getName]]} {
+      error "bank clocks: no delay found ahead of $delayed's clock buffer"
+    }
+    set source [[$delay findITerm A] getNet]
+    $input disconnect
+    $input connect $source
+    puts "bank clocks: [$delay getName] taken out again"
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $middle
+    estimate_parasitics -placement
+    lassign [tex_bank_clock_spread $banks] spread earliest
     break
   }
 }

@@ -357,7 +357,8 @@ Implementation findings
 -----------------------
 
 Findings from the top's physical runs that changed the flow or its
-checks, read from each run's files (runs/top.rst names the run). Rows
+checks, read from each run's files (runs/top.rst names the run). Rows I1
+to I8 come from top-32 and later, rows I9 to I12 from earlier runs. Rows
 I7 and I8 are open.
 
 .. list-table::
@@ -457,3 +458,47 @@ I7 and I8 are open.
        would balance the two; bank 1 has 17.4 and 15.7 ps. The tree stage's
        delay step is to trim against the other banks as well.
      - project targets check, clock part (open)
+   * - I9
+     - The global router closes the top routing layer over a hardened
+       block whose obstructions reach the layer below: with the bank's M6
+       obstruction, M7 over the banks got 1,248,522 tracks of resource
+       against 2,156,730 without the banks, and the texel columns were
+       routed across the banks on M3 (top-5, top-16).
+     - high
+     - The top's flow reads the bank's abstract without its M6 obstruction
+       (flow/lib/top_abstract.py) and closes M6 over each bank itself
+       (floorplan.tcl); global routing runs with M8 in range at no
+       capacity and writes no guide there (setup.tcl). Hand-off and
+       sign-off keep the bank's own abstract.
+     - top-16 trial route (322 overflowing gcells after ten iterations,
+       3,278 before); every global route since
+   * - I10
+     - Nets from the west strip crossed the west banks' outer edge on M4
+       and M6, where M6 is closed, rose to M7 over the bank and came back
+       into the horizontal channel; detailed routing left 66 M6 shorts
+       there (top-22).
+     - high
+     - M7 closed for 4.4 um inside the west banks' outer edge
+       (floorplan.tcl).
+     - top-22 trial routes (75 to 48 overflowing gcells, 6 nets across
+       the band)
+   * - I11
+     - With M1 rails only, the grid's V1 cuts kept a 2 nm M2 cap and
+       signal V1 cuts beside them broke the deck's V1 corner spacing
+       (top-25, 54 markers); whole M2 rails took one M2 track a row
+       (863,465 against 989,305 resources) and the channel's west mouth
+       no longer routed (top-29).
+     - high
+     - Each M2 rail is cut back to a pad under each via stack, 0.1 um
+       beyond its M2-M3 via (post_pdn.tcl).
+     - top-30 and later (rows' M2 tracks free between the stacks)
+   * - I12
+     - After repair, the flow's incremental global route, which takes none
+       of GLOBAL_ROUTE_ARGS, ran the router's default iterations for
+       25 minutes without an end (top-18), and hold repair ran 460
+       iterations on texel registers that it could not mend (top-21).
+     - medium
+     - The incremental route gets five iterations and keeps what is left;
+       setup is repaired first, then hold with at most 150 iterations
+       (grt_pre.tcl).
+     - every global route since top-22 (top-35: repair in 96 seconds)

@@ -828,6 +828,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 0 (router's table)
      - 2 from the 28th iteration on (bank 2's north-west corner, as top-31 and top-33); stopped in its 53rd iteration by the session's end, no routed database
      - hold buffers 6.71% at global route; bank clock pins 40.2 ps (SS) and 23.6 ps (FF) apart by the tree stage's estimate
+   * - ci-30
+     - both
+     - CI on a clean clone of 0495e24 (the top's via blockages at the macros' edges, the banks' clock balance, the route cap), beside top-35's tree stage and global route at low priority, 16 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as ci-17
    * - ci-29
      - both
      - CI on a clean clone of 4fa9862 (the route gate's overflow from the router's table, the fence rule, the view's input slew limit), beside top-34's detailed route at low priority, 22.8 minutes, exit 0

@@ -3,16 +3,22 @@
 # A via on the first tracks outside a macro can have a landing pad closer
 # to the macro's obstruction than the kit allows, although a plain wire on
 # the same track is legal: a VIA23 on the M2 track 27 nm above the south
-# banks' north edge puts its M3 pad 13 nm from the outline (18 needed), and
-# a VIA45 on the M5 track 84 nm west of a bank's west edge puts its M4 pad
-# 61 nm from it (72 needed beside a wide shape). The detailed router left
-# exactly these two kinds at bank 2's north-west corner in top-31, top-33
-# and top-34, through its last thirty passes. Each such track gets a
-# blockage on the via's cut layer from the outline to just inside the
-# via's cut, so that the router never places the via there; the next
-# track out stays at least a pitch less 1 nm from the blockage, more
-# than the cut spacing. Pin access is left alone: an edge's blockage
-# stops pin_margin um short of every pin on that edge.
+# banks' north edge puts its M3 pad 13 nm from the obstruction (18
+# needed), and a VIA45 on the M5 track 84 nm west of a bank's west edge
+# puts its M4 pad 61 nm from it (72 needed beside a wide shape). The
+# detailed router left exactly these two kinds at bank 2's north-west
+# corner in top-31, top-33 and top-34, through its last thirty passes.
+# Each such track gets a blockage on the via's cut layer from the
+# obstruction's edge to just inside the via's cut, so that the router
+# keeps the via off it; the next track out stays a pitch less 1 nm from
+# the blockage, more than the cut spacing. Pin access is left alone: an
+# edge's blockage stops pin_margin um short of every pin on that edge.
+#
+# Distances count from each layer's obstruction, not from the outline:
+# the bank's abstract stops 279 nm short of the outline at one end of its
+# height (the north edge of banks 0 and 1, the south edge of banks 2 and
+# 3), and blockages counted from the outline there (top-35) closed legal
+# vias that the router then used anyway.
 proc tex_edge_via_blockages {{pin_margin 1.0}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -53,12 +59,12 @@ proc tex_edge_via_blockages {{pin_margin 1.0}} {
     }
     set outline [$inst getBBox]
 
-    # Layers that the macro closes with its own obstructions
-    set own [dict create]
+    # The macro's own obstructions, in the top's coordinates
+    set obstructions {}
     foreach box [$master getObstructions] {
       set layer [$box getTechLayer]
       if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-        dict set own [$layer getName] 1
+        lappend obstructions [list [$layer getName] {*}[tex_placed_box $inst $box]]
       }
     }
 
@@ -73,12 +79,7 @@ proc tex_edge_via_blockages {{pin_margin 1.0}} {
 
     foreach side {north south east west} {
       set horizontal [expr {$side in {north south}}]
-      switch $side {
-        north {set edge [$outline yMax]; set outward 1}
-        south {set edge [$outline yMin]; set outward -1}
-        east {set edge [$outline xMax]; set outward 1}
-        west {set edge [$outline xMin]; set outward -1}
-      }
+      set outward [expr {$side in {north east} ? 1 : -1}]
       if {$horizontal} {
         set from [$outline xMin]
         set to [$outline xMax]
@@ -87,35 +88,51 @@ proc tex_edge_via_blockages {{pin_margin 1.0}} {
         set to [$outline yMax]
       }
 
-      # Layers closed along this edge: the macro's own, and the top's
-      # obstructions that hold the whole edge (M6 over the banks and M7
-      # along the west banks' outer edge, floorplan.tcl)
-      set closed $own
-      if {$horizontal} {
-        set edge_box [list $from $edge $to $edge]
-      } else {
-        set edge_box [list $edge $from $edge $to]
-      }
+      # Each closed layer's edge on this side: the macro's own obstruction,
+      # or the top's obstructions along nine tenths of the edge or more (M6
+      # over the banks and M7 along the west banks' outer edge,
+      # floorplan.tcl)
+      set edges [dict create]
+      set candidates $obstructions
       foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
         set layer [$box getTechLayer]
-        lassign $edge_box x1 y1 x2 y2
-        if {[$layer getType] eq "ROUTING" && [$box xMin] <= $x1 && [$box yMin] <= $y1 &&
-            [$box xMax] >= $x2 && [$box yMax] >= $y2} {
-          dict set closed [$layer getName] 1
+        if {[$layer getType] eq "ROUTING"} {
+          lappend candidates [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      foreach candidate $candidates {
+        lassign $candidate name x1 y1 x2 y2
+        if {$horizontal} {
+          set length [expr {min($x2, $to) - max($x1, $from)}]
+          set across [expr {$y1 < [$outline yMax] && $y2 > [$outline yMin]}]
+          set edge [expr {$outward > 0 ? $y2 : $y1}]
+        } else {
+          set length [expr {min($y2, $to) - max($y1, $from)}]
+          set across [expr {$x1 < [$outline xMax] && $x2 > [$outline xMin]}]
+          set edge [expr {$outward > 0 ? $x2 : $x1}]
+        }
+        set holds [expr {$across && $length >= 0.9 * ($to - $from)}]
+        if {!$holds} {
+          continue
+        }
+        if {![dict exists $edges $name] || ($edge - [dict get $edges $name]) * $outward > 0} {
+          dict set edges $name $edge
         }
       }
 
       # Stretches of the edge that keep pin_margin from its pins
+      set side_edge [expr {$horizontal ? ($outward > 0 ? [$outline yMax] : [$outline yMin]) :
+        ($outward > 0 ? [$outline xMax] : [$outline xMin])}]
       set gaps {}
       foreach pin $pins {
         lassign $pin x1 y1 x2 y2
         if {$horizontal} {
-          set near [expr {$y1 <= $edge + $margin && $y2 >= $edge - $margin}]
+          set near [expr {$y1 <= $side_edge + $margin && $y2 >= $side_edge - $margin}]
           set low $x1
           set high $x2
         } else {
-          set near [expr {$x1 <= $edge + $margin && $x2 >= $edge - $margin}]
+          set near [expr {$x1 <= $side_edge + $margin && $x2 >= $side_edge - $margin}]
           set low $y1
           set high $y2
         }
@@ -157,13 +174,13 @@ proc tex_edge_via_blockages {{pin_margin 1.0}} {
           }
         }
 
-        # Outer reach of the blockage: just inside the cut of the
-        # outermost track whose pad breaks its layer's spacing
-        set reach 0
+        # From each closed pad layer's edge to just inside the cut of the
+        # outermost track whose pad breaks that layer's spacing
         foreach layer [list $bottom $top] {
-          if {![dict exists $closed [$layer getName]]} {
+          if {![dict exists $edges [$layer getName]]} {
             continue
           }
+          set edge [dict get $edges [$layer getName]]
           set pad [dict get $boxes [$layer getName]]
           set half [tex_half_across $pad $horizontal]
           set along [expr {$horizontal ? [$pad getDX] : [$pad getDY]}]
@@ -172,30 +189,31 @@ proc tex_edge_via_blockages {{pin_margin 1.0}} {
           if {[$layer hasV55SpacingRules]} {
             set spacing [expr {max($spacing, [$layer findV55Spacing $wide $along])}]
           }
+          set reach 0
           foreach track $tracks {
             set distance [expr {($track - $edge) * $outward}]
             if {$distance > 0 && $distance < $half + $spacing} {
               set reach [expr {max($reach, $distance - $cut + 1)}]
             }
           }
-        }
-        if {$reach <= 0} {
-          continue
-        }
-        set outer [expr {$edge + $outward * $reach}]
-        foreach stretch $stretches {
-          lassign $stretch low high
-          if {$horizontal} {
-            odb::dbObstruction_create $block $cut_layer $low [expr {min($edge, $outer)}] \
-              $high [expr {max($edge, $outer)}]
-          } else {
-            odb::dbObstruction_create $block $cut_layer [expr {min($edge, $outer)}] $low \
-              [expr {max($edge, $outer)}] $high
+          if {$reach <= 0} {
+            continue
           }
-          incr made
+          set outer [expr {$edge + $outward * $reach}]
+          foreach stretch $stretches {
+            lassign $stretch low high
+            if {$horizontal} {
+              odb::dbObstruction_create $block $cut_layer $low [expr {min($edge, $outer)}] \
+                $high [expr {max($edge, $outer)}]
+            } else {
+              odb::dbObstruction_create $block $cut_layer [expr {min($edge, $outer)}] $low \
+                [expr {max($edge, $outer)}] $high
+            }
+            incr made
+          }
+          puts [format "edge vias: %s %s edge, %s within %d nm of the %s obstruction, %d stretches" \
+            [$inst getName] $side [$cut_layer getName] $reach [$layer getName] [llength $stretches]]
         }
-        puts [format "edge vias: %s %s edge, %s within %d nm, %d stretches" \
-          [$inst getName] $side [$cut_layer getName] $reach [llength $stretches]]
       }
     }
   }
@@ -203,6 +221,31 @@ proc tex_edge_via_blockages {{pin_margin 1.0}} {
     error "edge vias: no blockage made"
   }
   puts "edge vias: $made blockages"
+}
+
+# A master's box in the top's coordinates, for the orientations that the
+# floorplan gives its macros
+proc tex_placed_box {inst box} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  switch [$inst getOrient] {
+    R0 {}
+    MX {lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2}
+    MY {lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2}
+    R180 {
+      lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+      lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+    }
+    default {error "edge vias: [$inst getName] has orientation [$inst getOrient]"}
+  }
+  set outline [$inst getBBox]
+  return [list [expr {[$outline xMin] + $x1}] [expr {[$outline yMin] + $y1}] \
+    [expr {[$outline xMin] + $x2}] [expr {[$outline yMin] + $y2}]]
 }
 
 # Half extent of a via's box across an edge

@@ -828,6 +828,42 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 0 (router's table)
      - 2 from the 28th iteration on (bank 2's north-west corner, as top-31 and top-33); stopped in its 53rd iteration by the session's end, no routed database
      - hold buffers 6.71% at global route; bank clock pins 40.2 ps (SS) and 23.6 ps (FF) apart by the tree stage's estimate
+   * - top-35
+     - tex_l1
+     - commits 0495e24 and d1855d4 (edge via blockages counted from the outline, the banks' clock pins balanced, detailed route capped at 30 passes): synthesis to final files and the VT stage (12 threads, on bank-12)
+     - +5.8 (final report after the VT stage); +24.0 at global route
+     - 0
+     - +4.2 (SS), +3.1 (FF)
+     - 0 (router's table)
+     - 7 after 30 iterations (152 minutes): 3 metal spacing at the west banks' edges, 2 cut shorts of the same vias with the blockages, 2 against blockages at the north banks' north edge that the corrected rule (fb40d0e) no longer makes
+     - VT stage: 7 cells to SLVT, 37 to LVT, 3 slew pins left; hold buffers 6.81%; 23,203 cells
+   * - top-35 sign-off
+     - tex_l1
+     - whole sign-off run (every check, -j 10) on the machine's build folder with top-35's final files
+     - +5.8 (slack passes but for the stale pending row, now removed)
+     - 
+     - 
+     - 
+     - routing 7 (above)
+     - see runs/top.rst, top-35; open electrical (3 slew pins) and routing
+   * - flat-8
+     - both
+     - flat timing, top-35's final files with bank-12, three modes, two corners
+     - -22.6 (33 endpoints, input ports l2_req_ready and others)
+     - -364.7
+     - +39.7 (SS), +3.1 (FF)
+     - 
+     - 
+     - the input ports' budgets count from the mean clock arrival over every register of the flat netlist, the banks' among them (reference u_bank0's write_pointer[2] at 625.2 ps, against the top's mean of 553.8 ps); the top alone meets
+   * - targets-7
+     - both
+     - ``make check-targets TARGETS_DEPS=`` on bank-12 and top-35's final files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all 0 failures; bank clock pins 3.3 ps apart (SS), 3.8 ps (FF) against 20
    * - ci-30
      - both
      - CI on a clean clone of 0495e24 (the top's via blockages at the macros' edges, the banks' clock balance, the route cap), beside top-35's tree stage and global route at low priority, 16 minutes, exit 0

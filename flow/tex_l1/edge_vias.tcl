@@ -68,10 +68,12 @@ proc tex_edge_via_blockages {{pin_margin 1.0}} {
       }
     }
 
-    # Pins, in the top's coordinates
+    # Signal pins, in the top's coordinates. The banks' supply pins are
+    # M6 grid pins over the whole bank, which in top-35 took the middle of
+    # every edge out of the blockages.
     set pins {}
     foreach iterm [$inst getITerms] {
-      if {[llength [[$iterm getMTerm] getMPins]]} {
+      if {[llength [[$iterm getMTerm] getMPins]] && [$iterm getSigType] ni {POWER GROUND}} {
         set box [$iterm getBBox]
         lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }

@@ -358,8 +358,8 @@ Implementation findings
 
 Findings from the top's physical runs that changed the flow or its
 checks, read from each run's files (runs/top.rst names the run). Rows I1
-to I8 come from top-32 and later, rows I9 to I12 from earlier runs. Rows
-I7 and I8 are open.
+to I8 come from top-32 and later, rows I9 to I12 from earlier runs. Row
+I7 is open.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +420,8 @@ I7 and I8 are open.
      - A cell inserted by the flow joins its unit's fence by name only when
        all its nets stay inside the fence (flow/lib/fence_members.tcl).
      - top-34 (610 nets across the edge against top-33's 605; global
-       route without overflow); its sign-off is not yet run
+       route without overflow); top-35 sign-off (3 slew pins, against 18
+       in top-33)
    * - I6
      - The router writes its congestion report only when overflow is
        left, and the route gate read whatever report stood: top-33's gate
@@ -434,30 +435,32 @@ I7 and I8 are open.
      - top-34 (gate passes on the router's 0); a text without the table is
        refused
    * - I7
-     - Detailed routing ends with 2 spacing violations at bank 2's
-       north-west corner, the horizontal channel's west mouth (top-31,
-       top-33, top-34): vias on tracks within one pitch of the bank's
-       outline, on an M2 track at exactly the minimum spacing and on an M5
-       track whose M4 via end stands 61 nm from the outline, where the kit
-       asks 72 nm beside wide metal.
+     - Detailed routing ends with spacing violations of vias at the west
+       banks' edges (top-31, top-33, top-34, and 3 in top-35): a VIA45 on
+       the M5 track 84 nm from a west edge leaves its M4 pad 61 nm from
+       the bank's obstruction, where the kit asks 72 nm beside wide metal,
+       and a VIA23 on the first M2 track above bank 2's north edge leaves
+       its M3 pad 13 nm from it, where 18 nm are needed.
      - high
-     - Open. An obstruction drawn beside the outline would only move the
-       wide shape's edge; fewer nets along that corner, or no vias on the
-       tracks within one pitch of it, is the next step.
+     - Open. Blockages on the via's cut layer over those tracks
+       (edge_vias.tcl, top-35) did not keep the router off them where the
+       edges are crowded; the rule's first form also counted from the
+       outline where the bank's obstruction stops 279 nm short of it, and
+       left the middle of each west edge open for the supply pins (both
+       corrected, not yet run). Fewer nets along the west banks' west
+       edges is the next step.
      - sign-off routing check (open)
    * - I8
-     - The banks' clock pins stand 40.4 ps apart at the slow corner and
+     - The banks' clock pins stood 40.4 ps apart at the slow corner and
        22.7 ps at the fast one, against the specification's 20 ps: the tree
-       stage delays a bank only when its lead exceeds the bank's own
+       stage delayed a bank only when its lead exceeded the bank's own
        insertion, not against the other banks (targets-6; top-34's tree
        stage 40.2 and 23.6).
      - medium
-     - Open. On top-34's global-route database (placement estimate, SS),
-       bank 0, the earliest, has 2.5 ps of setup on paths into it and
-       52.2 ps on paths out of it, so delaying its clock by about 30 ps
-       would balance the two; bank 1 has 17.4 and 15.7 ps. The tree stage's
-       delay step is to trim against the other banks as well.
-     - project targets check, clock part (open)
+     - The tree stage delays the earliest bank one buffer at a time until
+       both corners stand within 10 ps, and takes back a delay that widens
+       the spread (post_cts.tcl).
+     - targets-7 (3.3 ps at SS, 3.8 ps at FF on top-35's routes)
    * - I9
      - The global router closes the top routing layer over a hardened
        block whose obstructions reach the layer below: with the bank's M6

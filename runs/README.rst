@@ -846,6 +846,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - routing 7 (above)
      - see runs/top.rst, top-35; open electrical (3 slew pins) and routing
+   * - top-35 record
+     - tex_l1
+     - ``signoff run --only slack,record --record`` on top-35's final files, after the stale slack row was removed
+     - +5.8
+     - 
+     - +2.9 (TT)
+     - 
+     - 
+     - slack passes (54 of 54 items); setup and hold slack written to runs/signoff.csv
    * - flat-8
      - both
      - flat timing, top-35's final files with bank-12, three modes, two corners

@@ -22,11 +22,11 @@ tex_l1,core_area_um2,83574.4
 tex_l1,die_area_um2,83767.1
 tex_l1,excepted_endpoints,990
 tex_l1,exceptions,17
-tex_l1,hold_slack_ns,0.010783
+tex_l1,hold_slack_ns,0.002949
 tex_l1,max_delays_ns,13
 tex_l1,period_ns,1
 tex_l1,power_mw,180.748
-tex_l1,setup_slack_ns,-0.017887
+tex_l1,setup_slack_ns,0.005819
 tex_l1,synth_cells,15079
 tex_l1,timed_endpoints,26277
 tex_l1,wire_length_um,496400

@@ -116,8 +116,18 @@ tex_print_macro_leads "lead with repeaters"
 # and the texel registers behind it took 150 more hold buffers. They are
 # LVT like the tree's, so that a lead set at the fast corner scales to the
 # slow one as the tree does.
+proc tex_delay_macro_clock {name delay_name} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffer [$block findInst "macro_clock_[regsub -all {\W} $name _]"]
+  set input [get_pins "[$buffer getName]/A"]
+  lassign [$buffer getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $input] \
+    -load_pins [list $input] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $delay_name -net_name ${delay_name}_net
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set delays 0
 dict for {name leads} $::tex_macro_leads {
   set inst [$block findInst $name]
@@ -127,17 +137,10 @@ dict for {name leads} $::tex_macro_leads {
   }
   set want [dict get $macro_leads $master]
   set clock_pin [get_pins "$name/[lindex [dict get $hung $name] 0]"]
-  set buffer [$block findInst "macro_clock_[regsub -all {\W} $name _]"]
-  set input [get_pins "[$buffer getName]/A"]
-  lassign [$buffer getLocation] x y
   set lead [dict get $leads $macro_corner]
   while {$lead > $want + 10.0 && $delays < 40} {
-    set delay_name clock_delay_$delays
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $input] \
-      -load_pins [list $input] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name $delay_name -net_name ${delay_name}_net
+    tex_delay_macro_clock $name clock_delay_$delays
     incr delays
-    estimate_parasitics -placement
     set lead [expr {[tex_feeding_mean [dict get $feeding $name] $macro_corner] \
       - [tex_clock_arrival $clock_pin $macro_corner]}]
   }
@@ -181,15 +184,8 @@ dict for {name pins} $hung {
 }
 lassign [tex_bank_clock_spread $banks] spread earliest
 while {$spread > $bank_band && $delays < 40} {
-  set buffer [$block findInst "macro_clock_[regsub -all {\W} $earliest _]"]
-  set input [get_pins "[$buffer getName]/A"]
-  lassign [$buffer getLocation] x y
-  set delay_name clock_delay_$delays
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $input] \
-    -load_pins [list $input] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name $delay_name -net_name ${delay_name}_net
+  tex_delay_macro_clock $earliest clock_delay_$delays
   incr delays
-  estimate_parasitics -placement
   puts "bank clocks: delay ahead of $earliest"
   set before $spread
   set delayed $earliest

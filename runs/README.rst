@@ -837,6 +837,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 0 (router's table)
      - 7 after 30 iterations (152 minutes): 3 metal spacing at the west banks' edges, 2 cut shorts of the same vias with the blockages, 2 against blockages at the north banks' north edge that the corrected rule (fb40d0e) no longer makes
      - VT stage: 7 cells to SLVT, 37 to LVT, 3 slew pins left; hold buffers 6.81%; 23,203 cells
+   * - top-36
+     - tex_l1
+     - commit 487559f (edge via rule counted from each layer's obstruction, signal pins only in the pin margin; one delay procedure in the tree stage): synthesis to global route in a build folder of its own (8 threads, on bank-12's views)
+     - +24.0 at global route
+     - 0
+     - +23.7 (SS), +14.9 (FF) at global route
+     - 0 (router's table); no guide through a bank's closed layers
+     - not routed
+     - 248 edge via blockages; tree stage and global route as top-35's (same bank clock balance, 12.3 / 10.5 ps on the estimate)
    * - top-35 sign-off
      - tex_l1
      - whole sign-off run (every check, -j 10) on the machine's build folder with top-35's final files
@@ -873,6 +882,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - all 0 failures; bank clock pins 3.3 ps apart (SS), 3.8 ps (FF) against 20
+   * - ci-31
+     - both
+     - CI on a clean clone of 98f6c4f (the corrected edge via rule, top-35's records), beside the top's placement stages, 14 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as ci-17
    * - ci-30
      - both
      - CI on a clean clone of 0495e24 (the top's via blockages at the macros' edges, the banks' clock balance, the route cap), beside top-35's tree stage and global route at low priority, 16 minutes, exit 0

@@ -38,9 +38,9 @@ markers, 3 of them real spacing violations at the west banks' edges
 (the record check also failed, since its recorded slack was top-33's;
 recorded again since). Flat timing of the same files misses setup by
 22.6 ps on input ports, whose budgets count from a different reference
-in the flat netlist (flat-8). The flow at the head (commit 4f5da4a and
-the next) corrects the edge via blockages that top-35 used; no run with
-them exists yet. Each figure names the run behind it, recorded in
+in the flat netlist (flat-8). The flow at the head corrects the edge via
+blockages that top-35 used; run top-36 took it through global route with
+top-35's timing (commit 487559f), and has no detailed route yet. Each figure names the run behind it, recorded in
 [runs/README.rst](runs/README.rst). SRAM timing rests on the kit's
 typical-only SRAM views, so every SRAM timing figure is an estimate.
 
@@ -101,7 +101,7 @@ Closed:
   chains shift on the routed netlists (scan-5, top-22).
 - Hand-off: `make handoff` writes and checks the views of both levels;
   sign-off, flat timing, the targets and the hand-off depend on the final
-  databases in make. CI passes on a clean clone (ci-30, commit 0495e24).
+  databases in make. CI passes on a clean clone (ci-31, commit 98f6c4f).
 
 Open (each top miss stands in [signoff/pending](signoff/pending)):
 - Routing: top-35's detailed route (30 passes) ended with 7 markers: 3
@@ -181,7 +181,7 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 | Flat timing, both levels, three modes | 0 | -22.6 ps setup (SS, 33 misses, all from input ports), hold met (+3.1 ps FF), open | flat-8 (top-35) |
 | Control outputs known after reset (four-state) | none unknown | none unknown | ci-14 (`make xcheck`) |
 | Gate-level runs on final netlists | all pass | 24 of 24 (bank) | bank-12 sign-off |
-| CI on a clean clone | passes, about 20 minutes | exit 0 in 16 minutes | ci-30 |
+| CI on a clean clone | passes, about 20 minutes | exit 0 in 14 minutes | ci-31 |
 
 ## Using the repository
 

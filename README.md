@@ -122,8 +122,9 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
   ports (L2 inputs into the miss unit). The SDC counts input budgets from
   the mean clock arrival at the registers, which in the flat netlist
   takes in the banks' registers (reference 625.2 ps against the top's
-  553.8 ps); the top alone meets these paths. The reference for the flat
-  check is not settled.
+  553.8 ps); the top alone meets these paths. The block's budgets are
+  given from the mean over the top's registers (doc/integration.rst), so
+  the flat check is to take its reference among those; it does not yet.
 - The banks' boundary: their views now give each input pin the cells'
   320 ps slew limit, so that the top's repair buffers the wires into the
   banks and sign-off judges them (top-32's routed parasitics had

@@ -882,6 +882,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - all 0 failures; bank clock pins 3.3 ps apart (SS), 3.8 ps (FF) against 20
+   * - ci-32
+     - both
+     - CI on a clean clone of b8163b1 (the tree stage's delay procedure, records), machine otherwise idle, 11 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as ci-17
    * - ci-31
      - both
      - CI on a clean clone of 98f6c4f (the corrected edge via rule, top-35's records), beside the top's placement stages, 14 minutes, exit 0

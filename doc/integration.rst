@@ -190,8 +190,10 @@ the top.
      - 8 ``fclk`` and 16 ``clk`` cycles
 
 Neither reset clears the BIST delete bits, nor the descriptors, which are
-held in SRAM. A reset shorter than its minimum must be followed by a
-full one. ``test_mode`` high connects both internal resets straight to
+held in SRAM. The edges on which the outputs fall in a reset, the first
+AHB-Lite transfer after ``frst_n`` and what a reset shorter than its
+minimum leaves are given in doc/interface.rst (Clocks and resets).
+``test_mode`` high connects both internal resets straight to
 their pins for the tester, and must be low outside scan.
 
 Modes
@@ -229,9 +231,9 @@ still returns correct texels, but more slowly. The sequence is:
 5. Read ``mbist_fail``, or ``TOP_BIST`` and ``BANK_BIST`` over AHB-Lite. A
    failing data or parity row has deleted its line and the cache runs with
    it deleted. A failing queue or descriptor SRAM cannot be repaired.
-6. Lower ``mbist_en``. ``quad_ready`` rises within two clocks, without
-   another reset. Write the descriptors now, since the test leaves every
-   SRAM at zero.
+6. Lower ``mbist_en``. ``quad_ready`` rises without another reset, as
+   doc/interface.rst (Memory test) gives. Write the descriptors now, since
+   the test leaves every SRAM at zero.
 
 A part that skips the test still pulses ``mbist_en`` high while ``rst_n``
 is held (again for at least 8 ``clk`` cycles) and lowers it before

@@ -58,15 +58,18 @@ crossing`_).
        core half of the crossing and drop an access in progress
 
 Both resets may be asserted in any order and overlap in any way. A reset
-shorter than its minimum has an undefined effect on the crossing and must be
-followed by a full-length one.
+shorter than its minimum leaves its own domain and the crossing undefined,
+outputs included, until a full-length reset of that domain ends.
 
-While ``rst_n`` is asserted, or its synchronizer has not yet released:
-``quad_ready``, ``texel_valid``, ``l2_req_valid`` and ``mbist_done`` are low,
-``texel_credit`` and ``l2_fill_valid`` are ignored, and every AHB-Lite access
-gets an ERROR response and is not performed. ``quad_ready`` rises no later
-than the fourth ``clk`` edge after ``rst_n`` rises, unless ``mbist_en`` is
-high. An ``rst_n`` pulse in mid-traffic discards every quad, miss and fill in
+``quad_ready`` falls two to three ``clk`` edges after ``rst_n`` falls, and
+``texel_valid``, ``l2_req_valid`` and ``mbist_done`` one edge later; they
+stay low until the synchronizer releases. A quad accepted before
+``quad_ready`` falls is discarded with the reset. While ``rst_n`` is
+asserted, or its synchronizer has not yet released, ``texel_credit`` and
+``l2_fill_valid`` are ignored, and every AHB-Lite access gets an ERROR
+response and is not performed. ``quad_ready`` rises no later than the
+fourth ``clk`` edge after ``rst_n`` rises, unless ``mbist_en`` is high. An
+``rst_n`` pulse in mid-traffic discards every quad, miss and fill in
 flight, clears the line tags and states (but not the BIST delete bits, see
 `Memory test`_), the error counters and status bits, and restores 8 filter
 credits. Descriptors are held in SRAM and are not cleared by any reset.
@@ -76,7 +79,9 @@ to three ``fclk`` edges after the pin rises), the AHB-Lite slave drives
 ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and takes no transfer. The
 fabric that drives AHB-Lite is reset with ``frst_n``, so it starts no
 transfer before the third ``fclk`` edge after the pin rises; the slave takes
-transfers from that edge on. The core side drops the
+transfers from that edge on. This holds when ``frst_n`` is released
+synchronously to ``fclk``; after an asynchronous release the fabric starts
+no transfer before the fourth ``fclk`` edge. The core side drops the
 crossing in progress (its access is either fully performed or not at all) and
 goes on serving quads.
 
@@ -238,8 +243,9 @@ A request is held stable while ``l2_req_valid`` is high and ``l2_req_ready``
 low. An ID is not reused until both beats of its fill have arrived. L2
 returns each fill as two beats on consecutive clocks, low half first, and the
 beats of two fills never interleave. Fills may return in any order. The cache
-accepts a beat in every cycle, so there is no back-pressure on fills. A beat
-for an ID that has no outstanding request is a protocol error of the L2.
+accepts a beat in every cycle, so there is no back-pressure on fills. The
+first beat may come as early as the edge after the one on which L2 takes the
+request. A beat for an ID that has no outstanding request is a protocol error of the L2.
 
 Block format
 ~~~~~~~~~~~~
@@ -279,7 +285,8 @@ is at B + 4,096 and level 0 block (8, 0) at B + 64 * 32 = B + 2,048.
 
 A miss address is formed when the miss is sent to L2, from the descriptor as
 it is then. A mip level at or beyond the descriptor's level count sets the
-sticky status bit ``LEVEL_ERROR``, and the address is formed all the same.
+sticky status bit ``LEVEL_ERROR`` when a miss or refetch forms its address
+(a hit does not), and the address is formed all the same.
 
 AHB-Lite interface (west edge, ``fclk``)
 ----------------------------------------
@@ -384,8 +391,12 @@ Register map
      - ``STATUS``
      - RW1C
      - Bit 0 ``ILLEGAL_QUAD`` and bit 1 ``LEVEL_ERROR``, sticky, cleared by
-       writing 1; a new event in the clock of the clear keeps the bit set. Read only: bit 2 ``EXHAUSTED`` (some set of some bank is
-       exhausted), bit 3 ``MBIST_DONE``, bit 4 ``MBIST_FAIL``.
+       writing 1; a new event in the clock of the clear keeps the bit set.
+       A read that starts after a quad's texels have been returned shows
+       its ``ILLEGAL_QUAD``, and one that starts after L2 has taken a
+       miss's request shows its ``LEVEL_ERROR``. Read only: bit 2
+       ``EXHAUSTED`` (some set of some bank is exhausted), bit 3
+       ``MBIST_DONE``, bit 4 ``MBIST_FAIL``.
    * - 0x010 + 4b
      - ``BANK_ERRORS[b]``
      - RO
@@ -418,7 +429,9 @@ Register map
      - WO
      - Descriptor *n* (0 to 127), word *w* (0 to 3). Reads return zero.
 
-The error counters, status bits and bank state are cleared by ``rst_n``.
+Bits of a register that the map does not name read as zero and ignore
+writes. The error counters, status bits and bank state are cleared by
+``rst_n``.
 Line *n* of a bank is way ``n mod 4`` of set ``n / 4``.
 
 .. list-table:: Descriptor words
@@ -510,7 +523,13 @@ high, with ``mbist_fail``, until the next ``rst_n``. While ``mbist_en`` is
 high, ``quad_ready``, ``texel_valid`` and ``l2_req_valid`` stay low and
 AHB-Lite register accesses work. The test leaves every SRAM at zero, the
 descriptor table included, so descriptors are written after ``mbist_en``
-falls. ``quad_ready`` rises within two clocks of ``mbist_en`` falling.
+falls. ``quad_ready`` rises within two clocks of ``mbist_en`` falling, or
+once an invalidate written during the test has finished.
+
+A reset released with ``mbist_en`` low runs no test: ``mbist_done``,
+``mbist_fail`` and the done and fail bits of ``STATUS``, ``BANK_BIST`` and
+``TOP_BIST`` read 0, and only the BIST delete bits keep what the last test
+found.
 
 ``mbist_fail`` is set by any failure. Failing data and parity rows are
 repaired by deleting their lines (``BANK_DELETED``), but a failing queue or
@@ -559,8 +578,8 @@ Writing 1 to ``CONTROL.INVALIDATE`` stops admission (``quad_ready`` falls
 within two clocks of the write being performed). Quads already accepted are
 returned, and every miss outstanding is completed. Once everything has
 drained, every valid bit is cleared (deleted, erred and BIST delete bits
-stay), ``CONTROL.INVALIDATE`` reads 0 and admission resumes. A quad accepted
-after the write has completed on AHB-Lite sees only blocks fetched after the
+stay, and so do the pseudo-LRU bits), ``CONTROL.INVALIDATE`` reads 0 and
+admission resumes. A quad accepted after the write has completed on AHB-Lite sees only blocks fetched after the
 invalidate.
 
 Ordering rules

@@ -184,7 +184,8 @@ bit 0 names the pair to replace next (1 for ways 2 and 3), bits 1 and 2 the
 way inside pair 0-1 and pair 2-3. A hit or an allocation points every bit on
 its way's path away from it, and ``rst_n`` clears all three, so the first
 victim of a set is way 0. A pointer to a way that is not free is overridden
-by the free way beside it. A miss takes the pseudo-LRU way among those that
+by the free way beside it, and a pointer to a pair with no free way by the
+other pair. A miss takes the pseudo-LRU way among those that
 are usable (not deleted and not BIST-deleted), not pending and not
 referenced, sets its tag, marks it valid and pending and reports the miss.
 The lookup stalls, and every later request of the bank waits behind it, when

@@ -882,6 +882,24 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - all 0 failures; bank clock pins 3.3 ps apart (SS), 3.8 ps (FF) against 20
+   * - bank-13
+     - tex_bank
+     - bank-12's flow rebuilt from an empty build folder (commit ba06bff, eight threads, synthesis to views), then the whole sign-off run (-j 10)
+     - +17.2 (sign-off +15.9)
+     - 0
+     - +27.4 (SS), +9.3 (FF); sign-off +9.7
+     - 0
+     - 0 (sign-off deck)
+     - SIGNOFF PASS tex_bank, 29 checks, with the limits that plan 24,000 cells; every figure as bank-12 (hold buffers 5.42%)
+   * - size-2
+     - both
+     - ``signoff run --only lock,size`` on each level's synthesized netlist of commit ba06bff, with the locked limits that plan 24,000 bank and 16,000 top cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lock and size pass at both levels: bank 23,677 cells buffers and ties aside (at most 36,000), 25,444 in all; top 13,988 (at most 24,000), 15,079 in all
    * - ci-32
      - both
      - CI on a clean clone of b8163b1 (the tree stage's delay procedure, records), machine otherwise idle, 11 minutes, exit 0

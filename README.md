@@ -103,7 +103,7 @@ Closed:
   sign-off, flat timing, the targets and the hand-off depend on the final
   databases in make. CI passes on a clean clone (ci-32, commit b8163b1).
 
-Open (each top miss stands in [signoff/pending](signoff/pending)):
+Open (each miss stands in [signoff/pending](signoff/pending)):
 - Routing: top-35's detailed route (30 passes) ended with 7 markers: 3
   spacing violations of vias at the west banks' edges (M4 line ends
   61 nm from bank 0's and bank 2's west edges where the kit asks 72 nm
@@ -154,8 +154,10 @@ Open (each top miss stands in [signoff/pending](signoff/pending)):
 | Block cells (synthesis) | about 112,000 | 116,641 (8 slots; 133,119 at 16) | size-1 |
 | Bank cells (synthesis) | about 24,000 | 25,235 | size-1 |
 | Top cells (synthesis, banks as macros) | about 16,000 | 15,701 | size-1 |
+| Bank cells, sign-off size check | at most 1.5 times 24,000 planned, buffers and ties aside | 23,677 (25,444 in all) | size-2 |
+| Top cells, sign-off size check | at most 1.5 times 16,000 planned, buffers and ties aside | 13,988 (15,079 in all) | size-2 |
 | Bank die area | at most 16,300 um2 | 15,073 um2 | bank-12 sign-off |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | bank-12 sign-off |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | bank-12 sign-off; bank-13 (rebuilt from an empty build folder, the limits that plan 24,000 cells) |
 | Bank placed worst slack, slow corner | at least -50 ps | +31.6 ps | bank-12 |
 | Bank routed worst slack, all corners and modes | 0 | setup +15.9 ps, hold +9.7 ps | bank-12 sign-off |
 | Bank utilization | 52% | 52% placed, 55.0% routed | bank-12 |

@@ -900,6 +900,15 @@ top-3, top-4). SRAM timing rests on the kit's typical-only views and is an estim
      - 
      - 
      - lock and size pass at both levels: bank 23,677 cells buffers and ties aside (at most 36,000), 25,444 in all; top 13,988 (at most 24,000), 15,079 in all
+   * - ci-33
+     - both
+     - CI on a clean clone of 46a5831 (the locked limits with 24,000 and 16,000 planned cells, the flat-timing pending row, interface text), machine otherwise idle, 16 minutes, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as ci-17
    * - ci-32
      - both
      - CI on a clean clone of b8163b1 (the tree stage's delay procedure, records), machine otherwise idle, 11 minutes, exit 0

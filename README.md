@@ -101,7 +101,7 @@ Closed:
   chains shift on the routed netlists (scan-5, top-22).
 - Hand-off: `make handoff` writes and checks the views of both levels;
   sign-off, flat timing, the targets and the hand-off depend on the final
-  databases in make. CI passes on a clean clone (ci-32, commit b8163b1).
+  databases in make. CI passes on a clean clone (ci-33, commit 46a5831).
 
 Open (each miss stands in [signoff/pending](signoff/pending)):
 - Routing: top-35's detailed route (30 passes) ended with 7 markers: 3
@@ -184,7 +184,7 @@ Open (each miss stands in [signoff/pending](signoff/pending)):
 | Flat timing, both levels, three modes | 0 | -22.6 ps setup (SS, 33 misses, all from input ports), hold met (+3.1 ps FF), open | flat-8 (top-35) |
 | Control outputs known after reset (four-state) | none unknown | none unknown | ci-14 (`make xcheck`) |
 | Gate-level runs on final netlists | all pass | 24 of 24 (bank) | bank-12 sign-off |
-| CI on a clean clone | passes, about 20 minutes | exit 0 in 11 minutes | ci-32 |
+| CI on a clean clone | passes, about 20 minutes | exit 0 in 16 minutes | ci-33 |
 
 ## Using the repository
 
